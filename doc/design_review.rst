@@ -1,0 +1,145 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ============================================================================
+
+===========================
+Offshore-DMP design review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed by working concrete cases through it: area and pin
+counts, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding that held is listed in the
+following table with its failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Runs named ``+test=NAME`` are
+runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - R1
+     - Partition 0 starts a symbol 16 rx_clk cycles after partition 3. Partition 3
+       then holds a full FIFO when partition 0 holds two groups, and the go loop
+       and the late read pointer drop 3 to 6 words per group.
+     - serious
+     - Streams start within 8 rx_clk cycles, smp_ready is raised at one
+       unclaimed group, and the 32-word depth covers 8 + 8 + 3 + 3 words with
+       10 spare (specification 5.2).
+     - ``+test=skew8`` (no loss), ``+test=skew16`` (overflow flagged, next
+       symbol exact)
+   * - R2
+     - With a two-group ready threshold the last group of a symbol (subcarriers
+       3,274 and 3,275) waits for the next symbol, and the last packet gets no
+       tlast.
+     - serious
+     - smp_ready at one complete unclaimed group, commands in flight counted.
+     - ``+test=workload`` (last group and final tlast), ``+test=mixed`` (symbol
+       followed by a long gap)
+   * - R3
+     - Users on PRBs 0 to 4 and 5 to 14 share bundle 2, so its estimate, Gram
+       terms and weights mix two channels.
+     - serious
+     - Allocations start and end on bundle boundaries, others are rejected and
+       counted, and the estimator divides by the pilots present.
+     - ``+test=mixed`` (odd-PRB descriptor rejected, allocation ending at PRB 272
+       equal to the model)
+   * - R4
+     - One 273-PRB user at 256QAM and two layers is 26,208 bytes in one frame,
+       far above a jumbo frame.
+     - serious
+     - Packets of at most PKT_PRB PRBs (default 64), each with its own header.
+     - ``+test=workload`` (five packets per symbol), ``+test=pkt1``
+   * - R5
+     - After a TDD gap the stream resumes at another slot and symbol than the
+       top expects, so every command of that symbol is wrong.
+     - serious
+     - Each symbol starts with a header word, and the top starts a symbol only
+       on four equal headers.
+     - ``+test=mixed`` (slot gap, symbol without allocation)
+   * - R6
+     - One lost ingress word breaks lockstep for good and is never flagged.
+     - serious
+     - A partition that overflows or is reset discards its FIFO, reports itself
+       unaligned, and the top stops the symbol, flags its packets, counts the
+       event and resumes at the next common header.
+     - ``+test=resets`` (rx reset alone), ``+test=stall``, ``+test=skew16``
+   * - R7
+     - A core reset with fh_tready low drops fh_tvalid mid-handshake and never
+       sends tlast, and an fh reset leaves the packetizer mid-packet.
+     - serious
+     - The frame is the unit of reset: the fronthaul side completes the beat and
+       closes the frame, and an fh reset abandons the packet and stops the
+       symbol.
+     - ``+test=resets`` (core and fh reset mid-frame with fh_tready low)
+   * - R8
+     - The DMRS symbol carries no LLRs, so a short workload reads below the
+       92 M RE/s floor.
+     - serious
+     - The workload is one whole 14-symbol slot, expected 114.
+     - ``+test=workload``, goal bench_mre_per_s
+   * - R9
+     - The cell limits are twice the planned sizes, so a netlist 1.5 times the
+       plan passes the size check.
+     - serious, not changed
+     - The ceiling is set wide on purpose because synthesis settings move the
+       count by half. The planned sizes stand in the specification and the
+       synthesis report is held to them.
+     - first synthesis of each level, runs/
+   * - R10
+     - 3% of 2.0345 ns is 0.061035 ns, and the limits held 0.0610.
+     - minor
+     - 0.0611 in both limits files.
+     - signoff sdc check
+   * - R11
+     - Macros 40 ps ahead of flops that spread over 40 ps give 60 to 80 ps of
+       skew at the top.
+     - minor
+     - Macro clock pins balanced with the flops, inputs take hold buffers, a
+       lead of at most 20 ps only if that passes 3% of the top's area.
+     - clock report per level with macro arrivals (not built yet)
+   * - S1
+     - A DMRS symbol stopped at bundle 60 leaves bundles 60 to 136 with stale
+       estimates and weights, and the data packets that use them leave
+       unflagged.
+     - serious
+     - Each allocation has a DMRS-complete bit, set only when its DMRS symbol
+       ended without a stop. Every packet sent while it is clear is flagged.
+     - ``+test=resets`` (rx reset during the DMRS symbol)
+   * - S2
+     - The packet that is open when a symbol is stopped is neither closed nor
+       flagged, or is completed by the next symbol's LLRs.
+     - serious
+     - The packetizer ends the open packet with a closing beat (tlast and tuser
+       set) and drops every later LLR of that symbol.
+     - ``+test=skew16``, ``+test=stall``
+   * - S3
+     - Partitions that hold different headers at their heads wait for each
+       other for good, since discarding stops at a header already at the head.
+     - serious
+     - An overflow discards the whole FIFO, a header at its head included, and
+       the partition resumes with the first header written afterwards.
+     - ``+test=resets`` (rx reset across a header)
+   * - S4
+     - The desc_ready output seemed to lose its 400 ps budget to the 400 ps
+       insertion delay.
+     - none
+     - Port budgets count from the mean clock arrival at the registers, so the
+       insertion delay cancels. desc_ready comes straight from a register.
+     - placed timing report of the port, and the full sign-off after the tree
+   * - S5
+     - No core reset length covers an egress close that waits for fh_tready,
+       so beats can be written over.
+     - serious
+     - The core side of the egress FIFO reports no room until the fronthaul side
+       acknowledges its close through a synchronizer.
+     - ``+test=resets`` (core reset with fh_tready held low), egress FIFO unit
+       test

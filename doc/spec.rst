@@ -1,0 +1,309 @@
+.. ============================================================================
+.. spec.rst
+.. Block specification of Offshore-DMP
+.. ============================================================================
+
+==================================
+Offshore-DMP block specification
+==================================
+
+1 Design
+========
+
+Offshore-DMP equalizes uplink PUSCH for one 100 MHz NR carrier at 30 kHz
+subcarrier spacing (273 PRBs, 137 two-PRB bundles) received on 32 antennas,
+and sends 4-bit max-log LLRs per user to the distributed unit over a 64-bit
+AXI4-Stream. It is built in ASAP7 as one top level, ``dmp_top``, holding four
+copies of the hardened partition ``dmp_part`` (``u_part0`` to ``u_part3``, west
+to east), twelve estimate macros and three weight macros.
+
+Each partition serves eight antennas. It takes sample words from its FFT
+cluster through an ingress FIFO, estimates the channel on the DMRS symbol and,
+on data symbols, forms the two-layer matched-filter output H^H y of every
+resource element (RE) over its eight antennas. The top sums the four partial
+sums, solves a 2x2 MMSE per bundle with the bias removed, equalizes, computes
+max-log LLRs from QPSK to 256QAM, quantizes them to 4 bits and frames them into
+per-user packets. Descriptors arrive on a 64-bit valid/ready port, and the
+registers sit on an 8-bit ring through the top and each partition.
+
+Ports, word formats, the arithmetic, the registers and every case where two
+requests meet are given in the interface specification. This document gives
+the structure, the rates, timing and sizes, and the physical plan.
+
+2 Structure
+===========
+
+2.1 Partition units
+-------------------
+
+The partition holds the units in the following table.
+
+==================  ==================================================  ===========
+Unit                Function                                            Clock
+==================  ==================================================  ===========
+dmp_ingress_fifo    32 x 65-bit asynchronous FIFO, Gray pointers, one   rx, core
+                    clock gate per entry, head report, overflow and
+                    loss counters
+dmp_go_seq          command sequencer: claims and pops words, routes    core
+                    them to the estimator or the matched filter
+dmp_dmrs_est        LS estimate by pilot sign, cover-code despread,     core
+                    bundle average, 12+12-bit rounding, Gram terms
+dmp_est_port        owns the three estimate macros through the ports,   core
+                    double-buffered 384-bit estimate register
+dmp_mf              MF_LANES lanes of 16x12 complex products (Booth     core
+                    radix-4, 4:2 compressor trees, two stages) and the
+                    eight-antenna accumulate in one cycle
+dmp_ps_port         partial-sum output registers with the loss flag     core
+dmp_part_regs       partition registers                                 core
+dmp_ring_node       ring node, registers reached by a handshake         ring, core
+==================  ==================================================  ===========
+
+2.2 Top units
+-------------
+
+The top holds the units in the following table.
+
+==================  ==================================================  ===========
+Unit                Function                                            Clock
+==================  ==================================================  ===========
+dmp_desc_in         descriptor port, two or three beats, validation     core
+dmp_sched           16-entry allocation table, symbol start, group      core
+                    commands, lockstep go, loss and recovery, record
+                    queues
+dmp_pilot_gen       Gold sequence from the descriptor's c_init          core
+dmp_est_mux         3:1 read mux per partition, select registered       core
+dmp_psum            sum of the four partial sums or Gram terms          core
+dmp_mmse            per bundle, (G + noise variance)^-1 with the bias   core
+                    removed, sequential reciprocal, weight writes
+dmp_eq              2x2 complex weights times the summed vector         core
+dmp_llr             max-log LLRs, per-layer scale, 4-bit saturation     core
+dmp_pktz            per-user packets of at most PKT_PRB PRBs            core
+dmp_egress_fifo     16 x 74-bit asynchronous FIFO to fh_clk              core, fh
+dmp_top_regs        top registers                                       core
+dmp_ring_node       top ring node                                       ring, core
+==================  ==================================================  ===========
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
+(dmp_sram_256x128, dmp_sram_256x64, dmp_icg, dmp_clk_mux, dmp_sync_bit,
+dmp_sync_reset).
+
+3 Rates
+=======
+
+The rates are derived in the following table. Rates are for one partition
+unless the table says otherwise.
+
+==============================  =======================================  ===============
+Quantity                        Derivation                               Value
+==============================  =======================================  ===============
+Air rate, whole carrier         3,276 subcarriers x 28,000 symbols/s     91.7 M RE/s
+Air rate, one partition         x 8 antennas                             734 M RE-ant/s
+Ingress peak                    491.52 MHz x 2 RE per word               983 M RE-ant/s
+Group arrival at peak           8 words / 491.52 MHz                     16.3 ns, 18.3 cycles
+Data command spacing            ceil(32 / MF_LANES) cycles               16 cycles (2 lanes)
+Matched filter                  MF_LANES / 2 RE-ant per cycle            1,125 M (2 lanes)
+Top                             2 RE per data command                    140.6 M RE/s (2 lanes)
+Ingress bound, whole block      983 M / 8 antennas                       122.9 M RE/s
+Egress at 256QAM, two layers    one beat per RE plus 5 headers/symbol    about 114 M of 390.6 M beats/s
+==============================  =======================================  ===============
+
+With two lanes a data command takes 16 cycles against 18.3 cycles of group
+arrival, so the matched filter keeps up with the ingress peak with 12% to
+spare. DMRS, skip and header commands take 8 cycles.
+
+The workload run drives one 14-symbol slot with one full-carrier, two-layer,
+256QAM allocation, DMRS on symbol 0, at the peak ingress rate on all four
+ports with no gap between symbols. This compresses the slot by 34% against
+air timing. The DMRS symbol carries no LLRs, so the expected figure is
+13/14 x 122.9 = 114 M RE/s against the requirement of 92.
+
+4 Clocks and resets
+===================
+
+The clocks and the behaviour of each reset are given in the interface
+specification, section 4. Each level holds a reset synchronizer for every
+domain that it uses, and the far side of each FIFO and handshake is reset by
+a synchronized copy of the other domain's reset. The minimum reset length is
+20 ns, two ring_clk periods.
+
+In mode ``shift`` test_mode and scan_en are 1 and core_clk runs at 200 MHz.
+The rx and ring clock muxes of a partition lie inside it, and the fh and ring
+muxes of the top at the top, so every tree is fed from the core_clk pin.
+
+5 Pipeline and latency
+======================
+
+5.1 Lockstep
+------------
+
+The partitions run in lockstep. Each reports its FIFO head (smp_ready,
+smp_head, smp_slot, smp_symbol, smp_aligned), and the top sends each command
+to all four partitions in the same cycle. The pipelines are identical, so the
+four partial sums of an RE reach the top in the same cycle.
+
+The go loop (write pointer synchronizer aside) is the smp_ready register, the
+top's input register, the decision and go register, and the partition's input
+register and claim, about 7 cycles. It is shorter than the shortest command
+spacing of 8 cycles, so no command rests on a stale smp_ready.
+
+5.2 Ingress FIFO depth
+----------------------
+
+The four streams start a symbol within 8 rx_clk cycles of one another. The
+depth budget of the 32-entry FIFO is derived in the following table.
+
+==========================================  =====
+Term                                        Words
+==========================================  =====
+Start skew                                  8
+One group, ready at one unclaimed group     8
+Words arriving during the go loop (7 cyc)   3
+Write-side view of the read pointer         3
+Spare for back-pressure                     10
+Total                                       32
+==========================================  =====
+
+A start skew of 16 rx_clk cycles overflows the FIFO. The overflow is flagged,
+the symbol is stopped and the next symbol is processed in full.
+
+5.3 Latency budget
+------------------
+
+The specification allows 40 core cycles from an RE's last antenna sample at a
+partition's FIFO output to its LLRs at the packetizer. The planned budget is
+given in the following table. The measured figure is given in section 11.
+
+=============================  ======
+Stage                          Cycles
+=============================  ======
+Partition                      8
+Boundary register              1
+Sum                            2
+Equalizer                      5
+LLR                            6
+Quantization                   2
+Total                          24
+=============================  ======
+
+6 Memories
+==========
+
+The macros are given in the following table. All are single-port.
+
+================  =====  =================  ==================================
+Macro             Count  Instance           Content
+================  =====  =================  ==================================
+fakeram_256x128   12     u_est_mem{p}_{k}   word k of partition p's bundle
+                                            estimate, address = bundle
+fakeram_256x64    3      u_wgt_mem{k}       word k of the bundle's weights
+                                            and LLR scales
+================  =====  =================  ==================================
+
+Read data is valid in the cycle after ``ce_in`` and is registered there. The
+kit's model makes read data unknown in a cycle after ``ce_in`` low, so no logic
+samples it then. The macros' Liberty is typical only, so they carry a 10%
+derate and every figure that rests on them is an estimate.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition is a rectangle at about 58% utilization that routes signals on
+M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps, and its supply
+pins are on M6. The ingress FIFO lies along the north edge under the sample
+pins, the estimator and the matched-filter lanes in the middle, and the port
+registers along the south edge under their pins. The ring pins are on the west
+(in) and east (out) edges, and every other pin is on the south edge, with the
+est_* pins facing the macros and core_clk at the middle.
+
+7.2 Top
+-------
+
+The top is a rectangle of about 2:1 that routes signals on M1 to M7. The four
+partitions stand in a row 6 um below the north edge, with channels of at most
+12 um between them. Each partition's three estimate macros stand in a row
+directly south of it, 8 um below its south edge, in R0 or MY so that their M4
+pins face the partition's est_* pins, each with a 2 um halo. The strip along
+the south edge holds the top's datapath: dmp_psum at the middle, dmp_mmse with
+the three weight macros and dmp_eq beside it, dmp_llr and dmp_pktz toward the
+east and dmp_egress_fifo at the east edge. dmp_desc_in, dmp_sched and the top
+ring node are at the west.
+
+M7 straps over the partitions join their M6 supply pins, and an M8 and M9 mesh
+carries power over the whole die, fed at the bump sites that the top's
+configuration lists. Static IR drop is shared as 1% in the partition and 2% at
+the top. For IR analysis each fakeram_256x128 draws 1.6 mW and each
+fakeram_256x64 0.9 mW.
+
+The outlines are derived from the placed design in section 11 and are fixed
+at RTL freeze.
+
+8 Clock distribution and boundary timing
+========================================
+
+The core_clk tree at the top is designed. A trunk on M6 and M7 runs from the
+south-west pin east along the south strip to the middle of the die, north
+between the estimate macros of partitions 1 and 2, and then splits as a
+balanced H to the four partitions' core_clk pins at the middle of their south
+edges, about 550 um from the pin. The top's own flops and macros are tapped
+from the trunk and balanced to the partitions' flop arrival. The plan is
+260 ps from the pin to a partition pin and 140 ps inside the partition, about
+400 ps in all, against 595 ps at most to any flop or macro clock pin. Skew is
+planned at 40 ps per level and 60 ps flat, against 80 and 100.
+
+The macros' clock pins are balanced with the flops, and their inputs meet the
+macros' 50 ps hold with one or two buffers each. Only if that cost passes 3%
+of the top's cell area may the macros lead the flops, by at most 20 ps at SS.
+
+Port budgets count from the mean clock arrival at the registers of the port's
+clock, so the insertion delay does not shorten them. The descriptor port's
+400 ps output budget leaves 889 - 400 - 26.7 = 462 ps for clock-to-output, the
+output buffer and the wire from a register at the mean arrival, and desc_ready
+is driven straight from a register next to its pin.
+
+Every partition-to-top bus is registered at both ends. The estimate read and
+the eight-antenna accumulate are single-cycle paths and stay so. The
+partition's port budgets, derived from this plan, are given in the partition
+budget note. rx_clk{n} enters next to partition n and reaches only it. fh_clk
+stays in the east strip. ring_clk reaches the top node and the four
+partitions' west edges through a small balanced tree.
+
+9 Test
+======
+
+Every flop except the reset synchronizers is on a scan chain. Flops are
+swapped for SDFH scan flops after the floorplan and stitched by placement
+after the first global placement. SDFH has only QN, so chains invert. Each
+partition has eight chains, each to its own top port, and the top has eight.
+A chain stays within one clock tree, and where it must cross a tree it passes
+a lockup latch (DLLx1). Chain lengths are balanced to within 10%, and no
+chain ends on a synchronizer's first stage. Scan outputs are held low in
+``func`` by scan_en.
+
+10 Targets
+==========
+
+The targets and the share that the plan allots are given in the following
+table.
+
+=======================  =====================================  =====================
+Target                   Limit                                  Plan
+=======================  =====================================  =====================
+Setup                    SS 0.63 V 100 C, 5% OCV, both modes,   within 5% of the
+                         flat                                   period at placement
+Hold                     SS, TT, FF, both modes, flat
+Hold-fix cell area       8% per partition, 10% at the top       4% and 6%
+SLVT                     at most 32% of cells
+Core insertion delay     at most 595 ps                         400 ps
+Core skew                80 ps per level, 100 ps flat           40 ps, 60 ps
+Static IR drop           3% per rail                            1% partition, 2% top
+Latency                  40 core cycles                         24
+Throughput               92 M RE/s                              114 on the workload
+=======================  =====================================  =====================
+
+11 Measured sizes
+=================
+
+This section is filled from the runs recorded in runs/.
