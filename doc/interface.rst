@@ -230,7 +230,9 @@ the pilots of groups 2m and 2m+1 form pair m, weighted (+1, +1) for layer 0 and
 is k0 is ``p = (1 - 2*c(2i)) + j*(1 - 2*c(2i+1))`` with ``i = k - k0``, where c
 is the length-31 Gold sequence of TS 38.211 section 5.2.1 (Nc = 1600) started
 from the descriptor's c_init. The sequence therefore starts at the
-allocation's first pilot. The top sends ``sched_pilot = {c(2i+1), c(2i)}`` with
+allocation's first pilot, not at common resource block 0 as in TS 38.211
+section 6.4.1.1.3, so the distributed unit must generate its pilots the same
+way. The top sends ``sched_pilot = {c(2i+1), c(2i)}`` with
 each DMRS group.
 
 5.3 Descriptors
@@ -262,9 +264,10 @@ table, when any of these holds: first_prb is odd; num_prb is odd and
 first_prb + num_prb is not 273; first_prb + num_prb exceeds 273; num_prb is 0;
 slot exceeds 19; num_symbols is 0 or dmrs_symbol + num_symbols exceeds 14; or
 its PRBs and symbols overlap an allocation of the same slot that is in the
-table. A descriptor whose slot equals the slot of the symbol in progress and
+table. A descriptor whose slot equals the slot of the last symbol started and
 whose dmrs_symbol is not later than that symbol is late: it is rejected and
-counted in LATE_COUNT.
+counted in LATE_COUNT. A descriptor that breaks a rule and is also late is
+counted in REJECT_COUNT only.
 
 5.4 Egress packets
 ------------------
@@ -295,8 +298,9 @@ RE, in subcarrier order, adds Qm LLRs of layer 0 and then, with two layers, Qm
 LLRs of layer 1 (Qm = 2, 4, 6, 8 for QPSK to 256QAM). LLR j of a layer is 4
 bits, signed, and belongs to bit b(j) of TS 38.211 section 5.1: even j from
 the in-phase component, odd j from the quadrature component. A packet of P
-PRBs therefore carries 24 x P x Qm x layers bytes. The last LLR beat has
-fh_tkeep set for the bytes that carry LLRs, low bytes first.
+PRBs therefore carries 6 x P x Qm x layers bytes. The last LLR beat has
+fh_tkeep set for the bytes that carry LLRs, low bytes first, and its other
+bytes are 0. The packet number counts modulo 256.
 
 fh_tuser is 1 on the last beat of a packet whose LLRs are not to be trusted,
 and 0 on every other beat. A packet is flagged when any of its REs rests on a
@@ -320,7 +324,7 @@ sched_mode  sched_bundle  Command
 3           any           pop the header at the head; starts a symbol
 1           0 to 136      DMRS group: estimate from its 8 words
 2           0 to 136      data group: matched filter of its 8 words
-0           0 to 136      skip: discard one group
+0           0 to 136      skip: discard one group (the group's bundle)
 0           255           discard every word up to the next header
 ==========  ============  ===================================================
 
@@ -368,8 +372,8 @@ The table holds up to 16 allocations. desc_ready is 1 while a free entry
 exists and the core side is out of reset. An entry becomes active when a
 symbol of its slot starts, and is freed when a symbol starts that is later
 than its last symbol in the same slot, or that is in another slot after the
-entry was active. Descriptors may arrive in any order and up to one entry per
-allocation ahead; the table is searched by slot, symbol and bundle.
+entry was active. Descriptors may arrive in any order, and the table is
+searched by slot, symbol and bundle.
 
 Each entry has a DMRS-complete bit, cleared when the descriptor is accepted
 and set when its DMRS symbol has ended without a stop. Every packet of the
@@ -385,9 +389,10 @@ The reference model and the RTL compute the following, bit for bit.
 
 For the pilot of each DMRS group, with sample (yI, yQ) and pilot bits
 (c0, c1) = sched_pilot: ``pI = 1 - 2*c0``, ``pQ = 1 - 2*c1``,
-``eI = pI*yI + pQ*yQ``, ``eQ = pI*yQ - pQ*yI`` (17 bits). Over the bundle:
-``S0 = sum(e)`` and ``S1 = sum(s*e)``, where s is +1 for an even group number
-and -1 for an odd one (21 bits each, I and Q apart). With n pairs (6, or 3 in
+``eI = pI*yI + pQ*yQ``, ``eQ = pI*yQ - pQ*yI`` (18 bits, since both samples
+can be -32,768). Over the bundle: ``S0 = sum(e)`` and ``S1 = sum(s*e)``, where
+s is +1 for an even group number and -1 for an odd one (21 bits each, I and Q
+apart). With n pairs (6, or 3 in
 bundle 136) and R = 171 for n = 6 or 341 for n = 3:
 
 ``h = sat_12((S * R + 2**15) >> 16)`` for I and Q of each layer.
@@ -407,12 +412,21 @@ Over the eight antennas, with sample y and the bundle's estimate h of layer
 l: ``zr = sum(hI*yI + hQ*yQ)``, ``zi = sum(hI*yQ - hQ*yI)``, each then
 ``z = sat_20((sum + 2**10) >> 11)``.
 
-7.4 Sum (top)
+7.4 Partition results and estimate words
+----------------------------------------
+
+ps_data holds, 20 bits each from bit 0 up, ``{z1i, z1r, z0i, z0r}`` for an RE
+(ps_kind = 0) and ``{G12i, G12r, G22, G11}`` for a bundle (ps_kind = 1). The
+384-bit estimate of a bundle holds estimate ``e = 2*antenna + layer`` at bits
+``[24e+23:24e]`` (I in the low 12 bits, Q in the high 12), and macro word k
+(0 to 2) holds bits ``[128k+127:128k]``.
+
+7.5 Sum (top)
 -------------
 
 Z and G are the plain sums of the four partitions' fields (22 bits).
 
-7.5 Weights (top, per bundle)
+7.6 Weights (top, per bundle)
 -----------------------------
 
 With the allocation's noise_var ``nv`` (0 taken as 1) and the bundle's G::
@@ -420,12 +434,12 @@ With the allocation's noise_var ``nv`` (0 taken as 1) and the bundle's G::
     a11 = max(G11, 0) + nv
     a22 = max(G22, 0) + nv          # one layer: a22 = 1
     a12 = (G12r, G12i)              # one layer: a12 = (0, 0)
-    det = a11*a22 - G12r**2 - G12i**2
+    det = a11*a22 - a12r**2 - a12i**2
     D0  = max(det - nv*a22, 1)
     D1  = max(det - nv*a11, 1)
     # numerators of each layer's row, complex (real, imag)
-    N00 = (a22, 0)     N01 = (-G12r, -G12i)
-    N10 = (-G12r, G12i) N11 = (a11, 0)
+    N00 = (a22, 0)     N01 = (-a12r, -a12i)
+    N10 = (-a12r, a12i) N11 = (a11, 0)
 
 For layer l with D = Dl: ``s = bitlen(D)``,
 ``q = min((2**(s+15)) // D, 65535)``,
@@ -469,14 +483,14 @@ Word    Bits      Field
 2       [59:52]   ce_1
 ======  ========  ============================
 
-7.6 Equalizer (top, per RE and layer l)
+7.7 Equalizer (top, per RE and layer l)
 ---------------------------------------
 
 ``acc = w_l0 * Z0 + w_l1 * Z1`` as complex products (39 bits for each part),
 then ``u = sat_16((acc + 2**(shift_l - 1)) >> shift_l)`` for the real and the
 imaginary part. u has 12 fractional bits.
 
-7.7 LLRs (top, per RE, layer and component)
+7.8 LLRs (top, per RE, layer and component)
 -------------------------------------------
 
 For each of ur and ui: ``v = sat_20((u * K + 128) >> 8)`` with K = 256, 572,
