@@ -186,9 +186,13 @@ The 20 ns minimum is two ring_clk periods, the slowest clock that samples any
 synchronized copy, so that every synchronizer of every copy sees the reset.
 Pipelines and handshakes are cleared synchronously while the synchronized
 reset is active, which lasts at least two cycles of each clock after release.
-The first transfer may be offered in the first cycle after a reset is released:
-it is accepted once the synchronized reset behind the port has released, which
-is at most three cycles of the port's clock later.
+The first transfer may be offered in the first cycle after a reset is
+released. On the ports with a handshake (desc and fh) it is accepted once the
+synchronized reset behind the port has released, at most three cycles of the
+port's clock later. The ports without back-pressure drop what arrives before
+then: sample words, since the partition waits for the next header in any case,
+and ring frames, which are ignored whole and get no response, so the host
+sends them again.
 
 5 Word formats
 ==============
@@ -462,7 +466,9 @@ when n > 16 and ``(p << (16-n), e - (16-n))`` otherwise; ``fnorm(0, e) =
     cm_l, ce_l = m, e                # ce_l is an 8-bit signed exponent
 
 The weight word of the bundle (three 64-bit macro words at the bundle's
-address) is given in the following table.
+address) is given in the following table. N00 and N11 are real, so the
+imaginary parts of w00 and w11 are always 0 and the equalizer does not read
+them.
 
 ======  ========  ============================
 Word    Bits      Field
@@ -519,9 +525,14 @@ given in the block specification.
 -------------------
 
 A partition writes its three words for bundle b after the bundle's last DMRS
-group, and reads them before the first data group of bundle b that follows a
-group of another bundle. It never reads and writes in one cycle: a write goes
-first and the read follows in the next free cycle.
+group, and reads them before a data group of bundle b unless the group before
+it was a data group of bundle b. It never reads and writes in one cycle: a
+write goes first and the read follows in the next free cycle. A data group of
+bundle b must come at least 19 cycles after the last DMRS command of bundle
+b; the schedule gives at least 24 (the discard-to-header and header commands
+lie between two symbols). A DMRS bundle cut by a stop is neither written nor
+reported, and a bundle with lost groups is written and its Gram terms leave
+with ps_lost set.
 
 8.3 Egress FIFO
 ---------------

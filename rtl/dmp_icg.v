@@ -1,0 +1,20 @@
+// ============================================================================
+// dmp_icg.v
+// Integrated clock gate wrapper
+// ============================================================================
+
+module dmp_icg (
+    input  wire clk,
+    input  wire en,
+    input  wire test_en,
+    output wire gclk
+);
+
+ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+);
+
+endmodule
