@@ -1,0 +1,21 @@
+# ============================================================================
+# part_views.tcl
+# Abstract and timing view of the placed partition
+# ============================================================================
+# One session writes one corner's timing view, because with several corners
+# loaded every view would get the slow clock-to-output.
+
+set from_stage $::env(FLOW_VIEW_STAGE)
+source flow/load.tcl
+
+# The top times its paths into the partition from its own drivers, so the
+# view is written without the driving cells of the partition's SDC.
+set abstract_views 1
+read_sdc constraints/dmp_part.func.sdc
+estimate_parasitics -placement
+
+write_timing_model -library_name dmp_part_$lib_corner -cell_name dmp_part $build/dmp_part_$lib_corner.lib
+
+if {$lib_corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/dmp_part.lef
+}

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+P1,dmp_part,placed,0.0,0.0,not recorded,0.0986,not routed,4557,runs/P1.rst
+P2,dmp_part,placed,0.0,0.0,-8.7,0.0986,not routed,4481,runs/P2.rst
+P3,dmp_part,placed,0.0,0.0,-8.7,0.1000,not routed,4615,runs/P3.rst
+T1,dmp_top,placed,-634.5,-8617.5,-8.2,not recorded,not routed,not recorded,runs/T1.rst
+T2,dmp_top,placed,-44.1,-3066.9,-8.2,0.0994,not routed,8656,runs/T2.rst
+T3,dmp_top,placed,0.0,0.0,-8.2,0.0987,not routed,8327,runs/T3.rst
+T4,dmp_top,placed,0.0,0.0,-8.2,0.0983,not routed,5932,runs/T4.rst
