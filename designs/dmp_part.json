@@ -83,20 +83,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 110,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=mixed",
-      "+test=skew8",
-      "+test=skew16",
-      "+test=stall",
-      "+test=pkt1",
-      "+test=reset_core",
-      "+test=reset_rx",
-      "+test=reset_fh_ring",
-      "+test=reset_sweep"
-    ]
+      "+test=pkt1 +seed=6",
+      "+test=skew16 +seed=4",
+      "+test=stall +seed=5",
+      "+test=skew8 +seed=3",
+      "+test=reset_core +seed=7",
+      "+test=reset_fh_ring +seed=9",
+      "+test=reset_rx +seed=8",
+      "+test=mixed +seed=2",
+      "+test=reset_sweep +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=workload +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/dmp_model.py",
