@@ -30,6 +30,11 @@ endef
 PLACE_ROUTE := laypnr -exit
 run_stage = $(PLACE_ROUTE) $(1) > $(2) 2>&1 || { grep -E 'ERROR|Error' $(2) | tail -5; exit 1; }
 
+# Options of the tree builder that OpenROAD lacks. Without a bound the tree
+# builder spends skew on timing, and the plan allows 40 ps a level. The clock
+# muxes stay single, as in their wrapper, rather than copied per branch.
+CLOCK_TREE_OPTIONS := -max_skew 40 -no_gate_clones
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -46,3 +51,12 @@ endef
 
 # $(call equivalence_verdict,FOLDER) prints the last line of the proof's log.
 equivalence_verdict = tail -1 $(1)/eqcheck.log
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present"
