@@ -5,6 +5,8 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 THREADS   ?= 4
 MF_LANES  ?= 2
 PART_VTS  ?= L R
@@ -17,7 +19,7 @@ LIB_DIR   := $(PLATFORM)/lib/NLDM
 PART := $(BUILD)/dmp_part
 TOP  := $(BUILD)/dmp_top
 
-.PHONY: all part-synth part-place part-views top-synth top-place ci-flow early \
+.PHONY: ci tools-check all part-synth part-place part-views top-synth top-place ci-flow early \
         check-floorplan check-floorplan-demo images FORCE
 .DELETE_ON_ERROR:
 
@@ -111,10 +113,73 @@ part-place: $(PART)/timing_func.txt $(PART)/timing_shift.txt
 	@cat $^
 
 # ----------------------------------------------------------------------------
+# Partition: clock trees to GDS
+# ----------------------------------------------------------------------------
+.PHONY: part-route part-clocks part-clocks-demo part-image
+
+ROUTE_THREADS ?= 8
+PART_CELL_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,$(PART_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PART_CELL_GDS := $(foreach vt,$(PART_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_SCENES   := flow/scenes.tcl constraints/dmp_part.func.sdc constraints/dmp_part.shift.sdc
+
+$(PART)/clock_tree.stamp: STAMP_SETTINGS = $(CLOCK_TREE_OPTIONS)
+$(PART)/clock_tree.stamp: $(PART)/placed.odb flow/clock_tree.tcl $(PART_SCENES) $(LOAD) FORCE
+	$(stamp)
+$(PART)/clock_tree.odb: $(PART)/clock_tree.stamp
+	$(PART_ENV) FLOW_CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' $(call run_stage,flow/clock_tree.tcl,$(PART)/clock_tree.log)
+
+$(PART)/global_route.stamp: $(PART)/clock_tree.odb flow/global_route.tcl $(PART_SCENES) $(LOAD) FORCE
+	$(stamp)
+$(PART)/global_route.odb: $(PART)/global_route.stamp
+	$(PART_ENV) $(call run_stage,flow/global_route.tcl,$(PART)/global_route.log)
+
+$(PART)/final.stamp: $(PART)/global_route.odb flow/detail_route.tcl $(LOAD) FORCE
+	$(stamp)
+$(PART)/final.odb $(PART)/final.def $(PART)/final.v &: $(PART)/final.stamp
+	$(PART_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(call run_stage,flow/detail_route.tcl,$(PART)/detail_route.log)
+
+$(PART)/final.gds: $(PART)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_in=$(PART)/final.def -rd gds_out=$@ -rd top=dmp_part \
+		-rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(PART_CELL_LEF)' -rd cells='$(PART_CELL_GDS)' \
+		> $(PART)/stream_gds.log 2>&1 || { tail -5 $(PART)/stream_gds.log; exit 1; }
+
+$(PART)/final_timing.txt $(PART)/final.spef &: $(PART)/final.odb flow/final_report.tcl $(PART_SCENES) $(LOAD)
+	$(PART_ENV) $(call run_stage,flow/final_report.tcl,$(PART)/final_report.log)
+
+part-route: $(PART)/final.gds $(PART)/final_timing.txt
+	@cat $(PART)/final_timing.txt
+
+# Insertion delay and skew of core_clk, one session a corner
+$(PART)/clock_report_%.txt: $(PART)/final.spef scripts/clock_report.tcl constraints/dmp_part.func.sdc
+	$(PART_ENV) FLOW_CORNER=$* $(call run_stage,scripts/clock_report.tcl,$(PART)/clock_report_$*.log)
+
+part-clocks: $(PART)/clock_report_SS.txt $(PART)/clock_report_TT.txt $(PART)/clock_report_FF.txt
+	@cat $^
+
+# The report must fail on an insertion limit that no tree can meet.
+part-clocks-demo: $(PART)/final.spef
+	@if $(PART_ENV) FLOW_CORNER=SS FLOW_INSERTION_LIMIT=100 $(PLACE_ROUTE) scripts/clock_report.tcl \
+		> $(PART)/clock_report_demo.log 2>&1; then \
+		echo "part-clocks-demo: a 100 ps insertion limit passed"; exit 1; fi
+	@grep -A3 '^clock_report:' $(PART)/clock_report_demo.log
+
+doc/images/dmp_part_routed.png: $(PART)/final.def flow/image_routed.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(PART) FLOW_PLATFORM=$(PLATFORM) \
+		openroad -exit -no_init flow/image_routed.tcl > $(PART)/image_routed.log 2>&1
+
+part-image: doc/images/dmp_part_routed.png
+
+# ----------------------------------------------------------------------------
 # Partition: views for the top
 # ----------------------------------------------------------------------------
-$(PART)/dmp_part_%.lib: $(PART)/placed.odb flow/part_views.tcl constraints/dmp_part.func.sdc
-	$(PART_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=placed $(call run_stage,flow/part_views.tcl,$(PART)/views_$*.log)
+# Views of the routed partition by default. PART_VIEW_STAGE=placed gives
+# early views, so that the top can start before the partition is routed.
+PART_VIEW_STAGE ?= final
+PART_VIEW_INPUTS = $(if $(filter final,$(PART_VIEW_STAGE)),$(PART)/final.odb $(PART)/final.spef,$(PART)/placed.odb)
+
+$(PART)/dmp_part_%.lib: $(PART_VIEW_INPUTS) flow/part_views.tcl constraints/dmp_part.func.sdc
+	$(PART_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=$(PART_VIEW_STAGE) $(call run_stage,flow/part_views.tcl,$(PART)/views_$*.log)
 
 $(PART)/dmp_part.lef: $(PART)/dmp_part_SS.lib
 
@@ -183,6 +248,65 @@ $(TOP)/timing_%.txt: $(TOP)/placed.odb flow/report_timing.tcl constraints/dmp_to
 
 top-place: $(TOP)/timing_func.txt $(TOP)/timing_shift.txt
 	@cat $^
+
+# ----------------------------------------------------------------------------
+# Top: clock trees to GDS
+# ----------------------------------------------------------------------------
+.PHONY: top-route top-clocks top-image
+
+TOP_ROUTE_ENV  = $(TOP_ENV) FLOW_PARTITION_LIB_TT=$(PART)/dmp_part_TT.lib FLOW_PARTITION_LIB_FF=$(PART)/dmp_part_FF.lib
+TOP_SCENES    := flow/top_load.tcl flow/settings.tcl constraints/dmp_top.func.sdc constraints/dmp_top.shift.sdc
+TOP_ALL_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib $(PART)/dmp_part_FF.lib
+TOP_CELL_LEF  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,$(TOP_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef $(abspath $(PART)/dmp_part.lef)
+TOP_CELL_GDS  := $(foreach vt,$(TOP_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART)/final.gds
+
+$(TOP)/trees.stamp: $(TOP)/placed.odb $(TOP_ALL_VIEWS) flow/top_cts.tcl flow/top_clock_lib.tcl $(TOP_SCENES) FORCE
+	$(stamp)
+$(TOP)/trees.odb: $(TOP)/trees.stamp
+	$(TOP_ROUTE_ENV) $(call run_stage,flow/top_cts.tcl,$(TOP)/cts.log)
+
+$(TOP)/clock_tree.stamp: $(TOP)/trees.odb flow/top_repair.tcl $(TOP_SCENES) FORCE
+	$(stamp)
+$(TOP)/clock_tree.odb: $(TOP)/clock_tree.stamp
+	$(TOP_ROUTE_ENV) $(call run_stage,flow/top_repair.tcl,$(TOP)/repair.log)
+
+$(TOP)/global_route.stamp: $(TOP)/clock_tree.odb flow/top_global_route.tcl flow/top_clock_lib.tcl $(TOP_SCENES) FORCE
+	$(stamp)
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp
+	$(TOP_ROUTE_ENV) $(call run_stage,flow/top_global_route.tcl,$(TOP)/global_route.log)
+
+$(TOP)/final.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl $(TOP_SCENES) FORCE
+	$(stamp)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp
+	$(TOP_ROUTE_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(call run_stage,flow/top_detail_route.tcl,$(TOP)/detail_route.log)
+
+# The partition's own GDS goes in, and the SRAMs stay black boxes.
+$(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds flow/top_gds.py
+	klayout -zz -r flow/top_gds.py -rd def_in=$(TOP)/final.def -rd gds_out=$@ -rd top=dmp_top \
+		-rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(TOP_CELL_LEF)' -rd cells='$(TOP_CELL_GDS)' \
+		-rd empty='fakeram_.*' > $(TOP)/top_gds.log 2>&1 || { tail -5 $(TOP)/top_gds.log; exit 1; }
+
+$(TOP)/final_timing.txt $(TOP)/final.spef &: $(TOP)/final.odb flow/top_report.tcl $(TOP_SCENES)
+	$(TOP_ROUTE_ENV) $(call run_stage,flow/top_report.tcl,$(TOP)/report.log)
+
+top-route: $(TOP)/final.gds $(TOP)/final_timing.txt
+	@cat $(TOP)/final_timing.txt
+
+# Insertion delay and skew of every tree at SS, TT and FF, with the
+# partitions' registers taken from their views
+$(TOP)/clocks_final.txt: $(TOP)/final.spef flow/top_clocks.tcl flow/top_clock_lib.tcl $(TOP_ALL_VIEWS)
+	$(TOP_ROUTE_ENV) FLOW_CLOCK_STAGE=final $(call run_stage,flow/top_clocks.tcl,$(TOP)/clocks.log)
+
+top-clocks: $(TOP)/clocks_final.txt
+	@cat $<
+
+doc/images/dmp_top_routed.png: $(TOP)/final.def flow/top_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
+		openroad -exit -no_init flow/top_image.tcl > $(TOP)/image_routed.log 2>&1
+
+top-image: doc/images/dmp_top_routed.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -259,3 +383,194 @@ images: $(PART)/placed.odb $(TOP)/placed.odb
 		FLOW_PARTITION_LEF=$(PART)/dmp_part.lef openroad -exit -no_init flow/image.tcl > $(TOP)/image.log 2>&1
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Continuous integration, the README's test command
+# ----------------------------------------------------------------------------
+ci:
+	THREADS=$(THREADS) sh scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Project checks beyond sign-off
+# ----------------------------------------------------------------------------
+# Each check runs on the latest stage that a level has reached, or on the
+# stage named by PART_STAGE and TOP_STAGE, and leaves its logs in build/checks.
+.PHONY: checks checks-demo check-scan check-scan-demo check-cells check-cells-demo \
+        check-xprop check-xprop-netlist check-xprop-demo check-latency check-latency-demo \
+        check-flat-timing check-flat-timing-demo signoff signoff-run
+
+CHECKS       := $(BUILD)/checks
+CHECK_STAGES := placed clock_tree global_route final
+latest_stage  = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
+PART_STAGE   ?= $(or $(call latest_stage,$(PART)),placed)
+TOP_STAGE    ?= $(or $(call latest_stage,$(TOP)),placed)
+
+RUN_CHECK     := scripts/run_check.sh
+SHORT_CASE    := $(abspath tests/cases/short)
+RTL_MODELS    := $(wildcard tb/models/*.v)
+MEMORY_MODELS := $(wildcard tb/models/fakeram_*.v)
+PART_EXPORT    = $(CHECKS)/export/dmp_part.$(PART_STAGE)
+TOP_EXPORT     = $(CHECKS)/export/dmp_top.$(TOP_STAGE)
+CELL_MODELS   := $(CHECKS)/models/cells.v
+
+checks:
+	@status=0; \
+	for check in check-scan check-cells check-xprop check-xprop-netlist check-latency check-flat-timing; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+checks-demo:
+	@status=0; \
+	for check in check-scan-demo check-cells-demo check-xprop-demo check-latency-demo check-flat-timing-demo; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# A demonstration passes when its check fails on the faulty input.
+define expect_failure
+	@if $(1); then echo "$(2): the faulty input passed"; exit 1; fi
+	@echo "$(2): failed as it must"
+endef
+
+# Netlists and estimated parasitics are written afresh from each database.
+$(CHECKS)/export/dmp_part.%.v $(CHECKS)/export/dmp_part.%.spef: FORCE
+	@mkdir -p $(@D)
+	$(PART_ENV) CHECK_STAGE=$* CHECK_OUT=$(CHECKS)/export/dmp_part.$* \
+		$(call run_stage,scripts/export_level.tcl,$(CHECKS)/export/dmp_part.$*.log)
+
+$(CHECKS)/export/dmp_top.%.v $(CHECKS)/export/dmp_top.%.spef: FORCE
+	@mkdir -p $(@D)
+	$(TOP_ENV) CHECK_STAGE=$* CHECK_OUT=$(CHECKS)/export/dmp_top.$* \
+		$(call run_stage,scripts/export_level.tcl,$(CHECKS)/export/dmp_top.$*.log)
+
+$(CELL_MODELS): $(PART_EXPORT).v $(TOP_EXPORT).v scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --liberty $(call corner_liberty,TT,R) --out $@ $(PART_EXPORT).v $(TOP_EXPORT).v
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+SCAN_PART = python3 scripts/scan_shift.py --level dmp_part --stage $(PART_STAGE) --top scan_shift_part_tb \
+            --chains 8 --record $(PART)/scan_chains.txt --netlist $(PART_EXPORT).v \
+            --sources tb/checks/scan_shift_part_tb.sv tb/checks/scan_shift_driver.sv $(CELL_MODELS) \
+            --simulator tools/simulate.sh
+SCAN_TOP  = python3 scripts/scan_shift.py --level dmp_top --stage $(TOP_STAGE) --top scan_shift_top_tb \
+            --chains 40 --record $(TOP)/scan_chains.txt --partition-record $(PART)/scan_chains.txt --partitions 4 \
+            --netlist $(TOP_EXPORT).v \
+            --sources $(PART_EXPORT).v tb/checks/scan_shift_top_tb.sv tb/checks/scan_shift_driver.sv \
+            $(CELL_MODELS) $(MEMORY_MODELS) --simulator tools/simulate.sh
+
+check-scan: $(CELL_MODELS)
+	@status=0; \
+	THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/scan/dmp_part.log scan_shift $(SCAN_PART) --out $(CHECKS)/scan/dmp_part || status=1; \
+	THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/scan/dmp_top.log scan_shift $(SCAN_TOP) --out $(CHECKS)/scan/dmp_top || status=1; \
+	exit $$status
+
+# Chain 3 of the partition loses one flip-flop from its middle.
+check-scan-demo: $(CELL_MODELS)
+	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/scan/demo.log scan_shift \
+		$(SCAN_PART) --out $(CHECKS)/scan/demo --break-chain 3,check-scan-demo)
+
+# ----------------------------------------------------------------------------
+# Hold-fix area, SLVT share and utilization
+# ----------------------------------------------------------------------------
+check-cells:
+	@status=0; \
+	CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) \
+		$(RUN_CHECK) $(CHECKS)/cells/dmp_part.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
+	CHECK_LEVEL=dmp_top CHECK_STAGE=$(TOP_STAGE) CHECK_BUILD=$(TOP) \
+		$(RUN_CHECK) $(CHECKS)/cells/dmp_top.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
+	exit $$status
+
+# A copy of the placed partition with every register padded to 200 ps of hold slack
+check-cells-demo:
+	$(PART_ENV) CHECK_STAGE=placed CHECK_OUT=$(CHECKS)/cells/demo \
+		$(call run_stage,scripts/hold_padding.tcl,$(CHECKS)/cells/demo_padding.log)
+	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=padded CHECK_BUILD=$(CHECKS)/cells/demo \
+		$(RUN_CHECK) $(CHECKS)/cells/demo.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo)
+
+# ----------------------------------------------------------------------------
+# Four-state run from reset, and latency of one RE at a time
+# ----------------------------------------------------------------------------
+# $(call bench_list,FOLDER,SOURCES) writes the file list of a testbench.
+bench_list = mkdir -p $(1) && printf '%s\n' $(abspath $(2)) > $(1)/files.f
+XPROP_BENCH   := tb/checks/case_source.sv tb/checks/xprop_top_tb.sv
+LATENCY_BENCH := tb/checks/case_source.sv tb/checks/latency_top_tb.sv
+
+check-xprop:
+	@$(call bench_list,$(CHECKS)/xprop/rtl,$(RTL) $(RTL_MODELS) $(XPROP_BENCH))
+	@THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/xprop/rtl/sim.log xprop \
+		tools/simulate.sh $(CHECKS)/xprop/rtl xprop_top_tb $(CHECKS)/xprop/rtl/files.f \
+		+case=$(SHORT_CASE) +symbols=2 +level=rtl
+
+check-xprop-netlist: $(CELL_MODELS)
+	@$(call bench_list,$(CHECKS)/xprop/netlist,$(TOP_EXPORT).v $(PART_EXPORT).v $(CELL_MODELS) $(MEMORY_MODELS) $(XPROP_BENCH))
+	@THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/xprop/netlist/sim.log xprop \
+		tools/simulate.sh $(CHECKS)/xprop/netlist xprop_top_tb $(CHECKS)/xprop/netlist/files.f \
+		+case=$(SHORT_CASE) +symbols=2 +level=$(TOP_STAGE)-netlist
+
+# fh_tvalid of a copy of the RTL loses its reset
+check-xprop-demo:
+	python3 scripts/rtl_fault.py --fault missing-reset --rtl rtl --out $(CHECKS)/xprop/demo/rtl
+	@$(call bench_list,$(CHECKS)/xprop/demo,$(RTL_MODELS) $(XPROP_BENCH)) && ls $(abspath $(CHECKS))/xprop/demo/rtl/*.v >> $(CHECKS)/xprop/demo/files.f
+	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/xprop/demo/sim.log xprop \
+		tools/simulate.sh $(CHECKS)/xprop/demo xprop_top_tb $(CHECKS)/xprop/demo/files.f \
+		+case=$(SHORT_CASE) +symbols=2 +level=rtl-missing-reset,check-xprop-demo)
+
+check-latency:
+	@$(call bench_list,$(CHECKS)/latency/rtl,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH))
+	@THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/latency/rtl/sim.log latency \
+		tools/simulate.sh $(CHECKS)/latency/rtl latency_top_tb $(CHECKS)/latency/rtl/files.f +case=$(SHORT_CASE)
+
+# A copy of the RTL with 12 register stages in front of the packetizer
+check-latency-demo:
+	python3 scripts/rtl_fault.py --fault late-llr --rtl rtl --out $(CHECKS)/latency/demo/rtl
+	@$(call bench_list,$(CHECKS)/latency/demo,$(RTL_MODELS) $(LATENCY_BENCH)) && ls $(abspath $(CHECKS))/latency/demo/rtl/*.v >> $(CHECKS)/latency/demo/files.f
+	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/latency/demo/sim.log latency \
+		tools/simulate.sh $(CHECKS)/latency/demo latency_top_tb $(CHECKS)/latency/demo/files.f \
+		+case=$(SHORT_CASE),check-latency-demo)
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+# Extracted parasitics where the flow wrote them, else the estimate written
+# with the netlist. Clocks are ideal until the top has its tree.
+PART_SPEF ?= $(or $(wildcard $(PART)/$(PART_STAGE).spef),$(PART_EXPORT).spef)
+TOP_SPEF  ?= $(or $(wildcard $(TOP)/$(TOP_STAGE).spef),$(TOP_EXPORT).spef)
+parasitics = $(if $(filter $(CHECKS)/%,$(1)),estimated,extracted)
+FLAT_CLOCKS = $(if $(filter placed,$(TOP_STAGE)),ideal,propagated)
+FLAT_ENV    = FLAT_STAGE=$(TOP_STAGE) FLAT_PLATFORM=$(PLATFORM) FLAT_OUT=$(CHECKS)/flat/$(TOP_STAGE) \
+              FLAT_TOP_NETLIST=$(TOP_EXPORT).v FLAT_PART_NETLIST=$(PART_EXPORT).v \
+              FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PROPAGATED=$(if $(filter propagated,$(FLAT_CLOCKS)),1,0) \
+              FLAT_NOTE='$(FLAT_CLOCKS) clocks, parasitics $(call parasitics,$(PART_SPEF)) in the partition \
+              ($(PART_STAGE)) and $(call parasitics,$(TOP_SPEF)) at the top ($(TOP_STAGE))'
+
+check-flat-timing: $(PART_EXPORT).v $(TOP_EXPORT).v
+	@status=0; \
+	for mode in func shift; do \
+		$(FLAT_ENV) FLAT_PART_SPEF=$(PART_SPEF) FLAT_MODE=$$mode \
+			$(RUN_CHECK) $(CHECKS)/flat/$(TOP_STAGE)/$$mode.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The partitions' parasitics are missing.
+check-flat-timing-demo: $(PART_EXPORT).v $(TOP_EXPORT).v
+	$(call expect_failure,$(FLAT_ENV) FLAT_PART_SPEF=$(CHECKS)/flat/missing.spef FLAT_MODE=func \
+		$(RUN_CHECK) $(CHECKS)/flat/demo.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl,check-flat-timing-demo)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels are rebuilt from nothing to GDS, then judged by the sign-off
+# command and the project's own checks. Every part runs even after a failure.
+signoff:
+	rm -rf $(PART) $(TOP) $(CHECKS)
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
+	@status=0; \
+	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) || status=1; \
+	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
+	exit $$status

@@ -6,3 +6,7 @@ T1,dmp_top,placed,-634.5,-8617.5,-8.2,not recorded,not routed,not recorded,runs/
 T2,dmp_top,placed,-44.1,-3066.9,-8.2,0.0994,not routed,8656,runs/T2.rst
 T3,dmp_top,placed,0.0,0.0,-8.2,0.0987,not routed,8327,runs/T3.rst
 T4,dmp_top,placed,0.0,0.0,-8.2,0.0983,not routed,5932,runs/T4.rst
+R1,dmp_part,routed,0.0,0.0,-21.6,0,0,4859,runs/R1.rst
+R2,dmp_part,routed,0.0,0.0,-20.9,0,0,4829,runs/R2.rst
+R3,dmp_part,routed,0.0,0.0,-16.6,0,0,4848,runs/R3.rst
+R4,dmp_part,routed,0.0,0.0,4.7,0,0,4851,runs/R4.rst
