@@ -1,0 +1,118 @@
+# ============================================================================
+# cell_mix.tcl
+# Hold-fix area, SLVT share and utilization of a level
+# ============================================================================
+
+set level $::env(CHECK_LEVEL)
+set stage $::env(CHECK_STAGE)
+set database $::env(CHECK_BUILD)/$stage.odb
+set label "$level $stage"
+
+if {![file exists $database]} {
+    puts "FAIL hold_cells $label: cannot run: no database $database"
+    exit 1
+}
+read_db $database
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+if {$level eq "dmp_part"} {
+    set hold_limit 8.0
+} else {
+    set hold_limit 10.0
+}
+set slvt_limit       32.0
+set utilization_low  55.0
+set utilization_high 62.0
+
+# ----------------------------------------------------------------------------
+# Cell census
+# ----------------------------------------------------------------------------
+# The flow renames the cells of each hold repair hold_fix_<stage>_<n>, and a
+# repair that is not renamed leaves them as hold<n>. Taps, fill and decaps
+# carry no logic and count neither as cells nor in the logic area, but taps
+# do fill sites and count in the utilization.
+set cells      0
+set cell_area  0.0
+set site_area  0.0
+set hold_cells 0
+set hold_area  0.0
+set slvt_cells 0
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[regexp {^(FILLER|DECAP)} $name] || [$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set site_area [expr {$site_area + $area}]
+    if {[regexp {^TAPCELL} $name] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold([0-9]+|_fix_.+)$} [$inst getName]]} {
+        incr hold_cells
+        set hold_area [expr {$hold_area + $area}]
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt_cells
+    }
+}
+
+if {$cells == 0} {
+    puts "FAIL hold_cells $label: cannot run: no standard cell in $database"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+set failed 0
+
+proc verdict {pass text} {
+    global failed
+    if {$pass} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        set failed 1
+    }
+}
+
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+verdict [expr {$hold_share < $hold_limit}] [format "hold_cells %s: %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells (limit %.0f%%)" \
+    $label $hold_cells $hold_area $hold_share $cell_area $hold_limit]
+
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+verdict [expr {$slvt_share <= $slvt_limit}] [format "slvt_share %s: %d of %d cells, %.1f%% (limit %.0f%%)" \
+    $label $slvt_cells $cells $slvt_share $slvt_limit]
+
+# Utilization counts the core less the blocks and macros inside it.
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+set blocked 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set blocked [expr {$blocked + double([$box getDX]) * [$box getDY] / $micron / $micron}]
+    }
+}
+set utilization [expr {100.0 * $site_area / ($core_area - $blocked)}]
+set text [format "utilization %s: %.1f%% of %.1f um2 of free core" $label $utilization [expr {$core_area - $blocked}]]
+if {$level eq "dmp_part"} {
+    verdict [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+        [format "%s (band %.0f to %.0f%%)" $text $utilization_low $utilization_high]
+} else {
+    puts "NOTE $text (no band at the top)"
+}
+
+exit $failed
