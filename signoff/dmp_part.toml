@@ -86,6 +86,15 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 # ----------------------------------------------------------------------------
+# Macros of the top's testbench, which exercises the partition where it stands
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 [[inserted]]
