@@ -108,11 +108,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the chains are stitched after global placement, so the synthesized netlist reads no scan input"
-
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -142,6 +137,11 @@ reason = "four-phase flush handshake between the write and read sides"
 scheme = "synchroniser"
 from = ["u_ring_node.access_req", "u_ring_node.access_ack", "u_ring_node.u_core_reset.sync_q*"]
 reason = "ring node request and acknowledge, four-phase, and the core domain's running state seen from ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["part_id_q"]
+reason = "the partition number is a strap, registered in core_clk and synchronized into ring_clk for the ID register"
 
 [[crossing]]
 scheme = "qualified"
