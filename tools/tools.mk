@@ -35,6 +35,10 @@ run_stage = $(PLACE_ROUTE) $(1) > $(2) 2>&1 || { grep -E 'ERROR|Error' $(2) | ta
 # muxes stay single, as in their wrapper, rather than copied per branch.
 CLOCK_TREE_OPTIONS := -max_skew 40 -no_gate_clones
 
+# The top's designed trunk already bounds its skew, and a skew bound on the
+# tap trees cost hold buffers for no gain, so the top keeps only the second.
+TOP_CLOCK_TREE_OPTIONS := -no_gate_clones
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
