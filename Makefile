@@ -262,10 +262,15 @@ TOP_CELL_LEF  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef $(abspath $(PART)/dmp_part.lef)
 TOP_CELL_GDS  := $(foreach vt,$(TOP_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART)/final.gds
 
+# The top's tap trees take their own options, since a skew bound there lets
+# the tree builder spread the top's registers further.
+TOP_CLOCK_TREE_OPTIONS ?= $(CLOCK_TREE_OPTIONS)
+
+$(TOP)/trees.stamp: STAMP_SETTINGS = $(TOP_CLOCK_TREE_OPTIONS)
 $(TOP)/trees.stamp: $(TOP)/placed.odb $(TOP_ALL_VIEWS) flow/top_cts.tcl flow/top_clock_lib.tcl $(TOP_SCENES) FORCE
 	$(stamp)
 $(TOP)/trees.odb: $(TOP)/trees.stamp
-	$(TOP_ROUTE_ENV) $(call run_stage,flow/top_cts.tcl,$(TOP)/cts.log)
+	$(TOP_ROUTE_ENV) FLOW_CLOCK_TREE_OPTIONS='$(TOP_CLOCK_TREE_OPTIONS)' $(call run_stage,flow/top_cts.tcl,$(TOP)/cts.log)
 
 $(TOP)/clock_tree.stamp: $(TOP)/trees.odb flow/top_repair.tcl $(TOP_SCENES) FORCE
 	$(stamp)

@@ -39,9 +39,10 @@ proc loads_on_pin {inst pin master_name} {
     return $found
 }
 
+# place_macro moves a macro onto the routing tracks, so that the router
+# finds a way into every pin of the SRAMs and partitions.
 proc place_fixed {inst x y orient} {
-    $inst setOrient $orient
-    $inst setLocation [um $x] [um $y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -73,7 +74,6 @@ if {$rows % 2} {
 }
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space 1.08
 source $platform/openRoad/make_tracks.tcl
-align_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 set die [$block getDieArea]

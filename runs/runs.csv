@@ -10,3 +10,7 @@ R1,dmp_part,routed,0.0,0.0,-21.6,0,0,4859,runs/R1.rst
 R2,dmp_part,routed,0.0,0.0,-20.9,0,0,4829,runs/R2.rst
 R3,dmp_part,routed,0.0,0.0,-16.6,0,0,4848,runs/R3.rst
 R4,dmp_part,routed,0.0,0.0,4.7,0,0,4851,runs/R4.rst
+T5,dmp_top,routed,-56.4,-212.3,-53.8,0,0,5996,runs/T5.rst
+T6,dmp_top,routed,-188.7,-421.2,-5.9,0,0,6032,runs/T6.rst
+T7,dmp_top,routed,-195.7,-461.2,-2.4,0,0,6129,runs/T7.rst
+T8,dmp_top,routed,-175.7,-216.9,10.5,0,0,6149,runs/T8.rst

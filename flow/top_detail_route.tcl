@@ -1,0 +1,70 @@
+# ============================================================================
+# top_detail_route.tcl
+# Top detailed routes, fill and the final database
+# ============================================================================
+
+set from_stage global_route
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/top_load.tcl
+
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DFFHQN* DFFLQN* DLL* DHL*}
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
+
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+# ----------------------------------------------------------------------------
+# Hold on extracted wires
+# ----------------------------------------------------------------------------
+# A few port paths that meet hold on global routes miss it by up to 10 ps
+# once routed. They are repaired on extracted wires, and the router then
+# mends the nets that changed and the patches that extraction drops.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/routed.spef
+read_spef $build/routed.spef
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 2.0 -allow_setup_violations
+detailed_placement
+global_route -end_incremental
+
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst rename "hold_fix_routed_$added"
+        incr added
+    }
+}
+puts "detail_route: $added hold-fix cells added on extracted wires"
+
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only, because decap cells placed beside finished wires can
+# break their spacing.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
