@@ -39,6 +39,12 @@ CLOCK_TREE_OPTIONS := -max_skew 40 -no_gate_clones
 # tap trees cost hold buffers for no gain, so the top keeps only the second.
 TOP_CLOCK_TREE_OPTIONS := -no_gate_clones
 
+# Options and hooks that only this router has. Case analysis hides scan_en
+# from repair, so its port is named to get a buffer tree, and the floorplan
+# aligns the platform's tracks to its sites.
+PORT_REPAIR_OPTIONS  := -case_ports
+FLOORPLAN_TRACK_HOOK := tools/hooks/floorplan_tracks.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
