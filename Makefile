@@ -46,7 +46,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS)
+FLOW_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_PORT_REPAIR_OPTIONS='$(PORT_REPAIR_OPTIONS)' \
+           FLOW_TRACK_HOOK='$(FLOORPLAN_TRACK_HOOK)'
 LOAD     := flow/load.tcl flow/settings.tcl
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,8 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 estimate_parasitics -placement
 # scan_en is held by case analysis in both modes, so its port is named here
 # to get a buffer tree like any other high fanout net.
-repair_design -case_ports
+set port_repair_options [expr {[info exists ::env(FLOW_PORT_REPAIR_OPTIONS)] ? $::env(FLOW_PORT_REPAIR_OPTIONS) : {}}]
+repair_design {*}$port_repair_options
 repair_timing -setup
 
 detailed_placement

@@ -49,7 +49,9 @@ puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, core %d rows x %d
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+if {[info exists ::env(FLOW_TRACK_HOOK)] && $::env(FLOW_TRACK_HOOK) ne ""} {
+    source $::env(FLOW_TRACK_HOOK)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
