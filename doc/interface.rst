@@ -550,6 +550,18 @@ The equalizer reads the three weight words of a bundle for every RE. A write
 from the weight calculation that meets such a read waits one cycle, because
 the equalizer's pipeline cannot stall.
 
+8.5 Equalizer and LLR unit
+--------------------------
+
+The equalizer and the LLR unit work on one component (the real or imaginary
+part of one layer) per cycle, four cycles per RE, behind a four-entry input
+queue that never stalls. REs arrive at most two per data command, in two
+consecutive cycles, and data commands are at least ceil(32 / MF_LANES)
+cycles apart, so the queue never holds more than three entries. The
+equalizer reads a bundle's weights when it starts an RE, up to 7 cycles
+after the RE arrived, and a bundle's new weights are written at least 48
+cycles after its last data RE of the symbol before.
+
 9 Register ring
 ===============
 

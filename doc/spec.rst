@@ -308,4 +308,52 @@ Throughput               92 M RE/s                              114 on the workl
 11 Measured sizes
 =================
 
-This section is filled from the runs recorded in runs/.
+11.1 Cell counts and lanes
+--------------------------
+
+The partition's cell count at synthesis is given for each lane count in the
+following table (run P1, on the RTL of that run). Two lanes come nearest the
+planned 24,000 cells, so MF_LANES is 2. On the RTL of run P3 the partition
+has 23,902 cells and 7,001 registers.
+
+==========  ======
+MF_LANES    Cells
+==========  ======
+1           21,054
+2           24,153
+3           27,490
+==========  ======
+
+The top synthesizes to 29,525 cells and 7,426 registers (run T4), against
+the 18,000 of the plan. The plan left out the 16-entry allocation table with
+its record queues (about 2,200 registers in dmp_sched), the input queues of
+the equalizer and the weight calculation, and the logic of the two
+asynchronous FIFOs. No function was added or removed to approach the plan,
+so the planned size of the top is corrected to 30,000 cells, and that of the
+whole block to 126,000.
+
+11.2 Outlines
+-------------
+
+The outlines come from the placed designs and are given in the following
+table. The partition's core was sized from its synthesized area, grown for
+scan flops, at 58% utilization.
+
+==========  ================  ===========  ==================  ==============
+Level       Die (um)          Die (um2)    Utilization placed  Routed
+==========  ================  ===========  ==================  ==============
+dmp_part    113.6 x 71.3      8,098.5      59.9% (P3)          63.0% (SP1)
+dmp_top     520.5 x 259.7     135,174      43.1% (T4)          see runs/T8
+==========  ================  ===========  ==================  ==============
+
+11.3 Latency
+------------
+
+The latency from an RE's last antenna word at a partition's FIFO output to
+its LLRs at the packetizer input was measured in the top RTL with the short
+case (``make check-latency``): 29 cycles for the first RE of a group and 33
+for the second, against 40. The partition takes 15 cycles of it, against the
+plan's 8, because every command's window opens 8 cycles after it arrives so
+that the estimate read is always hidden. The equalizer and the LLR unit
+work one component per cycle, four cycles per RE, so the second RE of a
+group waits behind the first.

@@ -118,14 +118,40 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "reserved bits of the descriptor beats, which the interface specification says are ignored"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fh_rst_n", "ring_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+to = ["u_part*.core_rst_n", "u_part*.ring_rst_n", "u_part*.rx_rst_n"]
 modes = ["func"]
-reason = "each raw reset enters only two-stage reset synchronizers, at the top or inside the partitions, in its own domain and as a copy in each domain that shares a FIFO or handshake with it"
+reason = "each partition holds the reset synchronizers of its own domains, whose structure the partition's sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are selected only while scan_en is 1, which mode func never has"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "partition scan outputs are held low by scan_en in func"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fh_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters only two-stage reset synchronizers at the top, in its own domain and as a copy in each domain that shares a FIFO or handshake with it; the rx resets reach only the partitions"
 
 [[crossing]]
 scheme = "other"
