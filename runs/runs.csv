@@ -14,3 +14,4 @@ T5,dmp_top,routed,-56.4,-212.3,-53.8,0,0,5996,runs/T5.rst
 T6,dmp_top,routed,-188.7,-421.2,-5.9,0,0,6032,runs/T6.rst
 T7,dmp_top,routed,-195.7,-461.2,-2.4,0,0,6129,runs/T7.rst
 T8,dmp_top,routed,-175.7,-216.9,10.5,0,0,6149,runs/T8.rst
+T9,dmp_top,routed,0.0,0.0,10.0,12 tracks (global),0,6168,runs/T9.rst
