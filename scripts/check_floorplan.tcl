@@ -192,7 +192,14 @@ if {$level eq "dmp_part"} {
         verdict [expr {[$inst getOrient] eq "R0"}] "orientation [$inst getName]" [$inst getOrient]
     }
     verdict [expr {[llength $gaps] == 3 && [tcl::mathfunc::max {*}$gaps] <= 12.0}] channels "$gaps um, at most 12"
-    verdict [expr {[lsort -unique $north] eq [format %.2f $north_strip]}] "north strip" "$north um below the north edge"
+    # Macros are placed onto the routing tracks, so positions may move by up
+    # to one row height (0.27 um) from the planned figure.
+    set snap 0.27
+    set north_ok [expr {[llength [lsort -unique $north]] == 1}]
+    foreach value $north {
+        if {abs($value - $north_strip) > $snap} { set north_ok 0 }
+    }
+    verdict $north_ok "north strip" "$north um below the north edge, planned $north_strip"
 
     # Estimate macros: three below each partition, 8 um down, R0 or MY
     foreach entry $row {
@@ -201,11 +208,11 @@ if {$level eq "dmp_part"} {
         foreach memory $estimates {
             set box [$memory getBBox]
             if {[um [$box xMin]] >= $x0 - 0.01 && [um [$box xMax]] <= $x1 + 0.01 &&
-                abs($y0 - [um [$box yMax]] - $macro_gap) < 0.01} {
+                abs($y0 - [um [$box yMax]] - $macro_gap) <= $snap} {
                 incr below
             }
         }
-        verdict [expr {$below == 3}] "estimate macros of [$inst getName]" "$below of 3 stand $macro_gap um below it"
+        verdict [expr {$below == 3}] "estimate macros of [$inst getName]" "$below of 3 stand $macro_gap um below it, within $snap um"
     }
     foreach memory [concat $estimates $weights] {
         verdict [expr {[$memory getOrient] in {R0 MY}}] "orientation [$memory getName]" [$memory getOrient]
