@@ -15,3 +15,5 @@ T6,dmp_top,routed,-188.7,-421.2,-5.9,0,0,6032,runs/T6.rst
 T7,dmp_top,routed,-195.7,-461.2,-2.4,0,0,6129,runs/T7.rst
 T8,dmp_top,routed,-175.7,-216.9,10.5,0,0,6149,runs/T8.rst
 T9,dmp_top,routed,0.0,0.0,10.0,12 tracks (global),0,6168,runs/T9.rst
+ST1,dmp_top,sign-off (partial record),see T9,see T9,see T9,see T9,DRC pass,6168,runs/ST1.rst
+SP1,dmp_part,sign-off,+3.3,0,+4.7,0,DRC pass,4851,runs/SP1.rst
