@@ -53,7 +53,7 @@ LOAD     := flow/load.tcl flow/settings.tcl
 # ----------------------------------------------------------------------------
 # Partition: synthesis
 # ----------------------------------------------------------------------------
-$(PART)/synth.stamp: STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(PART)/synth.stamp: $(RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
@@ -73,10 +73,14 @@ part-synth: $(PART)/synth.v
 # ----------------------------------------------------------------------------
 # Partition: floorplan to placement
 # ----------------------------------------------------------------------------
+# Frozen partition core, width and height in um (58% of the scan netlist's
+# cell area at the freeze)
+PART_CORE ?= 111.45 69.11
+
 PART_ENV = $(FLOW_ENV) FLOW_VTS='$(PART_VTS)' FLOW_LEVEL=dmp_part FLOW_BUILD=$(PART) FLOW_NETLIST=$(PART)/synth.v \
            $(if $(PART_CORE),FLOW_CORE_SIZE='$(PART_CORE)')
 
-$(PART)/floorplan.stamp: STAMP_SETTINGS = $(PART_CORE) $(PART_VTS)
+$(PART)/floorplan.stamp: private STAMP_SETTINGS = $(PART_CORE) $(PART_VTS)
 $(PART)/floorplan.stamp: $(PART)/synth.v flow/part_floorplan.tcl constraints/dmp_part.func.sdc $(LOAD) FORCE
 	$(stamp)
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
@@ -124,7 +128,7 @@ PART_CELL_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 PART_CELL_GDS := $(foreach vt,$(PART_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PART_SCENES   := flow/scenes.tcl constraints/dmp_part.func.sdc constraints/dmp_part.shift.sdc
 
-$(PART)/clock_tree.stamp: STAMP_SETTINGS = $(CLOCK_TREE_OPTIONS)
+$(PART)/clock_tree.stamp: private STAMP_SETTINGS = $(CLOCK_TREE_OPTIONS)
 $(PART)/clock_tree.stamp: $(PART)/placed.odb flow/clock_tree.tcl $(PART_SCENES) $(LOAD) FORCE
 	$(stamp)
 $(PART)/clock_tree.odb: $(PART)/clock_tree.stamp
@@ -189,7 +193,7 @@ part-views: $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib
 # ----------------------------------------------------------------------------
 # Top: synthesis
 # ----------------------------------------------------------------------------
-$(TOP)/synth.stamp: STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(TOP)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(TOP)/synth.stamp: $(RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
@@ -213,7 +217,7 @@ TOP_ENV = $(FLOW_ENV) FLOW_VTS='$(TOP_VTS)' FLOW_LEVEL=dmp_top FLOW_BUILD=$(TOP)
           FLOW_PARTITION_LEF=$(PART)/dmp_part.lef FLOW_PARTITION_LIB_SS=$(PART)/dmp_part_SS.lib
 TOP_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib
 
-$(TOP)/floorplan.stamp: STAMP_SETTINGS = $(TOP_VTS)
+$(TOP)/floorplan.stamp: private STAMP_SETTINGS = $(TOP_VTS)
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_VIEWS) flow/top_floorplan.tcl constraints/dmp_top.func.sdc $(LOAD) FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -267,7 +271,7 @@ TOP_CELL_GDS  := $(foreach vt,$(TOP_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 # the tree builder spread the top's registers further.
 TOP_CLOCK_TREE_OPTIONS ?= $(CLOCK_TREE_OPTIONS)
 
-$(TOP)/trees.stamp: STAMP_SETTINGS = $(TOP_CLOCK_TREE_OPTIONS)
+$(TOP)/trees.stamp: private STAMP_SETTINGS = $(TOP_CLOCK_TREE_OPTIONS)
 $(TOP)/trees.stamp: $(TOP)/placed.odb $(TOP_ALL_VIEWS) flow/top_cts.tcl flow/top_clock_lib.tcl $(TOP_SCENES) FORCE
 	$(stamp)
 $(TOP)/trees.odb: $(TOP)/trees.stamp
@@ -358,7 +362,7 @@ ci-flow: $(CI)/layout.ok
 PART_DESIGN ?= designs/dmp_part.json
 TOP_DESIGN  ?= design.json
 
-early: $(PART)/placed.odb $(TOP)/placed.odb
+early: $(PART)/placed.odb $(TOP)/placed.odb part-views
 	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) \
 		--early $(PART)/placed.def --out $(PART)/signoff_early
 	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) \

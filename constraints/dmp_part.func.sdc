@@ -21,7 +21,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls held off, so the rx and ring trees run from their own pins
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# The timing views leave scan_en free, so that they carry the arcs of the
+# scan outputs, which the top times in shift.
+if {![info exists ::abstract_views] || !$::abstract_views} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates

@@ -46,9 +46,13 @@ set data_inputs [get_ports {rx_data[*] rx_valid rx_first part_id[*] sched_* est_
 set_input_delay {*}$outside -max 2000.0 $data_inputs
 set_input_delay {*}$outside -min 0.0    $data_inputs
 
+# At the top, the reset ports are timed from the top's mean clock arrival,
+# which in flat timing at FF came 44 ps before the clock of a partition's
+# reset synchronizer. Removal is therefore held here from 50 ps before the
+# partition's own mean arrival.
 set resets [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 set_input_delay {*}$outside -max 2000.0 $resets
-set_input_delay {*}$outside -min 0.0    $resets
+set_input_delay {*}$outside -min -50.0  $resets
 
 set_output_delay {*}$outside -max 2000.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0    [all_outputs]

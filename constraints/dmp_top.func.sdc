@@ -27,6 +27,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Each partition gates its scan outputs with scan_en, so they rest at 0 here.
+# Its timing view leaves scan_en free to keep their arcs for shift. The
+# testbench checks scan_out at 0 on the final netlist in every func run.
+set_case_analysis 0 [get_pins {u_part*/scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------

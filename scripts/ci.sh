@@ -44,6 +44,10 @@ step unit_vectors    sh tools/unit_v.sh
 step signoff_part    signoff run signoff/dmp_part.toml --only lock,design,bench,mutants --out build/ci/signoff_part
 step signoff_top     signoff run signoff/dmp_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
 
+# The top is placed on views of the placed partition, so that CI routes
+# nothing.
+export PART_VIEW_STAGE=placed
+
 # Partition through global placement, its checks and the equivalence proof
 step flow            make THREADS="$THREADS" ci-flow
 step floorplan       make THREADS="$THREADS" check-floorplan
