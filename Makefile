@@ -485,20 +485,25 @@ check-scan-demo: $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 # Hold-fix area, SLVT share and utilization
 # ----------------------------------------------------------------------------
-check-cells:
+check-cells: $(PART)/scan_swap.odb
 	@status=0; \
+	CHECK_LEVEL=dmp_part CHECK_STAGE=scan_swap CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
+		$(RUN_CHECK) $(CHECKS)/cells/dmp_part_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) \
 		$(RUN_CHECK) $(CHECKS)/cells/dmp_part.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	CHECK_LEVEL=dmp_top CHECK_STAGE=$(TOP_STAGE) CHECK_BUILD=$(TOP) \
 		$(RUN_CHECK) $(CHECKS)/cells/dmp_top.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	exit $$status
 
-# A copy of the placed partition with every register padded to 200 ps of hold slack
+# A copy of the placed partition with every register padded to 200 ps of hold
+# slack, and the outline judged on the netlist before its scan flops
 check-cells-demo:
 	$(PART_ENV) CHECK_STAGE=placed CHECK_OUT=$(CHECKS)/cells/demo \
 		$(call run_stage,scripts/hold_padding.tcl,$(CHECKS)/cells/demo_padding.log)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=padded CHECK_BUILD=$(CHECKS)/cells/demo \
 		$(RUN_CHECK) $(CHECKS)/cells/demo.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo)
+	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=floorplan CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
+		$(RUN_CHECK) $(CHECKS)/cells/demo_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo outline)
 
 # ----------------------------------------------------------------------------
 # Four-state run from reset, and latency of one RE at a time

@@ -25,9 +25,9 @@ if {$level eq "dmp_part"} {
 } else {
     set hold_limit 10.0
 }
-set slvt_limit       32.0
-set utilization_low  55.0
-set utilization_high 62.0
+set slvt_limit     32.0
+set outline_target 58.0
+set outline_band   1.0
 
 # ----------------------------------------------------------------------------
 # Cell census
@@ -96,7 +96,10 @@ set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 verdict [expr {$slvt_share <= $slvt_limit}] [format "slvt_share %s: %d of %d cells, %.1f%% (limit %.0f%%)" \
     $label $slvt_cells $cells $slvt_share $slvt_limit]
 
-# Utilization counts the core less the blocks and macros inside it.
+# Utilization counts the core less the blocks and macros inside it. The
+# partition's outline is judged on the scan netlist before placement
+# (CHECK_OUTLINE), as the flow sizes it. Taps, repair, the trees and hold
+# cells come later, and their figure is reported only.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 set blocked 0.0
@@ -106,13 +109,15 @@ foreach inst [$block getInsts] {
         set blocked [expr {$blocked + double([$box getDX]) * [$box getDY] / $micron / $micron}]
     }
 }
-set utilization [expr {100.0 * $site_area / ($core_area - $blocked)}]
-set text [format "utilization %s: %.1f%% of %.1f um2 of free core" $label $utilization [expr {$core_area - $blocked}]]
-if {$level eq "dmp_part"} {
-    verdict [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
-        [format "%s (band %.0f to %.0f%%)" $text $utilization_low $utilization_high]
+set free_core [expr {$core_area - $blocked}]
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE)} {
+    set utilization [expr {100.0 * $cell_area / $free_core}]
+    verdict [expr {abs($utilization - $outline_target) <= $outline_band}] \
+        [format "utilization %s: cells %.1f%% of %.1f um2 of core (outline target %.0f%% within %.0f point)" \
+        $label $utilization $free_core $outline_target $outline_band]
 } else {
-    puts "NOTE $text (no band at the top)"
+    set utilization [expr {100.0 * $site_area / $free_core}]
+    puts [format "NOTE utilization %s: %.1f%% of %.1f um2 of free core, taps included" $label $utilization $free_core]
 }
 
 exit $failed
