@@ -212,8 +212,8 @@ derate and every figure that rests on them is an estimate.
 7.1 Partition
 -------------
 
-The partition is a rectangle at about 58% utilization that routes signals on
-M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps, and its supply
+The partition is a rectangle at 58% utilization, counted as the scan
+netlist's cell area over the core, and routes signals on M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps, and its supply
 pins are on M6. The ingress FIFO lies along the north edge under the sample
 pins, the estimator and the matched-filter lanes in the middle, and the port
 registers along the south edge under their pins. The ring pins are on the west
@@ -239,8 +239,7 @@ configuration lists. Static IR drop is shared as 1% in the partition and 2% at
 the top. For IR analysis each fakeram_256x128 draws 1.6 mW and each
 fakeram_256x64 0.9 mW.
 
-The outlines are derived from the placed design in section 11 and are fixed
-at RTL freeze.
+The outlines are given in section 11.2 and were fixed at RTL freeze.
 
 8 Clock distribution and boundary timing
 ========================================
@@ -335,16 +334,22 @@ whole block to 126,000.
 11.2 Outlines
 -------------
 
-The outlines come from the placed designs and are given in the following
-table. The partition's core was sized from its synthesized area, grown for
-scan flops, at 58% utilization.
+The RTL was frozen with the outlines below. The partition's core was sized
+from its synthesized cell area, grown for scan flops, at 58% utilization,
+and is fixed in the Makefile (PART_CORE), so a later netlist keeps the
+outline. The top is derived from the partition's outline, the macros and
+the channels, as section 7.2 gives. Taps and timing repair bring the
+partition to 59.9% after placement, and the clock trees and hold cells to
+63.4% after routing.
 
-==========  ================  ===========  ==================  ==============
-Level       Die (um)          Die (um2)    Utilization placed  Routed
-==========  ================  ===========  ==================  ==============
-dmp_part    113.6 x 71.3      8,098.5      59.9% (P3)          63.0% (SP1)
-dmp_top     520.5 x 259.7     135,174      43.1% (T4)          see runs/T8
-==========  ================  ===========  ==================  ==============
+The outlines are given in the following table.
+
+==========  ==================  ================  ===========  ================
+Level       Core (um)           Die (um)          Die (um2)    Utilization
+==========  ==================  ================  ===========  ================
+dmp_part    111.456 x 69.12     113.616 x 71.28   8,098.5      58.0% (R5)
+dmp_top     518.2 x 257.6       520.45 x 259.74   135,182      not applicable
+==========  ==================  ================  ===========  ================
 
 11.3 Latency
 ------------

@@ -17,3 +17,5 @@ T8,dmp_top,routed,-175.7,-216.9,10.5,0,0,6149,runs/T8.rst
 T9,dmp_top,routed,0.0,0.0,10.0,12 tracks (global),0,6168,runs/T9.rst
 ST1,dmp_top,sign-off (partial record),see T9,see T9,see T9,see T9,DRC pass,6168,runs/ST1.rst
 SP1,dmp_part,sign-off,+3.3,0,+4.7,0,DRC pass,4851,runs/SP1.rst
+R5,dmp_part,routed,0.0,0.0,4.1,1 track (global),0,4853,runs/R5.rst
+SP2,dmp_part,sign-off,+4.3,0,+4.1,1 track (global),DRC pass,4853,runs/SP2.rst
