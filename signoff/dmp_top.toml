@@ -141,13 +141,6 @@ modes = ["func"]
 reason = "scan inputs are selected only while scan_en is 1, which mode func never has"
 
 [[crossing]]
-scheme = "static"
-from = ["u_part*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "partition scan outputs are held low by scan_en in func"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fh_rst_n", "ring_rst_n"]
 modes = ["func"]
