@@ -123,7 +123,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 110,
+    "seconds": 120,
     "plusargs": [
       "+test=pkt1 +seed=6",
       "+test=skew16 +seed=4",
@@ -133,6 +133,8 @@
       "+test=reset_fh_ring +seed=9",
       "+test=reset_rx +seed=8",
       "+test=mixed +seed=2",
+      "+test=corners +seed=11",
+      "+test=drop +seed=12",
       "+test=reset_sweep +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=workload +seed=1"
     ],

@@ -77,13 +77,15 @@
       "rtl/dmp_sram_256x64.v",
       "rtl/dmp_top_regs.v",
       "rtl/dmp_top.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
       "tb/dmp_top_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 110,
+    "seconds": 120,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=pkt1 +seed=6",
@@ -94,6 +96,8 @@
       "+test=reset_fh_ring +seed=9",
       "+test=reset_rx +seed=8",
       "+test=mixed +seed=2",
+      "+test=corners +seed=11",
+      "+test=drop +seed=12",
       "+test=reset_sweep +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=workload +seed=1"
     ],

@@ -28,6 +28,7 @@ class User:
     desc: model.Descriptor
     snr_db: float
     varying: bool = True
+    level: float = 1.0
 
 
 @dataclass
@@ -45,8 +46,8 @@ def nr_c_init(slot, symbol, n_id, n_scid=0):
             + 2 * n_id + n_scid) % (1 << 31)
 
 
-def noise_power(snr_db):
-    return 2 * CHANNEL_RMS ** 2 / 10 ** (snr_db / 10)
+def noise_power(snr_db, level=1.0):
+    return 2 * (level * CHANNEL_RMS) ** 2 / 10 ** (snr_db / 10)
 
 
 def gram_noise_var(power):
@@ -73,7 +74,7 @@ def qam_map(bits, modulation):
 # ----------------------------------------------------------------------------
 # Channel
 # ----------------------------------------------------------------------------
-def make_channel(rng, layers, varying):
+def make_channel(rng, layers, varying, level=1.0):
     # Held constant within a bundle, so the bundle average is unbiased
     taps = len(TAP_POWERS) if varying else 1
     powers = np.array(TAP_POWERS[:taps]) / sum(TAP_POWERS[:taps])
@@ -82,7 +83,7 @@ def make_channel(rng, layers, varying):
     gains *= np.sqrt(powers)[:, None, None]
     delays = np.array(TAP_DELAYS_NS[:taps]) * 1e-9
     phase = np.exp(-2j * np.pi * BUNDLE_HZ * np.outer(np.arange(model.BUNDLES), delays))
-    return CHANNEL_RMS * np.einsum("bt,tal->bal", phase, gains)
+    return level * CHANNEL_RMS * np.einsum("bt,tal->bal", phase, gains)
 
 
 # ----------------------------------------------------------------------------
@@ -97,7 +98,7 @@ def build_scenario(rng, symbols, users, descriptors, header_filler=False, noisel
     for user in users:
         desc = user.desc
         layers = desc.layers
-        channel = make_channel(rng, layers, user.varying)
+        channel = make_channel(rng, layers, user.varying, user.level)
         groups = np.arange(desc.first_group, desc.first_group + desc.group_count)
         gains = channel[groups // 12]
         c0, c1 = model.pilot_bits(desc.c_init, desc.group_count)
@@ -105,7 +106,7 @@ def build_scenario(rng, symbols, users, descriptors, header_filler=False, noisel
             if not desc.covers(slot, symbol):
                 continue
             if not noiseless:
-                power[index, groups] = noise_power(user.snr_db)
+                power[index, groups] = noise_power(user.snr_db, user.level)
 
             # DMRS on the even subcarrier, OCC (+1, -1) on layer 1
             if symbol == desc.dmrs_symbol:

@@ -124,6 +124,14 @@ names = ["desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "de
 reason = "reserved bits of the descriptor beats, which the interface specification says are ignored"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "dmp_mmse"
+text = ["(shift_raw > 7'sd47) ? 6'd47 :"]
+reason = "shift_raw = s - t + 1 never exceeds 22. G11 and G22 are sums of four 20-bit saturated terms, so they stay below 2^21. Row 0's unbiased determinant is at most a22 times G11, and row 1's at most a11 times G22, so s is at most 21 more than the bit length of that diagonal numerator, and t is at least that bit length. The clamp at 47 is never taken."
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]

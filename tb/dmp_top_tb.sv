@@ -13,6 +13,7 @@ module dmp_top_tb;
 
   localparam int WORDS_PER_SYMBOL = 13105;
   localparam int WORDS_PER_GROUP  = 8;
+  localparam int GROUPS           = 1638;
   localparam int MAX_SYMBOLS      = 16;
   localparam int MAX_WORDS        = MAX_SYMBOLS * WORDS_PER_SYMBOL;
   localparam int MAX_BEATS        = 65536;
@@ -30,8 +31,12 @@ module dmp_top_tb;
 
   localparam int RING_TIMEOUT_CYCLES  = 400;
   localparam int DESC_TIMEOUT_CYCLES  = 4000;
+  localparam int FULL_TABLE_CYCLES    = 200000;
+  localparam int DESC_QUIET_EDGES     = 8;
   localparam int FIRST_ACCESS_EDGES   = 4;
+  localparam int TABLE_ENTRIES        = 16;
   localparam int CLOSE_CONTINUE_EDGES = 4;
+  localparam int DROPPED_WORDS        = 9;
 
   // reset masks
   localparam int RESET_CORE = 1;
@@ -516,7 +521,7 @@ module dmp_top_tb;
   endfunction
 
   // Drives one beat and returns at the rising edge that transfers it.
-  task automatic send_desc_beat(logic [63:0] value);
+  task automatic send_desc_beat(logic [63:0] value, int timeout = DESC_TIMEOUT_CYCLES);
     int waited;
     @(negedge core_clk);
     desc_data  = value;
@@ -525,8 +530,8 @@ module dmp_top_tb;
     while (desc_ready !== 1'b1) begin
       @(negedge core_clk);
       waited++;
-      if (waited > DESC_TIMEOUT_CYCLES) begin
-        fail($sformatf("descriptor beat %h not accepted in %0d cycles", value, DESC_TIMEOUT_CYCLES));
+      if (waited > timeout) begin
+        fail($sformatf("descriptor beat %h not accepted in %0d cycles", value, timeout));
         return;
       end
     end
@@ -569,15 +574,23 @@ module dmp_top_tb;
   int      skew [4][MAX_SYMBOLS];
   int      max_skew [MAX_SYMBOLS];
   int      gap_before [MAX_SYMBOLS];
+  bit [GROUPS-1:0] group_pause [MAX_SYMBOLS];
+  int      drop_first [4][MAX_SYMBOLS];
+  int      drop_count [4][MAX_SYMBOLS];
   int      pause_one_in         = 0;
   realtime first_word_time      = -1.0;
   realtime stream_start_time [4] = '{default: 0.0};
 
   function automatic void clear_stream_plan();
     for (int symbol = 0; symbol < MAX_SYMBOLS; symbol++) begin
-      for (int stream = 0; stream < 4; stream++) skew[stream][symbol] = 0;
-      max_skew[symbol]   = 0;
-      gap_before[symbol] = 0;
+      for (int stream = 0; stream < 4; stream++) begin
+        skew[stream][symbol]       = 0;
+        drop_first[stream][symbol] = 0;
+        drop_count[stream][symbol] = 0;
+      end
+      max_skew[symbol]    = 0;
+      gap_before[symbol]  = 0;
+      group_pause[symbol] = '0;
     end
   endfunction
 
@@ -589,9 +602,11 @@ module dmp_top_tb;
   endfunction
 
   // The pause pattern depends only on the word's place, so all four streams
-  // pause alike and keep their start skew.
+  // pause alike and keep their start skew. A marked group waits one cycle
+  // before its first word.
   function automatic int pause_before(int pass, int symbol, int word);
     longint unsigned hash;
+    if ((word - 1) % WORDS_PER_GROUP == 0 && group_pause[symbol][(word - 1) / WORDS_PER_GROUP]) return 1;
     if (pause_one_in == 0) return 0;
     hash = mix64({16'(seed), 8'(pass), 8'(symbol), 32'(word)});
     if (hash[31:0] % pause_one_in != 0) return 0;
@@ -609,8 +624,10 @@ module dmp_top_tb;
     always @(negedge rx_clk[g]) begin : drive
       logic [64:0] value;
       bit          send;
+      bit          dropped;
       longint unsigned junk;
       send = 1'b0;
+      dropped = 1'b0;
       value = '0;
 
       if (!running && stream_done[g] != stream_request) begin
@@ -637,6 +654,7 @@ module dmp_top_tb;
 
         if (send) begin
           if (first_word_time < 0.0) first_word_time = $realtime + RX_PERIOD_NS / 2.0;
+          dropped = word >= drop_first[g][symbol] && word < drop_first[g][symbol] + drop_count[g][symbol];
           value = rx_word(g, symbol * WORDS_PER_SYMBOL + word);
           if (word == 0) value[4:0] = shifted_slot(value[4:0], stream_offset);
           pause_left = -1;
@@ -651,6 +669,8 @@ module dmp_top_tb;
         cycle++;
       end
 
+      // a dropped word keeps its cycle with rx_valid low
+      if (dropped) send = 1'b0;
       if (!send) begin
         junk  = mix64({32'(g), 32'(cycle)});
         value = {junk[40], junk[63:0]};
@@ -685,6 +705,11 @@ module dmp_top_tb;
   // Core-side port checks
   // ==========================================================================
 
+  // The bench counts every descriptor accepted since the last core reset,
+  // which bounds the entries in use from above. Below a full table an idle
+  // port must show ready.
+  int desc_quiet = 0;
+
   always @(negedge core_clk) begin : core_checks
     if (!core_rst_n) begin
       core_low++;
@@ -695,6 +720,10 @@ module dmp_top_tb;
     end
     if (in_reset_window(core_rst_n, core_low, core_high) && desc_ready !== 1'b0)
       fail("desc_ready is not 0 while the core side is in reset");
+    desc_quiet = desc_valid ? 0 : desc_quiet + 1;
+    if (core_rst_n && core_high > FIRST_ACCESS_EDGES && desc_quiet > DESC_QUIET_EDGES &&
+        table_slot.size() < TABLE_ENTRIES && desc_ready !== 1'b1)
+      fail($sformatf("desc_ready is %b with a free entry and the port idle", desc_ready));
     if (core_rst_n && core_high >= 3) begin
       if ($isunknown(desc_ready)) fail("desc_ready is unknown");
       if (scan_out !== 40'h0) fail($sformatf("scan_out is %h with scan_en 0", scan_out));
@@ -1428,23 +1457,68 @@ module dmp_top_tb;
     expect_clean_counters();
   endtask
 
-  // One descriptor is sent while slot 5 symbol 3 is in progress, for PRBs
-  // that no allocation uses. It is late, so LATE_COUNT counts it and the
-  // model's beats stay as they are.
-  task automatic send_late_descriptor();
+  // Fillers are whole-carrier allocations of slots that no stream visits.
+  // They never become active, so they hold their entries for the whole run.
+  task automatic send_filler(int slot);
     logic [63:0] beat0;
     beat0 = '0;
-    beat0[7:0]   = 8'h99;
-    beat0[16:8]  = 9'd80;
-    beat0[25:17] = 9'd20;
-    beat0[33:29] = symbols_memory[3][8:4];
-    beat0[37:34] = 4'd2;
-    beat0[41:38] = 4'd3;
-    @(posedge core_clk);
+    beat0[7:0]   = 8'hE0 + 8'(slot);
+    beat0[25:17] = 9'd273;
+    beat0[33:29] = 5'(slot);
+    beat0[41:38] = 4'd14;
+    if (descriptor_rejected(beat0)) fail($sformatf("filler descriptor for slot %0d would be rejected", slot));
     send_desc_beat(beat0);
+    send_desc_beat({16'h0, 16'h0001, 1'b0, 31'(random_word())});
+    end_desc_burst();
+  endtask
+
+  function automatic logic [63:0] refused_beat(logic [7:0] ue_id, int first_prb, int num_prb, int dmrs_symbol,
+                                               int num_symbols);
+    logic [63:0] beat0;
+    beat0 = '0;
+    beat0[7:0]   = ue_id;
+    beat0[16:8]  = 9'(first_prb);
+    beat0[25:17] = 9'(num_prb);
+    beat0[33:29] = symbols_memory[3][8:4];
+    beat0[37:34] = 4'(dmrs_symbol);
+    beat0[41:38] = 4'(num_symbols);
+    return beat0;
+  endfunction
+
+  // Three descriptors for slot 5 are offered while its symbol 3 is in
+  // progress and the table is full. The first entries free at the start of
+  // symbol 7, and only then may the first be taken. One is late, one overlaps
+  // user 0x66 in a later symbol, and one is late with an odd first PRB, which
+  // counts as a reject alone. None enters the table, so the model's beats
+  // stay as they are.
+  task automatic send_refused_descriptors(int free_symbol);
+    logic [63:0] beat0;
+    int          earliest;
+    beat0 = refused_beat(8'h99, 80, 20, 2, 3);
+    @(posedge core_clk);
+    send_desc_beat(beat0, FULL_TABLE_CYCLES);
+    earliest = stream_position[0];
+    for (int n = 1; n < 4; n++) if (stream_position[n] < earliest) earliest = stream_position[n];
+    if (earliest <= free_symbol * WORDS_PER_SYMBOL || earliest > free_symbol * WORDS_PER_SYMBOL + 200)
+      fail($sformatf("descriptor offered to a full table taken at stream word %0d, not just after header %0d",
+                     earliest, free_symbol));
     send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h1234567});
     end_desc_burst();
     expected_late++;
+
+    beat0 = refused_beat(8'h9A, 180, 4, 9, 2);
+    if (!descriptor_rejected(beat0)) fail("descriptor 9A does not overlap in the bench's table");
+    send_desc_beat(beat0);
+    send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h7654321});
+    end_desc_burst();
+    expected_rejects++;
+
+    beat0 = refused_beat(8'h9B, 81, 2, 2, 3);
+    if (!descriptor_rejected(beat0)) fail("descriptor 9B passes the rules in the bench");
+    send_desc_beat(beat0);
+    send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h1357913});
+    end_desc_burst();
+    expected_rejects++;
   endtask
 
   task automatic test_mixed();
@@ -1468,10 +1542,18 @@ module dmp_top_tb;
     ring_smoke(1'b0);
     set_packet_size(case_pkt_prb);
     send_pass_descriptors(0);
+
+    // table filled to the last entry
+    for (int slot = 10; table_slot.size() < TABLE_ENTRIES; slot++) send_filler(slot);
+    expect_entries(TABLE_ENTRIES);
+    repeat (64) begin
+      @(negedge core_clk);
+      if (desc_ready !== 1'b0) fail("desc_ready is not 0 with the table full");
+    end
     start_pass(0, case_symbols);
 
     wait_word(0, 3, 6000);
-    send_late_descriptor();
+    send_refused_descriptors(7);
 
     // every packet of the first slot leaves during the gap
     wait_word(0, slot_change, 1);
@@ -1587,6 +1669,52 @@ module dmp_top_tb;
     end
   endtask
 
+  // Sixteen one-bundle allocations fill the table. Symbol 1 turns from a
+  // DMRS bundle to a data bundle eight times. Seven data commands follow the
+  // last DMRS command at the ingress rate, 18 or 19 cycles later, just as the
+  // estimate before them is written. The first group of the last data bundle
+  // comes one rx_clk cycle late, so that its command meets the write itself.
+  task automatic test_corners();
+    load_case("corners", 1'b0);
+    watchdog_us = 200.0;
+    group_pause[1][12 * 15] = 1'b1;
+    power_up(1'b0);
+    ring_smoke(1'b0);
+    send_pass_descriptors(0);
+    expect_entries(TABLE_ENTRIES);
+    run_pass(0, case_symbols);
+    wait_drained(50.0);
+    expect_clean_counters();
+  endtask
+
+  // Stream 1 loses the last 9 words of symbols 1 and 2, so that partition 1
+  // meets the next header at word 7 of group 1,636 and recovers on it. The
+  // command for group 1,637 is then often in flight, and it must take no
+  // words, or the partition counts a second loss on the header.
+  task automatic test_drop();
+    load_case("short", 1'b0);
+    watchdog_us = 200.0;
+    for (int symbol = 1; symbol <= 2; symbol++) begin
+      drop_first[1][symbol] = WORDS_PER_SYMBOL - DROPPED_WORDS;
+      drop_count[1][symbol] = DROPPED_WORDS;
+      mark(0, symbol, LOSSY, 1'b1);
+    end
+    power_up(1'b0);
+    ring_smoke(1'b0);
+    send_pass_descriptors(0);
+    run_pass(0, 4);
+    wait_drained(50.0);
+
+    read_counters();
+    if (top_loss != 2) fail($sformatf("LOSS_COUNT %0d, expected 2", top_loss));
+    for (int part = 0; part < 4; part++) begin
+      if (part_loss[part] != (part == 1 ? 2 : 0))
+        fail($sformatf("partition %0d LOSS_COUNT %0d, expected %0d", part, part_loss[part], part == 1 ? 2 : 0));
+      if (part_overflow[part] != 0)
+        fail($sformatf("partition %0d OVF_COUNT %0d, expected 0", part, part_overflow[part]));
+    end
+  endtask
+
   task automatic test_pkt1();
     load_case("short", 1'b1);
     watchdog_us = 250.0;
@@ -1604,9 +1732,10 @@ module dmp_top_tb;
   // Tests of resets
   // ==========================================================================
 
-  // Core reset alone in symbol 1 with the MAC holding a beat. During the
-  // reset the ring answers with the error bit and desc_ready stays low. The
-  // next pass's first descriptor is offered in the first cycle after release.
+  // Core reset alone in symbol 1 with the MAC holding a beat and a descriptor
+  // cut after its first beat. During the reset the ring answers with the
+  // error bit and desc_ready stays low. The next pass's first descriptor is
+  // offered in the first cycle after release and must start a new one.
   task automatic test_reset_core();
     logic [31:0] pattern;
     int          edges;
@@ -1622,6 +1751,8 @@ module dmp_top_tb;
     start_pass(0, 3);
 
     wait_word(0, 1, 1500);
+    send_desc_beat(descriptor_beat(1, 0, slot_offset[1]));
+    end_desc_burst();
     wait_mid_packet(20, 300);
     tready_hold = 1'b1;
     repeat (random_range(2, 20)) @(posedge fh_clk);
@@ -2014,6 +2145,22 @@ module dmp_top_tb;
     end
   end
 
+  initial begin : run_corners
+    wait (test_started);
+    if (test_name == "corners") begin
+      test_corners();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_drop
+    wait (test_started);
+    if (test_name == "drop") begin
+      test_drop();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_pkt1
     wait (test_started);
     if (test_name == "pkt1") begin
@@ -2059,7 +2206,7 @@ module dmp_top_tb;
     clear_stream_plan();
     clear_scoreboard();
     $display("test %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns);
-    if (!(test_name inside {"workload", "mixed", "skew8", "skew16", "stall", "pkt1",
+    if (!(test_name inside {"workload", "mixed", "skew8", "skew16", "stall", "pkt1", "corners", "drop",
                             "reset_core", "reset_rx", "reset_fh_ring", "reset_sweep"})) begin
       $display("ERROR: unknown test %s", test_name);
       $display("BENCH FAIL");

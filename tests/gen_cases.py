@@ -26,16 +26,16 @@ CASES_DIR = os.path.join(HERE, "cases")
 # Case definitions
 # ----------------------------------------------------------------------------
 def user(ue_id, first_prb, num_prb, modulation, two_layers, slot, dmrs_symbol,
-         num_symbols, n_id, snr_db, llr_gain=None, varying=True):
+         num_symbols, n_id, snr_db, llr_gain=None, varying=True, level=1.0):
     desc = Descriptor(
         ue_id=ue_id, first_prb=first_prb, num_prb=num_prb, modulation=modulation,
         two_layers=two_layers, slot=slot, dmrs_symbol=dmrs_symbol, num_symbols=num_symbols,
         c_init=scenario.nr_c_init(slot, dmrs_symbol, n_id),
-        noise_var=scenario.gram_noise_var(scenario.noise_power(snr_db)),
+        noise_var=scenario.gram_noise_var(scenario.noise_power(snr_db, level)),
         has_gain=0 if llr_gain is None else 1,
         llr_gain=16 if llr_gain is None else llr_gain,
     )
-    return User(desc, snr_db, varying)
+    return User(desc, snr_db, varying, level)
 
 
 def workload_case():
@@ -123,10 +123,45 @@ def short_case():
     )
 
 
+def corners_case():
+    # ue id, first PRB, PRBs, modulation, two layers, slot, DMRS, symbols, N_ID, SNR dB
+    modulations = (3, 2, 1, 0, 3, 2, 1, 3)
+    levels = (1.0, 3.0, 5.0, 6.5, 7.5, 8.5, 10.0, 12.0)
+    users = []
+    for index in range(8):
+        users.append(user(0x41 + index, 4 * index, 2, index % 4, index % 2, 12, 1, 2,
+                          640 + index, 10.0, llr_gain=0 if index == 7 else None, varying=False))
+        users.append(user(0x31 + index, 4 * index + 2, 2, modulations[index], 1, 12, 0, 3,
+                          620 + index, 6.0, varying=False, level=levels[index]))
+    return dict(
+        seed=7312,
+        symbols=[(12, symbol) for symbol in range(3)],
+        users=users,
+        order=list(range(16)),
+        pkt_prb=64,
+        pkt1=False,
+        header_filler=False,
+        text=(
+            "Slot 12 symbols 0 to 2 with sixteen one-bundle allocations on PRBs 0 "
+            "to 31, which fill the allocation table. Users 0x41 to 0x48 hold the "
+            "even bundles with DMRS on symbol 1 and one data symbol, and 0x48 has an "
+            "LLR gain of 0, so all its LLRs are 0. Users 0x31 to "
+            "0x38 hold the odd bundles with two layers, DMRS on symbol 0 and two "
+            "data symbols, so symbol 1 turns from a DMRS bundle to a data bundle "
+            "eight times. Their channel level rises from 1 to 12 times the usual "
+            "RMS at 6 dB SNR, which takes the unbiased determinant from 24 to 38 "
+            "bits and clips some samples. The testbench delays the first group "
+            "of bundle 15 in symbol 1 by one rx_clk cycle, so that its estimate "
+            "read meets the write of bundle 14."
+        ),
+    )
+
+
 CASES = {
     "workload": workload_case,
     "mixed": mixed_case,
     "short": short_case,
+    "corners": corners_case,
 }
 
 
