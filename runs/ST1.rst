@@ -14,9 +14,8 @@ ST1, top, whole sign-off run
 layout of T9, from a checkout of the commit that carries T9's constraints
 and configuration, with the partition's views and GDS of R4. A first whole
 run on the layout of T8 had failed rtl and every gate-level run, which led
-to T9. This record was written while the run was still going: the checks
-below had finished, and routing, the timing group, IR drop, levels and
-record had not.
+to T9. The first part of this record was written while the run was still going.
+The run ended after 62 minutes, and its last checks are given in section 4.
 
 2 Checks finished
 =================
@@ -58,3 +57,26 @@ over all modules are caught against 26 needed. It stands in signoff/pending.
 The level check will not pass while the partition's last whole run (SP1)
 is not a pass, though its two failures have been mended and passed on their
 own.
+
+4 End of the run
+================
+
+The run ended SIGNOFF FAIL with 26 checks passed. Its last checks printed:
+
+::
+
+    PASS  slack        45 of 45 items passed, 2283 s
+    PASS  ir           2 of 2 items passed, 2972 s
+    PASS  clocks       16 of 16 items passed, 3432 s
+    FAIL  constrained  17 of 19 items passed, 3432 s
+            fail endpoints/func: 32 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+            fail endpoints/shift: 32 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+    PASS  routing      5 of 5 items passed, 3736 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dmp_part: build/signoff/dmp_part/report.json says FAIL
+    figures: power_mw=108.91 setup_slack_ns=0.042009 hold_slack_ns=0.010071 timed_endpoints=35708
+    SIGNOFF FAIL dmp_top (not signed off): 26 passed; failed: mutants, constrained, levels
+
+The 32 unconstrained endpoints are the partitions' scan outputs. The
+partition's views were written with scan_en held at 0, so they had no arcs
+to those pins. R5 and T10 mend this.

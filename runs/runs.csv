@@ -15,7 +15,9 @@ T6,dmp_top,routed,-188.7,-421.2,-5.9,0,0,6032,runs/T6.rst
 T7,dmp_top,routed,-195.7,-461.2,-2.4,0,0,6129,runs/T7.rst
 T8,dmp_top,routed,-175.7,-216.9,10.5,0,0,6149,runs/T8.rst
 T9,dmp_top,routed,0.0,0.0,10.0,12 tracks (global),0,6168,runs/T9.rst
-ST1,dmp_top,sign-off (partial record),see T9,see T9,see T9,see T9,DRC pass,6168,runs/ST1.rst
+ST1,dmp_top,sign-off,+42.0,0,+10.1,12 tracks (global),DRC pass,6168,runs/ST1.rst
 SP1,dmp_part,sign-off,+3.3,0,+4.7,0,DRC pass,4851,runs/SP1.rst
 R5,dmp_part,routed,0.0,0.0,4.1,1 track (global),0,4853,runs/R5.rst
 SP2,dmp_part,sign-off,+4.3,0,+4.1,1 track (global),DRC pass,4853,runs/SP2.rst
+T10,dmp_top,routed,0.0,0.0,9.9,1 track (global),0,6135,runs/T10.rst
+ST2,dmp_top,sign-off,+40.7,0,+9.9,1 track (global),DRC pass,6135,runs/ST2.rst
