@@ -21,3 +21,4 @@ R5,dmp_part,routed,0.0,0.0,4.1,1 track (global),0,4853,runs/R5.rst
 SP2,dmp_part,sign-off,+4.3,0,+4.1,1 track (global),DRC pass,4853,runs/SP2.rst
 T10,dmp_top,routed,0.0,0.0,9.9,1 track (global),0,6135,runs/T10.rst
 ST2,dmp_top,sign-off,+40.7,0,+9.9,1 track (global),DRC pass,6135,runs/ST2.rst
+SF1,both,sign-off (make signoff),+4.3 / +40.7,0,+4.1 / +9.9,1 track (global),DRC pass,4853 / 6135,runs/SF1.rst
