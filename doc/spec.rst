@@ -323,7 +323,7 @@ MF_LANES    Cells
 3           27,490
 ==========  ======
 
-The top synthesizes to 29,525 cells and 7,426 registers (run T4), against
+The top synthesizes to 28,855 cells and 7,476 registers (run T10), against
 the 18,000 of the plan. The plan left out the 16-entry allocation table with
 its record queues (about 2,200 registers in dmp_sched), the input queues of
 the equalizer and the weight calculation, and the logic of the two
