@@ -39,3 +39,11 @@ name = ["ring_clk"]
 modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (113.616 x 71.28 um die, 8,098.5 um2)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+min = 8095.0
+max = 8100.0

@@ -98,3 +98,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mre_per_s"
 min = 92.0
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (520.45 x 259.74 um die, 135,181.7 um2)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+min = 135150.0
+max = 135200.0
