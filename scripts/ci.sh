@@ -40,9 +40,10 @@ step unit_top_math   sh tools/unit_T.sh
 step unit_top_ctrl   sh tools/unit_C.sh
 step unit_vectors    sh tools/unit_v.sh
 
-# Sign-off command on the sources, each level
-step signoff_part    signoff run signoff/dmp_part.toml --only lock,design,bench,mutants --out build/ci/signoff_part
-step signoff_top     signoff run signoff/dmp_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+# Sign-off command on the sources, each level. Coverage runs from RTL
+# freeze on.
+step signoff_part    signoff run signoff/dmp_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
+step signoff_top     signoff run signoff/dmp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # The top is placed on views of the placed partition, so that CI routes
 # nothing.
