@@ -578,6 +578,9 @@ module dmp_top_tb;
   int      drop_first [4][MAX_SYMBOLS];
   int      drop_count [4][MAX_SYMBOLS];
   int      pause_one_in         = 0;
+  // A trailing header is the header of the next slot's symbol 0, sent alone
+  // after the last symbol so that a short last group still meets a header.
+  int      trailing_headers     = 0;
   realtime first_word_time      = -1.0;
   realtime stream_start_time [4] = '{default: 0.0};
 
@@ -641,7 +644,7 @@ module dmp_top_tb;
       end
 
       if (running) begin
-        if (symbol >= stream_symbols) begin
+        if (symbol >= stream_symbols + trailing_headers) begin
           running = 1'b0;
           stream_done[g] = stream_request;
         end else if (word == 0) begin
@@ -655,12 +658,17 @@ module dmp_top_tb;
         if (send) begin
           if (first_word_time < 0.0) first_word_time = $realtime + RX_PERIOD_NS / 2.0;
           dropped = word >= drop_first[g][symbol] && word < drop_first[g][symbol] + drop_count[g][symbol];
-          value = rx_word(g, symbol * WORDS_PER_SYMBOL + word);
-          if (word == 0) value[4:0] = shifted_slot(value[4:0], stream_offset);
+          if (symbol < stream_symbols) begin
+            value = rx_word(g, symbol * WORDS_PER_SYMBOL + word);
+            if (word == 0) value[4:0] = shifted_slot(value[4:0], stream_offset);
+          end else begin
+            value = rx_word(g, 0);
+            value[4:0] = shifted_slot(value[4:0], stream_offset + 1);
+          end
           pause_left = -1;
           word++;
           stream_position[g]++;
-          if (word == WORDS_PER_SYMBOL) begin
+          if (word == WORDS_PER_SYMBOL || symbol >= stream_symbols) begin
             base   = cycle - skew[g][symbol] + 1 + max_skew[symbol];
             word   = 0;
             symbol++;
@@ -1691,7 +1699,14 @@ module dmp_top_tb;
   // meets the next header at word 7 of group 1,636 and recovers on it. The
   // command for group 1,637 is then often in flight, and it must take no
   // words, or the partition counts a second loss on the header.
+  //
+  // Stream 2 then loses the last word of symbol 3, so that partition 2 meets
+  // the trailing header in the last group alone. The result of that group
+  // returns lost after the top has sent its last command of the symbol, and
+  // the stop must still be counted. The counters are cleared during symbol 3
+  // to see that loss on its own.
   task automatic test_drop();
+    logic [31:0] status;
     load_case("short", 1'b0);
     watchdog_us = 200.0;
     for (int symbol = 1; symbol <= 2; symbol++) begin
@@ -1699,20 +1714,43 @@ module dmp_top_tb;
       drop_count[1][symbol] = DROPPED_WORDS;
       mark(0, symbol, LOSSY, 1'b1);
     end
+    drop_first[2][3] = WORDS_PER_SYMBOL - 1;
+    drop_count[2][3] = 1;
+    mark(0, 3, LOSSY, 1'b1);
+    trailing_headers = 1;
     power_up(1'b0);
     ring_smoke(1'b0);
     send_pass_descriptors(0);
-    run_pass(0, 4);
-    wait_drained(50.0);
+    start_pass(0, 4);
 
+    // losses in group 1,636
+    wait_word(0, 3, 1000);
     read_counters();
     if (top_loss != 2) fail($sformatf("LOSS_COUNT %0d, expected 2", top_loss));
+    if (!top_status[0]) fail("STATUS loss bit not set");
     for (int part = 0; part < 4; part++) begin
       if (part_loss[part] != (part == 1 ? 2 : 0))
         fail($sformatf("partition %0d LOSS_COUNT %0d, expected %0d", part, part_loss[part], part == 1 ? 2 : 0));
       if (part_overflow[part] != 0)
         fail($sformatf("partition %0d OVF_COUNT %0d, expected 0", part, part_overflow[part]));
     end
+    ring_write(0, REG_CLEAR, 32'h1);
+    ring_read(0, REG_STATUS, status);
+    if (status[0]) fail("STATUS loss bit set after CLEAR");
+
+    // loss in the last group
+    finish_pass();
+    wait_drained(50.0);
+    read_counters();
+    for (int part = 0; part < 4; part++) begin
+      if (part_loss[part] != (part == 1 ? 2 : part == 2 ? 1 : 0))
+        fail($sformatf("partition %0d LOSS_COUNT %0d, expected %0d", part, part_loss[part],
+                       part == 1 ? 2 : part == 2 ? 1 : 0));
+      if (part_overflow[part] != 0)
+        fail($sformatf("partition %0d OVF_COUNT %0d, expected 0", part, part_overflow[part]));
+    end
+    if (top_loss != 1) fail($sformatf("LOSS_COUNT %0d after a loss in the last group of symbol 3, expected 1", top_loss));
+    if (!top_status[0]) fail("STATUS loss bit not set after a loss in the last group of symbol 3");
   endtask
 
   task automatic test_pkt1();
