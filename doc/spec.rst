@@ -362,3 +362,24 @@ plan's 8, because every command's window opens 8 cycles after it arrives so
 that the estimate read is always hidden. The equalizer and the LLR unit
 work one component per cycle, four cycles per RE, so the second RE of a
 group waits behind the first.
+
+12 Changes after freeze
+=======================
+
+The RTL has been changed once since the freeze of section 11.2. The change
+is given in the following table.
+
+=============  ====================================================  ==================
+Unit           Change                                                Reason
+=============  ====================================================  ==================
+dmp_sched      A lost result that returns after its symbol's last    drop run
+               command, or after the next symbol has started,        (``+test=drop``)
+               increments LOSS_COUNT and sets STATUS.loss once for   failed on a loss in
+               its symbol, as section 6.3 of the interface           the last group of
+               specification requires. A flag for each epoch keeps   symbol 3
+               the count to one per symbol.
+=============  ====================================================  ==================
+
+Only the top's sequencer changed, so the partition's netlist and layout are
+unchanged by it. The reference model does not model the loss counters and
+is unchanged.

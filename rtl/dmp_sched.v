@@ -670,6 +670,31 @@ wire result_known = sum_kind ? has_gram : has_data;
 
 assign result_lost = sum_valid & (sum_lost | sum_mismatch) & (~result_known | (result_epoch == epoch));
 
+// A lost result that returns after its symbol's last command, or after the
+// next symbol has started, stops nothing but still counts its symbol as a
+// loss. Each epoch's flag makes a symbol count once, and is cleared when the
+// epoch is taken by a new symbol.
+reg  [1:0] loss_counted;
+reg        loss_extra;
+wire       late_lost = sum_valid & (sum_lost | sum_mismatch) & result_known
+                     & ~(run & (result_epoch == epoch)) & ~loss_counted[result_epoch];
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        loss_counted <= 2'b00;
+    end else begin
+        if (start_fire) begin
+            loss_counted[~epoch] <= 1'b0;
+        end
+        if (stop_now) begin
+            loss_counted[epoch] <= 1'b1;
+        end
+        if (late_lost) begin
+            loss_counted[result_epoch] <= 1'b1;
+        end
+    end
+end
+
 assign gram_clear = (gram_pop & (sum_lost | sum_mismatch)) ? (16'd1 << gram_head[38:35]) : {ENTRIES{1'b0}};
 
 assign mmse_valid      = gram_pop;
@@ -708,10 +733,12 @@ assign eq_tag    = {data_head[50:43],
 always @(posedge clk) begin
     if (!rst_n) begin
         loss_event   <= 1'b0;
+        loss_extra   <= 1'b0;
         reject_event <= 1'b0;
         late_event   <= 1'b0;
     end else begin
-        loss_event   <= stop_now;
+        loss_event   <= stop_now | late_lost | loss_extra;
+        loss_extra   <= stop_now & late_lost;
         reject_event <= desc_pending & (desc_malformed | (~desc_late & ~check_pass));
         late_event   <= desc_pending & ~desc_malformed & desc_late;
     end
