@@ -274,6 +274,9 @@ partitions' west edges through a small balanced tree.
 9 Test
 ======
 
+9.1 Scan
+--------
+
 Every flop except the reset synchronizers is on a scan chain. Flops are
 swapped for SDFH scan flops after the floorplan and stitched by placement
 after the first global placement. SDFH has only QN, so chains invert. Each
@@ -282,6 +285,142 @@ A chain stays within one clock tree, and where it must cross a tree it passes
 a lockup latch (DLLx1). Chain lengths are balanced to within 10%, and no
 chain ends on a synchronizer's first stage. Scan outputs are held low in
 ``func`` by scan_en.
+
+9.2 Test plan
+-------------
+
+The top-level testbench (``tb/dmp_top_tb.sv``) is self-checking and sees
+only the ports of dmp_top. It drives the four sample streams, the
+descriptor port, the MAC and the ring host from the cases that the reference
+model generates, and compares every egress beat with the model's. A symbol
+that a run loses on purpose is judged by rule: the packets sent before the
+stop are exact, the packet open at the stop is flagged or cut with a closing
+beat, and nothing of that symbol follows. Every run also checks the
+handshake rules, the outputs of each domain around its reset and the ring
+framing.
+
+The twelve runs (``tb/runs.txt``) are given in the following table.
+
+================================  ========  ==================================================
+Run                               Case      Checks
+================================  ========  ==================================================
+``+test=pkt1 +seed=6``            short     PKT_PRB = 1, every register's reset value,
+                                            scratch registers, unknown addresses, a frame for
+                                            no node, and a frame for no node passed at the
+                                            core rate in capture (test_mode 1, scan_en 0)
+``+test=skew16 +seed=4``          short     one stream 16 rx_clk cycles early: overflow,
+                                            stopped symbol, LOSS_COUNT, STATUS.loss and the
+                                            partition counters
+``+test=stall +seed=5``           short     fh_tready held low for 3 us inside a packet:
+                                            closing beat, overflows, then CLEAR of every
+                                            counter and of STATUS.loss
+``+test=skew8 +seed=3``           short     streams 8 rx_clk cycles ahead and behind, no loss
+``+test=reset_core +seed=7``      short     core reset alone with a beat held by the MAC and
+                                            a descriptor cut: ring error bit, desc_ready,
+                                            frame close, descriptor in the first cycle after
+                                            release, registers back to reset values
+``+test=reset_fh_ring +seed=9``   short     fh reset alone with a beat held: STATUS[5],
+                                            abandoned packet, one loss. Ring reset inside a
+                                            frame: old or new value, first frame after release
+                                            lost or correct, top registers kept
+``+test=reset_rx +seed=8``        short     rx resets of every partition: long, minimum
+                                            length, in the DMRS symbol and across a header,
+                                            aligned bits, flagged packets of an allocation
+                                            whose DMRS symbol was stopped
+``+test=mixed +seed=2``           mixed     two slots with a TDD gap, every modulation, one
+                                            and two layers, PKT_PRB = 25, MAC gaps, input
+                                            pauses, full table, late, overlapping and invalid
+                                            descriptors
+``+test=corners +seed=11``        corners   16 one-bundle allocations, data commands 18 to 19
+                                            cycles after a DMRS bundle and one that meets the
+                                            estimate write, clipped samples
+``+test=drop +seed=12``           short     a header inside group 1,636 of partition 1 twice,
+                                            then a loss in the last group alone (partition 2,
+                                            symbol 3) counted after a CLEAR
+``+test=reset_sweep +seed=10``    short     from a random start: ring resets over every cycle
+                                            of a write frame, core resets over a ring
+                                            handshake, and fh, rx, core and all resets at
+                                            crossings of both FIFOs
+``+test=workload +seed=1``        workload  14-symbol slot at peak rate: throughput of at
+                                            least 92 M RE/s and the activity for power
+================================  ========  ==================================================
+
+The reset sweep adds ``+verilator+rand+reset+2 +verilator+seed+10`` so that
+every register starts from a random value.
+
+9.3 Mutants that no run can kill
+--------------------------------
+
+The mutant draws of run SF1 left the survivors in the following table. None
+of them changes a port of dmp_top, or each changes it only where the
+interface specification leaves the outcome open, so no run of this testbench
+can fail on them. The draws are those of the sign-off command, numbered as
+in its mutants report.
+
+=======================  ===========================  =================================================
+Mutant                   Change                       Why no run sees it
+=======================  ===========================  =================================================
+top 5, partition 102     a partition's LOSS_COUNT     Only the 65,536th unaligned event shows it. Each
+                         does not stop at 65,535      event needs a group that holds a header and the
+                                                      header, 16 ns of samples at the peak rate, so
+                                                      the counter alone would need 1.07 ms of
+                                                      simulated time (the drop run takes 0.11 ms).
+top 100                  psum's sum_mismatch held     The four partitions take each command in the
+                         at 0                         same cycle and answer it at the same cycles,
+                                                      aligned or not, so their ps_valid and ps_kind
+                                                      never differ in simulation.
+top 19, partition 109    the estimate port's          A data group reads its bundle again, into the
+                         last_data held at 0          buffer that the matched filter is not using.
+                                                      A bundle is written only after its last DMRS
+                                                      group, which never lies between two data
+                                                      groups of the bundle, so the same words are
+                                                      read and only the estimate macro pins change.
+partition 99             a discard-to-header          The same: the first data group of a symbol
+                         command taken as a group     reads again the bundle that the last group of
+                         by the estimate port         the symbol before had read.
+top 94                   a read that meets an         The read takes one idle slot more after the
+                         estimate write starts one    write. The window of a data command opens 8
+                         cycle later                  cycles after the command to hide a read held
+                                                      by a write (section 11.3), and it hides one
+                                                      more cycle. The corners run meets the write.
+partition 96             ring data byte 5 taken in    Outside capture the byte count is 5 only in the
+                         any state with byte count 5  cycle that sends byte 5, whose output register
+                                                      takes the old value. Every later frame captures
+                                                      or reads all four data bytes before it sends.
+partition 91             the matched filter's start   The start pipe only clears a group's lost flag,
+                         flag raised in every cycle   which then holds the last cycle's lost products
+                         but a group's first          alone. The words of a group are lost from the
+                                                      loss to its last word, because the window stops
+                                                      using words at the loss, so the products that
+                                                      close a lost group carry the flag themselves.
+partition 7, 107         the FIFO's busy flag held    Recovery waits for no busy, no loss and no
+                         at 0, and the sequencer's    loss_q, and each guard is backed by another.
+                         loss_q held at 0             After a FIFO loss, loss and loss_q cover the two
+                                                      cycles in which the head report is stale, and
+                                                      busy covers them while the FIFO empties. After
+                                                      a header inside a group, the report shows that
+                                                      same header, and the partition only realigns
+                                                      one cycle earlier.
+top 102                  the rx reset event one       The rx reset reaches the core side through a
+                         cycle late, and held         two-stage synchronizer, and the specification
+                         through the reset            fixes no cycle for the loss. One more cycle only
+                                                      moves the first result that carries ps_lost.
+                                                      Only an aligned partition counts a loss, so the
+                                                      event held through the reset counts once.
+=======================  ===========================  =================================================
+
+The test clock input of the ring clock mux in the partition survived the
+same draw. It is seen only in capture, and the capture check of the pkt1 run
+kills it.
+
+dmp_psum raises sum_mismatch when the four partitions' ps_valid or ps_kind
+differ, and the scheduler then treats the sum as lost, as section 6.3 of the
+interface specification requires. The check guards the lockstep of section
+5.1, which no specified input breaks. A partition out of step, for example
+after an upset of one of its command registers, would otherwise have its
+partial sums of another RE added to the others' and sent as good LLRs. With
+the check the symbol is stopped, counted and flagged, and the next common
+header brings the partitions back in step.
 
 10 Targets
 ==========

@@ -1202,6 +1202,47 @@ module dmp_top_tb;
     ring_access(ring_frame(7, 1'b0, REG_ID, 32'h12345678), 1'b1, 1'b1, 0, "frame for node 7");
   endtask
 
+  // In capture (test_mode 1, scan_en 0) every ring tree is fed from core_clk,
+  // so a frame for no node passes the five nodes at the core rate. The test
+  // clock input of a ring clock mux is seen nowhere else.
+  task automatic capture_ring_pass();
+    logic [47:0] frame;
+    logic [47:0] seen;
+    int          count;
+    int          waited;
+    frame = ring_frame(7, 1'b0, REG_ID, random_word());
+    ring_disturbed = 1'b1;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (4) @(negedge core_clk);
+    count  = 0;
+    waited = 0;
+    fork
+      begin
+        for (int index = 0; index < 7; index++) begin
+          ring_in_valid = index < 6;
+          ring_in_data  = index < 6 ? frame[8 * index +: 8] : 8'h00;
+          @(negedge core_clk);
+        end
+      end
+      begin
+        while (count < 6 && waited < 40) begin
+          @(negedge core_clk);
+          waited++;
+          if (ring_out_valid === 1'b1) begin
+            seen[8 * count +: 8] = ring_out_data;
+            count++;
+          end else if (count > 0) begin
+            break;
+          end
+        end
+      end
+    join
+    if (count != 6 || seen !== frame)
+      fail($sformatf("in capture the ring passed %0d bytes (%h) of frame %h for no node", count,
+                     count == 6 ? seen : 48'h0, frame));
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1764,6 +1805,7 @@ module dmp_top_tb;
     run_pass(0, 2);
     wait_drained(50.0);
     expect_clean_counters();
+    capture_ring_pass();
   endtask
 
   // ==========================================================================
