@@ -45,6 +45,13 @@ TOP_CLOCK_TREE_OPTIONS := -no_gate_clones
 PORT_REPAIR_OPTIONS  := -case_ports
 FLOORPLAN_TRACK_HOOK := tools/hooks/floorplan_tracks.tcl
 
+# Hold repair at the top fixes only the ends that miss its margin. Left to
+# itself the router also pads ends that meet the margin, against crosstalk
+# that no limit asks for, by up to 3% of the cell area in each repair where a
+# tree carries skew on purpose (RSZ-9495). At the top of T10 that padding
+# made more than half of the hold cells.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
