@@ -47,7 +47,7 @@ define stamp
 endef
 
 FLOW_ENV = FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) FLOW_PORT_REPAIR_OPTIONS='$(PORT_REPAIR_OPTIONS)' \
-           FLOW_TRACK_HOOK='$(FLOORPLAN_TRACK_HOOK)'
+           FLOW_TRACK_HOOK='$(FLOORPLAN_TRACK_HOOK)' FLOW_HOLD_REPAIR_OPTIONS='$(HOLD_REPAIR_OPTIONS)'
 LOAD     := flow/load.tcl flow/settings.tcl
 
 # ----------------------------------------------------------------------------
@@ -504,6 +504,22 @@ check-cells-demo:
 		$(RUN_CHECK) $(CHECKS)/cells/demo.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=floorplan CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo outline)
+
+# ----------------------------------------------------------------------------
+# Hold-fix cells by endpoint class
+# ----------------------------------------------------------------------------
+# Each hold cell is charged to the endpoint that it feeds, in the scene where
+# that endpoint has the least hold slack. A list of the endpoints is written
+# beside each table.
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(CHECKS)/hold
+	$(PART_ENV) CHECK_STAGE=$(PART_STAGE) CHECK_OUT=$(CHECKS)/hold/dmp_part.txt \
+		$(call run_stage,scripts/hold_classes.tcl,$(CHECKS)/hold/dmp_part.log)
+	$(TOP_ROUTE_ENV) CHECK_STAGE=$(TOP_STAGE) CHECK_OUT=$(CHECKS)/hold/dmp_top.txt \
+		$(call run_stage,scripts/hold_classes.tcl,$(CHECKS)/hold/dmp_top.log)
+	@cat $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt
 
 # ----------------------------------------------------------------------------
 # Four-state run from reset, and latency of one RE at a time

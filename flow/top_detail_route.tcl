@@ -34,8 +34,22 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
+
+# Inputs are held 15 ps beyond hold, as behind the clock trees
+set port_hold_guard 15.0
+set referenced_inputs {
+    func  {desc_data[*] desc_valid scan_in[*] fh_tready ring_in_*}
+    shift {desc_data[*] desc_valid scan_in[*] fh_tready ring_in_* rx*_data[*] rx*_valid rx*_first}
+}
+foreach mode $scene_modes {
+    set_mode $mode
+    set_min_delay $port_hold_guard -from [get_ports [dict get $referenced_inputs $mode]]
+}
+set_mode func
+
 global_route -start_incremental
-repair_timing -hold -hold_margin 2.0 -allow_setup_violations
+set hold_options [expr {[info exists ::env(FLOW_HOLD_REPAIR_OPTIONS)] ? $::env(FLOW_HOLD_REPAIR_OPTIONS) : {}}]
+repair_timing -hold -hold_margin 2.0 -allow_setup_violations {*}$hold_options
 detailed_placement
 global_route -end_incremental
 

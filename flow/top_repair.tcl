@@ -99,11 +99,31 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
+
+# Input delays count from a register near the mean arrival of the port's
+# clock, and sign-off picks that register in its own session. On T11 its
+# pick came 8 ps earlier at FF and its clock wires 5 ps later, so desc_data
+# met hold there 14 ps tighter than here. Repair holds every input that has
+# such a reference to a further 15 ps.
+set port_hold_guard 15.0
+set referenced_inputs {
+    func  {desc_data[*] desc_valid scan_in[*] fh_tready ring_in_*}
+    shift {desc_data[*] desc_valid scan_in[*] fh_tready ring_in_* rx*_data[*] rx*_valid rx*_first}
+}
+foreach mode $scene_modes {
+    set_mode $mode
+    set_min_delay $port_hold_guard -from [get_ports [dict get $referenced_inputs $mode]]
+}
+set_mode func
+
+# Options that only the router in use takes come from tools/tools.mk
+set hold_options [expr {[info exists ::env(FLOW_HOLD_REPAIR_OPTIONS)] ? $::env(FLOW_HOLD_REPAIR_OPTIONS) : {}}]
+
 # In shift the top's first scan input into the fronthaul tree needs about
 # 50 ps of hold delay, and in func the same input is bounded by the core to
 # fh crossing, which a scan input never uses there. Hold repair may take
 # that setup slack.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$hold_options
 
 set hold_count 0
 foreach inst [$block getInsts] {
