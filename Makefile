@@ -106,7 +106,7 @@ $(PART)/scan_stitch.stamp: $(PART)/global_place.odb flow/scan_stitch.tcl $(LOAD)
 $(PART)/scan_stitch.odb: $(PART)/scan_stitch.stamp
 	$(PART_ENV) $(call run_stage,flow/scan_stitch.tcl,$(PART)/scan_stitch.log)
 
-$(PART)/placed.stamp: $(PART)/scan_stitch.odb flow/detail_place.tcl constraints/dmp_part.func.sdc $(LOAD) FORCE
+$(PART)/placed.stamp: $(PART)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl constraints/dmp_part.func.sdc $(LOAD) FORCE
 	$(stamp)
 $(PART)/placed.odb: $(PART)/placed.stamp
 	$(PART_ENV) $(call run_stage,flow/detail_place.tcl,$(PART)/detail_place.log)
@@ -243,7 +243,7 @@ $(TOP)/scan_stitch.stamp: $(TOP)/global_place.odb flow/scan_stitch.tcl $(LOAD) F
 $(TOP)/scan_stitch.odb: $(TOP)/scan_stitch.stamp
 	$(TOP_ENV) $(call run_stage,flow/scan_stitch.tcl,$(TOP)/scan_stitch.log)
 
-$(TOP)/placed.stamp: $(TOP)/scan_stitch.odb flow/detail_place.tcl constraints/dmp_top.func.sdc $(LOAD) FORCE
+$(TOP)/placed.stamp: $(TOP)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl constraints/dmp_top.func.sdc $(LOAD) FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(TOP_ENV) $(call run_stage,flow/detail_place.tcl,$(TOP)/detail_place.log)
@@ -483,8 +483,9 @@ check-scan-demo: $(CELL_MODELS)
 		$(SCAN_PART) --out $(CHECKS)/scan/demo --break-chain 3,check-scan-demo)
 
 # ----------------------------------------------------------------------------
-# Hold-fix area, SLVT share and utilization
+# Hold-fix area, SLVT share, spare cells and utilization
 # ----------------------------------------------------------------------------
+# Spares are held to the record that the placement wrote, spares.txt.
 check-cells: $(PART)/scan_swap.odb
 	@status=0; \
 	CHECK_LEVEL=dmp_part CHECK_STAGE=scan_swap CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
@@ -496,14 +497,17 @@ check-cells: $(PART)/scan_swap.odb
 	exit $$status
 
 # A copy of the placed partition with every register padded to 200 ps of hold
-# slack, and the outline judged on the netlist before its scan flops
+# slack, the outline judged on the netlist before its scan flops, and the
+# partition with one spare resized and another removed
 check-cells-demo:
 	$(PART_ENV) CHECK_STAGE=placed CHECK_OUT=$(CHECKS)/cells/demo \
 		$(call run_stage,scripts/hold_padding.tcl,$(CHECKS)/cells/demo_padding.log)
-	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=padded CHECK_BUILD=$(CHECKS)/cells/demo \
+	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=padded CHECK_BUILD=$(CHECKS)/cells/demo CHECK_SPARES=$(PART)/spares.txt \
 		$(RUN_CHECK) $(CHECKS)/cells/demo.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=floorplan CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo outline)
+	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) CHECK_FAULT=spares \
+		$(RUN_CHECK) $(CHECKS)/cells/demo_spares.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo spares)
 
 # ----------------------------------------------------------------------------
 # Hold-fix cells by endpoint class

@@ -241,6 +241,74 @@ fakeram_256x64 0.9 mW.
 
 The outlines are given in section 11.2 and were fixed at RTL freeze.
 
+7.3 Spare cells
+---------------
+
+Both levels contain clusters of spare cells for metal-only ECOs. Every
+cluster holds the cells in the following table, all RVT, with its own
+TIEHIx1 and TIELOx1. The kit has no mux cell, so AO22x1 with one of the
+cluster's inverters on the select serves as a 2:1 mux.
+
+====================  =====  ========  ===============
+Cell                  Count  Inputs    Name
+====================  =====  ========  ===============
+INVx2                 3      low       inv
+BUFx2                 1      low       buf
+NAND2x1               2      high      nand2
+NOR2x1                2      low       nor2
+AOI21x1               1      high      aoi21
+OAI21x1               1      low       oai21
+AOI22x1               1      high      aoi22
+OAI22x1               1      low       oai22
+AO22x1                2      high      mux
+XOR2x1                1      low       xor2
+DFFHQNx1              2      low       flop
+TIEHIx1, TIELOx1      2                tiehi, tielo
+Total                 19               2.23 um2
+====================  =====  ========  ===============
+
+A cell is named ``spare_cNN_NAME_N`` (spare_c07_nand2_1), and its cluster's
+tie nets ``spare_cNN_one`` and ``spare_cNN_zero``. Clusters are numbered row
+by row from the south-west corner. Outputs are left open. The
+flip-flops have D and CLK tied low, so they lie outside every clock tree and
+scan chain.
+
+The clusters are placed after the scan stitch and its incremental global
+placement, ahead of repair and legalization, at the centres of a regular
+grid over the core. A cluster fills three rows over 3 um, and a grid point
+is skipped where the cluster, with 3 um of clearance, would reach a macro,
+a partition or a halo. Legalization leaves each cluster within about 4 x
+2 um. The clusters of each level are given in the following table, with
+their share of the standard-cell area without the spares at the routed
+stage.
+
+==========  ===============  =========  ========  =====  ==========  =====
+Level       Grid, pitch      Clusters   Cells     Area   Share       Run
+==========  ===============  =========  ========  =====  ==========  =====
+dmp_part    6 x 4, 18.6 x    24         456       53.5   1.10% of    R6
+            17.3 um                               um2    4,864.6 um2
+dmp_top     12 x 6, 43.2 x   30 (42     570       66.9   1.10% of    R6
+            42.9 um          skipped)             um2    6,092.6 um2
+==========  ===============  =========  ========  =====  ==========  =====
+
+Every spare cell and tie net is set dont_touch, which the database keeps,
+so no repair sizes, buffers or removes them. The placement writes the list
+of spares with their masters (spares.txt), and ``make check-cells`` fails
+if a later stage has lost or changed one, or if a level has none. Spares
+count neither as hold-fix cells nor in the standard-cell area that the
+hold-fix share and SLVT share are taken of, and the synthesized size is
+taken before they exist. They do fill sites, so the partition reaches
+60.6% after placement and 64.2% after routing, while its outline is judged
+at 58% before them.
+
+An ECO reaches a spare on the routed database without moving a cell. It
+lifts dont_touch from the chosen cells and their tie net, disconnects their
+inputs from the tie net and connects them to the changed logic, then
+reroutes only the touched nets incrementally and removes their old wires
+before detailed routing. Only the metal and via layers change. A spare
+flip-flop must have its CLK moved to a nearby leaf net of its tree, and its
+clock arrival is then checked against the skew limit.
+
 8 Clock distribution and boundary timing
 ========================================
 

@@ -10,10 +10,18 @@ read_sdc constraints/$level.func.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DFFHQN* DFFLQN* DLL* DHL*}
 
 # ----------------------------------------------------------------------------
-# New cells of the scan stitch, then repair
+# New cells of the scan stitch
 # ----------------------------------------------------------------------------
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
 estimate_parasitics -placement
 # scan_en is held by case analysis in both modes, so its port is named here
 # to get a buffer tree like any other high fanout net.

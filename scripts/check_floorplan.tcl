@@ -307,11 +307,15 @@ verdict [expr {$longest <= 1.1 * $shortest}] "chain balance" "$shortest to $long
 verdict [expr {$missing_lockups == 0}] "lockup latches" "$missing_lockups tree changes without a latch"
 verdict [expr {$sync_ends == 0}] "chain ends" "$sync_ends chains end on a synchronizer's first stage"
 
+# Spare flip-flops stay off the chains, with their pins tied.
 set plain 0
 set unchained 0
 set reset_flops 0
 set loose_enable 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set master [[$inst getMaster] getName]
     if {[string match {DFF[HL]Q*} $master]} {
         incr plain
