@@ -595,12 +595,137 @@ check-flat-timing-demo: $(PART_EXPORT).v $(TOP_EXPORT).v
 		$(RUN_CHECK) $(CHECKS)/flat/demo.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl,check-flat-timing-demo)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views of both routed levels for chip integration, with a manifest. No stage
+# reads them. The routed products are taken as they stand (make -o), so that
+# building views never reruns a stage, even after a flow script has changed.
+# The top's views and timing take the partition's hand-off views.
+.PHONY: views views-timing
+
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+PART_RUN     ?= unnamed
+TOP_RUN      ?= unnamed
+
+view_mode   = $(basename $(1))
+view_corner = $(patsubst .%,%,$(suffix $(1)))
+
+PART_VIEW_ENV = $(PART_ENV) VIEWS_OUT=$(VIEWS)
+TOP_VIEW_ENV  = $(TOP_ENV) VIEWS_OUT=$(VIEWS) FLOW_PARTITION_LEF=$(VIEWS)/dmp_part.lef \
+                $(foreach corner,$(VIEW_CORNERS),FLOW_PARTITION_LIB_$(corner)=$(VIEWS)/dmp_part_$(corner).lib)
+PART_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmp_part_$(corner).lib)
+
+# Layout, netlist and parasitics as the routed run wrote them
+$(VIEWS)/dmp_part.gds: $(PART)/final.gds
+	@mkdir -p $(@D) && cp $< $@
+$(VIEWS)/dmp_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D) && cp $< $@
+$(VIEWS)/dmp_part.v: $(PART)/final.v
+	@mkdir -p $(@D) && cp $< $@
+$(VIEWS)/dmp_top.v: $(TOP)/final.v
+	@mkdir -p $(@D) && cp $< $@
+
+# The platform has one set of extraction rules, so each corner gets the same
+# extracted parasitics.
+$(VIEWS)/dmp_part_%.spef: $(PART)/final.spef
+	@mkdir -p $(@D) && cp $< $@
+$(VIEWS)/dmp_top_%.spef: $(TOP)/final.spef
+	@mkdir -p $(@D) && cp $< $@
+
+# Abstracts and timing views, one session a corner
+$(VIEWS)/dmp_part_%.lib: $(PART)/final.odb $(PART)/final.spef flow/block_views.tcl constraints/dmp_part.func.sdc
+	@mkdir -p $(VIEWS)/logs
+	$(PART_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_part_views_$*.log)
+$(VIEWS)/dmp_part.lef: $(VIEWS)/dmp_part_SS.lib
+
+$(VIEWS)/dmp_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(VIEWS)/dmp_part.lef $(VIEWS)/dmp_part_%.lib \
+                        flow/block_views.tcl constraints/dmp_top.func.sdc
+	@mkdir -p $(VIEWS)/logs
+	$(TOP_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_top_views_$*.log)
+$(VIEWS)/dmp_top.lef: $(VIEWS)/dmp_top_SS.lib
+
+# Standalone constraints, one file a mode and corner (dmp_part.func.SS.sdc)
+$(VIEWS)/dmp_part.%.sdc: $(PART)/final.odb $(PART)/final.spef scripts/handoff_sdc.tcl \
+                         constraints/dmp_part.func.sdc constraints/dmp_part.shift.sdc
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
+	$(PART_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
+		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/dmp_part.$*.sdc.log)
+$(VIEWS)/dmp_top.%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(VIEWS)/dmp_part.lef $(PART_VIEW_LIBS) \
+                        scripts/handoff_sdc.tcl constraints/dmp_top.func.sdc constraints/dmp_top.shift.sdc
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
+	$(TOP_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
+		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/dmp_top.$*.sdc.log)
+
+# Each file is read back with the hand-off netlist and parasitics alone, and
+# must give the worst slacks of the project's constraints.
+$(VIEWS)/sdc/dmp_part.%.ok: $(VIEWS)/dmp_part.%.sdc $(VIEWS)/dmp_part.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmp_part_$(corner).spef) \
+                            scripts/handoff_sdc_check.tcl
+	$(PART_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
+		$(RUN_CHECK) $(VIEWS)/logs/dmp_part.$*.check.log handoff_sdc $(PLACE_ROUTE) scripts/handoff_sdc_check.tcl > $@.new
+	@mv $@.new $@
+$(VIEWS)/sdc/dmp_top.%.ok: $(VIEWS)/dmp_top.%.sdc $(VIEWS)/dmp_top.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmp_top_$(corner).spef) \
+                           $(VIEWS)/dmp_part.lef $(PART_VIEW_LIBS) scripts/handoff_sdc_check.tcl
+	$(TOP_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
+		$(RUN_CHECK) $(VIEWS)/logs/dmp_top.$*.check.log handoff_sdc $(PLACE_ROUTE) scripts/handoff_sdc_check.tcl > $@.new
+	@mv $@.new $@
+
+# Flat timing of the boundary groups on the hand-off netlists and parasitics
+VIEW_FLAT_ENV = FLAT_STAGE=handoff FLAT_PLATFORM=$(PLATFORM) FLAT_OUT=$(VIEWS)/flat \
+                FLAT_TOP_NETLIST=$(VIEWS)/dmp_top.v FLAT_PART_NETLIST=$(VIEWS)/dmp_part.v \
+                FLAT_TOP_SPEF=$(VIEWS)/dmp_top_SS.spef FLAT_PART_SPEF=$(VIEWS)/dmp_part_SS.spef FLAT_PROPAGATED=1 \
+                FLAT_NOTE='propagated clocks, extracted parasitics of both levels'
+
+$(VIEWS)/flat/%_summary.txt: $(VIEWS)/dmp_top.v $(VIEWS)/dmp_part.v $(VIEWS)/dmp_top_SS.spef $(VIEWS)/dmp_part_SS.spef \
+                             scripts/flat_timing.tcl constraints/dmp_top.%.sdc
+	$(VIEW_FLAT_ENV) FLAT_MODE=$* $(RUN_CHECK) $(VIEWS)/logs/flat_$*.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl
+
+# The same groups as the top sees them through the partition's views
+$(VIEWS)/view_timing/%_summary.txt: $(VIEWS)/dmp_top.v $(VIEWS)/dmp_top_SS.spef $(PART_VIEW_LIBS) \
+                                    scripts/view_timing.tcl constraints/dmp_top.%.sdc
+	FLOW_PLATFORM=$(PLATFORM) VIEWS_OUT=$(VIEWS) VIEWS_MODE=$* \
+		$(RUN_CHECK) $(VIEWS)/logs/view_timing_$*.log view_timing $(PLACE_ROUTE) scripts/view_timing.tcl
+
+$(VIEWS)/view_against_flat.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/flat/$(mode)_summary.txt $(VIEWS)/view_timing/$(mode)_summary.txt) \
+                                scripts/views_compare.py
+	python3 scripts/views_compare.py --views $(VIEWS) --modes $(VIEW_MODES) --out $@
+
+VIEW_FILES := $(foreach level,dmp_part dmp_top,$(VIEWS)/$(level).gds $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).lib $(VIEWS)/$(level)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level).$(mode).$(corner).sdc \
+                $(VIEWS)/sdc/$(level).$(mode).$(corner).ok)))
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS)/flat/$(mode)_summary.txt $(VIEWS)/view_timing/$(mode)_summary.txt)
+
+views-timing: $(VIEWS)/view_against_flat.txt
+	@cat $<
+
+ROUTED   := $(foreach level,$(PART) $(TOP),$(foreach file,final.odb final.def final.v final.gds final.spef,$(level)/$(file)))
+AS_BUILT := $(foreach file,$(ROUTED),-o $(file))
+
+# The hold-fix table by class comes from its own target. Every part runs
+# even after a failure, and the manifest lists what was built.
+views:
+	@status=0; \
+	for file in $(ROUTED); do \
+		test -f $$file || { echo "views: cannot run: no $$file"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory $(AS_BUILT) $(VIEW_FILES) || status=1; \
+	$(MAKE) --no-print-directory $(AS_BUILT) views-timing || status=1; \
+	$(MAKE) --no-print-directory $(AS_BUILT) hold-classes PART_STAGE=final TOP_STAGE=final || status=1; \
+	mkdir -p $(VIEWS)/hold && cp $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/ || status=1; \
+	python3 scripts/views_manifest.py --views $(VIEWS) --part-run '$(PART_RUN)' --top-run '$(TOP_RUN)' \
+		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/final.stamp || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels are rebuilt from nothing to GDS, then judged by the sign-off
-# command and the project's own checks. Every part runs even after a failure.
+# command and the project's own checks, and their hand-off views are built.
+# Every part runs even after a failure.
 signoff:
-	rm -rf $(PART) $(TOP) $(CHECKS)
+	rm -rf $(PART) $(TOP) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
@@ -608,4 +733,5 @@ signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.
 	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) || status=1; \
 	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

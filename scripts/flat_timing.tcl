@@ -110,11 +110,13 @@ proc report_title {path text} {
 }
 
 proc worst_through {pins delay corner} {
+    global worst_path
     set worst ""
     foreach path [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
+            set worst_path "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
         }
     }
     return $worst
@@ -125,6 +127,8 @@ proc worst_through {pins delay corner} {
 # ----------------------------------------------------------------------------
 set failed 0
 set lines {}
+set path_lines {}
+lappend path_lines [format "%-16s %-6s %-5s %10s  %s" group corner check slack "startpoint -> endpoint"]
 lappend lines [format "%-16s %-6s %10s %10s" group corner setup_ps hold_ps]
 foreach corner $corners {
     set setup [worst_slack -max -corner $corner]
@@ -143,12 +147,16 @@ foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
     dict for {group pins} $groups {
         set group_setup [worst_through $pins max $corner]
+        set setup_path  $worst_path
         set group_hold  [worst_through $pins min $corner]
+        set hold_path   $worst_path
         if {$group_setup eq "" || $group_hold eq ""} {
             puts "FAIL flat_timing $label: cannot run: no timed path through group $group at $corner"
             exit 1
         }
         lappend lines [format "%-16s %-6s %10.1f %10.1f" $group $corner $group_setup $group_hold]
+        lappend path_lines [format "%-16s %-6s %-5s %10.1f  %s" $group $corner setup $group_setup $setup_path]
+        lappend path_lines [format "%-16s %-6s %-5s %10.1f  %s" $group $corner hold $group_hold $hold_path]
         report_title $report "$group, hold"
         report_checks -through $pins -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded >> $report
         report_title $report "$group, setup"
@@ -161,6 +169,10 @@ foreach line $lines {
     puts $line
     puts $table $line
 }
+close $table
+
+set table [open $out/${mode}_paths.txt w]
+puts $table [join $path_lines "\n"]
 close $table
 
 # ----------------------------------------------------------------------------

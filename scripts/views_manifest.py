@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+# ============================================================================
+# views_manifest.py
+# Manifest of the hand-off views
+# ============================================================================
+
+import argparse
+import datetime
+import pathlib
+import subprocess
+import sys
+
+KINDS = {
+    ".gds": "layout",
+    ".lef": "abstract",
+    ".lib": "timing view",
+    ".v": "gate netlist",
+    ".spef": "parasitics",
+    ".sdc": "constraints",
+    ".txt": "report",
+}
+
+
+def commit():
+    described = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=12"],
+                               capture_output=True, text=True)
+    return described.stdout.strip() or "unknown"
+
+
+def stamp(path):
+    # The first line of a final stamp hashes the routed database's inputs
+    try:
+        return pathlib.Path(path).read_text().split()[0][:12]
+    except (OSError, IndexError):
+        return "none"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--part-run", required=True)
+    parser.add_argument("--top-run", required=True)
+    parser.add_argument("--part-stamp", required=True)
+    parser.add_argument("--top-stamp", required=True)
+    arguments = parser.parse_args()
+
+    views = pathlib.Path(arguments.views)
+    runs = {
+        "dmp_part": f"{arguments.part_run} (stamp {stamp(arguments.part_stamp)})",
+        "dmp_top": f"{arguments.top_run} (stamp {stamp(arguments.top_stamp)})",
+    }
+    runs["both"] = f"{runs['dmp_part']}, {runs['dmp_top']}"
+    revision = commit()
+
+    rows = []
+    for path in sorted(views.rglob("*")):
+        if not path.is_file() or path.suffix not in KINDS or path.name == "MANIFEST.txt":
+            continue
+        relative = path.relative_to(views)
+        if relative.parts[0] in ("logs", "sdc"):
+            continue
+        level = next((name for name in ("dmp_part", "dmp_top") if path.name.startswith(name)), "both")
+        built = datetime.datetime.fromtimestamp(path.stat().st_mtime).strftime("%Y-%m-%d %H:%M")
+        rows.append((str(relative), level, KINDS[path.suffix], path.stat().st_size, built, revision, runs[level]))
+
+    if not rows:
+        print(f"FAIL views_manifest: no views in {views}")
+        return 1
+
+    width = max(len(row[0]) for row in rows)
+    lines = [
+        "Offshore-DMP hand-off views",
+        "",
+        "The extraction rules of the ASAP7 platform hold one RC set, so the SPEF",
+        "of each corner is the same extraction, written once a corner.",
+        "The SDC files are written per mode and corner, because each port delay",
+        "is resolved to a number that holds that corner's clock arrival.",
+        "",
+        f"{'file':<{width}}  {'level':<8}  {'kind':<12}  {'bytes':>11}  {'built':<16}  {'commit':<20}  run",
+    ]
+    for name, level, kind, size, built, revision, run in rows:
+        lines.append(f"{name:<{width}}  {level:<8}  {kind:<12}  {size:>11}  {built:<16}  {revision:<20}  {run}")
+    (views / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    print(f"views_manifest: {len(rows)} files in {views}/MANIFEST.txt")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
