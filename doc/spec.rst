@@ -236,8 +236,24 @@ ring node are at the west.
 M7 straps over the partitions join their M6 supply pins, and an M8 and M9 mesh
 carries power over the whole die, fed at the bump sites that the top's
 configuration lists. Static IR drop is shared as 1% in the partition and 2% at
-the top. For IR analysis each fakeram_256x128 draws 1.6 mW and each
-fakeram_256x64 0.9 mW.
+the top, because the two drops add for a cell in a partition. For IR analysis
+each fakeram_256x128 draws 1.6 mW and each fakeram_256x64 0.9 mW.
+
+The static drops that the sign-off command measured at the workload's power
+are given in the following table, as a share of the 0.7 V supply.
+
+==========  =====  ==============  ==============  ==============
+Level       Share  VDD             VSS             Run
+==========  =====  ==============  ==============  ==============
+dmp_part    1%     0.30%, 2.12 mV  0.34%, 2.39 mV  SF1
+dmp_top     2%     1.28%, 8.94 mV  1.17%, 8.19 mV  SF1
+dmp_top     2%     1.14%, 7.98 mV  1.17%, 8.19 mV  ir alone
+==========  =====  ==============  ==============  ==============
+
+The last row is the sign-off command's ir check alone on the layout of T10,
+with the bump sites of the frozen die (91 VDD and 78 VSS sites, where SF1
+had 78 of each). The worst partition and top drops add to 1.44% on VDD and
+1.51% on VSS against the 3% limit.
 
 The outlines are given in section 11.2 and were fixed at RTL freeze.
 

@@ -68,6 +68,9 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.50]
 
+# The ring passes from one partition to the next across a 10 um channel, so
+# each side keeps half of the 10 ns period. The 4.5 ns of the top's limits
+# binds the top's own ring ports, not these.
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]

@@ -55,8 +55,9 @@ name = "fakeram_256x64"
 # Power
 # ----------------------------------------------------------------------------
 # Bumps stand where a rail's M9 and M8 straps cross, on a 40 um grid for
-# each rail, the VSS grid 10 um north-east of the VDD grid. The sites lie
-# within a 514.0 x 256.5 um die and move with the outline until it is frozen.
+# each rail, the VSS grid 10 um north-east of the VDD grid, within the frozen
+# 520.45 x 259.74 um die. Both lists are generated from the routed DEF by
+# scripts/bump_sites.py --update.
 [power]
 mode = "func"
 sources.VDD = [
@@ -79,7 +80,10 @@ sources.VDD = [
     ["M9", 496.08, 176.08], ["M9", 16.08, 216.08], ["M9", 56.08, 216.08], ["M9", 96.08, 216.08],
     ["M9", 136.08, 216.08], ["M9", 176.08, 216.08], ["M9", 216.08, 216.08], ["M9", 256.08, 216.08],
     ["M9", 296.08, 216.08], ["M9", 336.08, 216.08], ["M9", 376.08, 216.08], ["M9", 416.08, 216.08],
-    ["M9", 456.08, 216.08], ["M9", 496.08, 216.08]
+    ["M9", 456.08, 216.08], ["M9", 496.08, 216.08], ["M9", 16.08, 256.08], ["M9", 56.08, 256.08],
+    ["M9", 96.08, 256.08], ["M9", 136.08, 256.08], ["M9", 176.08, 256.08], ["M9", 216.08, 256.08],
+    ["M9", 256.08, 256.08], ["M9", 296.08, 256.08], ["M9", 336.08, 256.08], ["M9", 376.08, 256.08],
+    ["M9", 416.08, 256.08], ["M9", 456.08, 256.08], ["M9", 496.08, 256.08]
 ]
 sources.VSS = [
     ["M9", 26.08, 26.08], ["M9", 66.08, 26.08], ["M9", 106.08, 26.08], ["M9", 146.08, 26.08],
