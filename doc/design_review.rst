@@ -15,7 +15,8 @@ counts, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding that held is listed in the
 following table with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Runs named ``+test=NAME`` are
-runs of the top-level testbench.
+runs of the top-level testbench. Rows F1 and F2 were found in the runs after
+layout rather than in a review of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +106,9 @@ runs of the top-level testbench.
      - minor
      - Macro clock pins balanced with the flops, inputs take hold buffers, a
        lead of at most 20 ps only if that passes 3% of the top's area.
-     - clock report per level with macro arrivals (not built yet)
+     - top clock report (``make top-clocks``) with SRAM arrivals beside the
+       flops', T10: SRAMs 17 ps behind the flops' mean at SS, top-level
+       spread 45.8 ps
    * - S1
      - A DMRS symbol stopped at bundle 60 leaves bundles 60 to 136 with stale
        estimates and weights, and the data packets that use them leave
@@ -143,3 +146,18 @@ runs of the top-level testbench.
        acknowledges its close through a synchronizer.
      - ``+test=resets`` (core reset with fh_tready held low), egress FIFO unit
        test
+   * - F1
+     - A result lost in the last group of a symbol returns after the top's
+       sequencer has ended the symbol on that group's command. The packets
+       are flagged, but LOSS_COUNT and STATUS.loss are not set, against
+       section 6.3 of the interface specification.
+     - minor
+     - None yet. The RTL is frozen, so a fix would be made as an ECO.
+     - open
+   * - F2
+     - Hold-fix cells take 8.85% of the top's standard-cell area in T10,
+       against the plan's 6% and the 10% limit. The share rose from 7.13% in
+       T9 with no change to the top's hold repair.
+     - minor
+     - The top's hold repair is being revised for the next top build.
+     - open
