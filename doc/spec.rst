@@ -298,14 +298,14 @@ a partition or a halo. Legalization leaves each cluster within about 4 x
 their share of the standard-cell area without the spares at the routed
 stage.
 
-==========  ===============  =========  ========  =====  ==========  =====
-Level       Grid, pitch      Clusters   Cells     Area   Share       Run
-==========  ===============  =========  ========  =====  ==========  =====
-dmp_part    6 x 4, 18.6 x    24         456       53.5   1.10% of    R6
-            17.3 um                               um2    4,864.6 um2
-dmp_top     12 x 6, 43.2 x   30 (42     570       66.9   1.10% of    R6
-            42.9 um          skipped)             um2    6,092.6 um2
-==========  ===============  =========  ========  =====  ==========  =====
+=========  ======  ===========  ========  =====  ======  =========  =====
+Level      Grid    Pitch (um)   Clusters  Cells  um2     Share      Run
+=========  ======  ===========  ========  =====  ======  =========  =====
+dmp_part   6 x 4   18.6 x 17.3  24        456    53.5    1.10%      R6
+dmp_top    12 x 6  43.2 x 42.9  30        570    66.9    1.14%      T12
+=========  ======  ===========  ========  =====  ======  =========  =====
+
+At the top, 42 of the 72 grid points fall in keep-outs and are skipped.
 
 Every spare cell and tie net is set dont_touch, which the database keeps,
 so no repair sizes, buffers or removes them. The placement writes the list
