@@ -46,14 +46,18 @@ set scenes [lmap scene [sta::scenes] {$scene name}]
 # ----------------------------------------------------------------------------
 # Hold-fix cells and the standard-cell area
 # ----------------------------------------------------------------------------
-# The census follows the hold-fix area check: fill, decaps and taps are left
-# out, and hold cells are those that a repair named hold_fix_<stage>_<n>.
+# The census follows the hold-fix area check: fill, decaps, taps and spare
+# cells are left out, and hold cells are those that a repair named
+# hold_fix_<stage>_<n>.
 set cell_area 0.0
 set hold_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
         continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
