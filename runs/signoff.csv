@@ -1,18 +1,18 @@
 name,figure,value
 dmp_part,bench_mre_per_s,114.08
-dmp_part,cell_area_um2,4853.26
+dmp_part,cell_area_um2,4918.1
 dmp_part,core_area_um2,7703.84
 dmp_part,die_area_um2,8098.55
 dmp_part,excepted_endpoints,368
 dmp_part,exceptions,14
-dmp_part,hold_slack_ns,0.004106
+dmp_part,hold_slack_ns,0.004999
 dmp_part,max_delays_ns,0.889
 dmp_part,period_ns,0.889
-dmp_part,power_mw,8.23696
-dmp_part,setup_slack_ns,0.004314
+dmp_part,power_mw,8.25918
+dmp_part,setup_slack_ns,0.004617
 dmp_part,synth_cells,23902
 dmp_part,timed_endpoints,28610
-dmp_part,wire_length_um,125879
+dmp_part,wire_length_um,127384
 dmp_top,bench_mre_per_s,114.08
 dmp_top,cell_area_um2,6135.21
 dmp_top,core_area_um2,133502
