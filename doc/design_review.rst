@@ -107,8 +107,8 @@ layout rather than in a review of the plan.
      - Macro clock pins balanced with the flops, inputs take hold buffers, a
        lead of at most 20 ps only if that passes 3% of the top's area.
      - top clock report (``make top-clocks``) with SRAM arrivals beside the
-       flops', T10: SRAMs 17 ps behind the flops' mean at SS, top-level
-       spread 45.8 ps
+       flops', T12: SRAMs' mean 2.4 ps behind the flops' mean at SS,
+       top-level spread 33.0 ps, macro inputs 0.58% of the cell area
    * - S1
      - A DMRS symbol stopped at bundle 60 leaves bundles 60 to 136 with stale
        estimates and weights, and the data packets that use them leave
@@ -152,12 +152,17 @@ layout rather than in a review of the plan.
        are flagged, but LOSS_COUNT and STATUS.loss are not set, against
        section 6.3 of the interface specification.
      - minor
-     - None yet. The RTL is frozen, so a fix would be made as an ECO.
-     - open
+     - Fixed at the commit "Count a loss that returns after a symbol's last
+       command". The sequencer counts such a loss once for its symbol
+       (block specification, section 12), and T12 contains the change.
+     - ``+test=drop`` (loss in the last group of symbol 3)
    * - F2
      - Hold-fix cells take 8.85% of the top's standard-cell area in T10,
        against the plan's 6% and the 10% limit. The share rose from 7.13% in
        T9 with no change to the top's hold repair.
      - minor
-     - The top's hold repair is being revised for the next top build.
-     - open
+     - The router's hold repair padded endpoints that already met its margin
+       (T11). Repair now cures only the misses, and holds the inputs timed
+       from a reference register to a further 15 ps. The share is 4.83% in
+       T12.
+     - ``make check-cells`` on T12, runs T11 and T12

@@ -17,9 +17,12 @@ SRAMs, three weight SRAMs and the top's own logic. The chip sees only the
 ports of ``dmp_top``. The partition is described here where its pins, grid or
 clock tree set a figure at the top.
 
-Figures name the run that made them. R5 is the routed partition, T10 the
-routed top, and SF1 the clean ``make signoff`` run that passed both levels
-(all recorded in ``runs/``). The top's layout of SF1 is that of T10.
+Figures name the run that made them. R6 is the routed partition with its
+spare cells, T12 the routed top built on it, and the hand-off views are
+those of R6 and T12 (all recorded in ``runs/``). The static IR drops and
+the power of section 3.3 come from SF1, the clean ``make signoff`` run on
+the earlier layouts of R5 and T10, because no power or IR analysis has yet
+been made on R6 and T12.
 
 2 Outline and pins
 ==================
@@ -46,7 +49,7 @@ descriptor and ring ports on the west edge.
 -------------------------------
 
 The partitions and SRAMs are fixed at the positions in the following table
-(lower-left corners, T10). Each carries a 2 um placement halo.
+(lower-left corners, T12). Each carries a 2 um placement halo.
 
 ==================================  ================  ==========  ======================
 Instance                            Cell              Size (um)   Lower left (um)
@@ -66,7 +69,7 @@ u_wgt_mem0 to u_wgt_mem2            fakeram_256x64    16.7 x 42   x = 180.1, 206
 
 Every signal pin of ``dmp_top`` is a 0.024 x 0.084 um shape at the die edge,
 on M5 on the north and south edges and on M4 on the east and west edges. The
-pins by side are given in the following table (T10). Positions are along the
+pins by side are given in the following table (T12). Positions are along the
 edge, from the south-west corner.
 
 =====  =====  =============================================  ========================
@@ -95,7 +98,7 @@ straps (section 3).
 -------------------------
 
 The partition's pins face the top's channels and macros, as given in the
-following table (R5). Its LEF abstract is written by the flow from the routed
+following table (R6). Its LEF abstract is written by the flow from the routed
 database.
 
 =====  =====  ============================================  =================
@@ -135,7 +138,7 @@ Pad        not used                         not used
 The partition's LEF obstructs M1 to M6 over its whole outline, so the top
 routes over a partition only on M7. The SRAM abstracts obstruct M1 to M4, so
 the top routes over them on M5 to M7. The top's routing limit is M7 in its
-sign-off limits, and no signal wire of T10 is on M8 or M9.
+sign-off limits, and no signal wire of T12 is on M8 or M9.
 
 The chip reaches the block only through its edge pins and through bumps on
 the M9 straps. The gaps between the M8 and M9 straps hold no wiring of the
@@ -147,7 +150,7 @@ block, but a chip wire over the die is not covered by the block's sign-off.
 3.1 Grid
 --------
 
-The top's grid is given in the following table (T10). VDD
+The top's grid is given in the following table (T12). VDD
 and VSS alternate on M8 and M9, so each rail has a strap every 20 um in both
 directions, and the two rails are 10 um apart.
 
@@ -198,18 +201,19 @@ The specification allows 3% of the 0.7 V supply on each rail, shared as 1% in
 the partition and 2% at the top, because the drops of the two levels add for
 a cell in a partition. The measured drops are given in the following table.
 They are static, at the workload's power at TT (8.24 mW a partition,
-109.1 mW in all, run SF1).
+109.1 mW in all), and were measured by SF1 on the layouts of R5 and T10.
+They are not yet measured on R6 and T12.
 
-==========  =====  =====================  ===========================  =======
+==========  =====  =====================  ===========================  ================
 Level       Rail   Share                  Drop                         Run
-==========  =====  =====================  ===========================  =======
-dmp_part    VDD    1%                     2.12 mV, 0.30%               SF1
-dmp_part    VSS    1%                     2.39 mV, 0.34%               SF1
-dmp_top     VDD    2%                     8.94 mV, 1.28%               SF1
-dmp_top     VSS    2%                     8.19 mV, 1.17%               SF1
-dmp_top     VDD    2%, 91 sites           7.98 mV, 1.14%               ir alone
-dmp_top     VSS    2%, 78 sites           8.19 mV, 1.17%               ir alone
-==========  =====  =====================  ===========================  =======
+==========  =====  =====================  ===========================  ================
+dmp_part    VDD    1%                     2.12 mV, 0.30%               SF1 on R5
+dmp_part    VSS    1%                     2.39 mV, 0.34%               SF1 on R5
+dmp_top     VDD    2%                     8.94 mV, 1.28%               SF1 on T10
+dmp_top     VSS    2%                     8.19 mV, 1.17%               SF1 on T10
+dmp_top     VDD    2%, 91 sites           7.98 mV, 1.14%               ir alone on T10
+dmp_top     VSS    2%, 78 sites           8.19 mV, 1.17%               ir alone on T10
+==========  =====  =====================  ===========================  ================
 
 The last two rows come from the sign-off command's ir check alone
 (``signoff run ... --only ir``) on the layout of T10 with the frozen die's
@@ -249,7 +253,7 @@ ring_clk    west, M4     10 ns         top ring node and the partitions'
 -------------------
 
 The arrival of core_clk at each group of sinks is given in the following
-table (top clock report of T10, ``make top-clocks``). Times are the midpoint
+table (top clock report of T12, ``make top-clocks``). Times are the midpoint
 of early and late arrival, in ps, so they leave out the derates. A
 partition's registers are its pin arrival plus the latency of its timing
 view.
@@ -257,29 +261,33 @@ view.
 ==========================  ===============  ===============  ===============
 Sinks                       SS               TT               FF
 ==========================  ===============  ===============  ===============
-Partition core_clk pins     242.5 to 244.6   196.7 to 198.5   173.4 to 175.1
-Partition registers         410.4 to 437.0   327.0 to 346.1   281.0 to 297.4
-Top registers               395.0 to 426.1   299.3 to 324.7   245.6 to 269.4
-SRAM clock pins             421.7 to 440.8   321.3 to 333.2   265.2 to 273.5
-Flat insertion, late        470.3            359.5            309.3
+Partition core_clk pins     247.1 to 250.4   201.3 to 204.2   177.8 to 180.6
+Partition registers         403.1 to 431.9   320.3 to 343.6   275.1 to 295.9
+Top registers               392.8 to 425.8   301.4 to 320.2   245.9 to 263.6
+SRAM clock pins             408.1 to 416.7   313.3 to 321.5   257.6 to 268.7
+Flat insertion, late        457.7            357.5            308.2
 ==========================  ===============  ===============  ===============
 
 The flat insertion delay is the latest late arrival, with the 5% derate on
-cells and wires, at any clock pin of the block, against 595 ps. At TT and FF
-it is reached at a partition's registers. At SS it is reached at a weight
-SRAM (``u_wgt_mem2``), and the latest partition register follows at
-453.5 ps.
+cells and wires, at any clock pin of the block, against 595 ps. For a
+partition it is the late arrival at its core_clk pin plus the latest
+latency inside its timing view. At TT and FF it is reached at the registers
+of ``u_part1``. At SS it is reached at a register of the top's sequencer
+(``u_sched.cx_ue_id[2]``), and the latest partition register follows at
+448.8 ps (``u_part1``) and the latest SRAM clock pin at 445.2 ps
+(``u_est_mem1_2``). These positions come from a session on the final
+database and parasitics of T12.
 
 The arrival at each partition's core_clk pin is given in the following table
-(same run, midpoint in ps). The plan allowed 260 ps at SS.
+(T12, midpoint in ps). The plan allowed 260 ps at SS.
 
 =========  =====  =====  =====
 Partition  SS     TT     FF
 =========  =====  =====  =====
-u_part0    244.0  197.9  174.5
-u_part1    244.6  198.5  175.0
-u_part2    244.4  198.5  175.1
-u_part3    242.5  196.7  173.4
+u_part0    249.6  203.5  179.9
+u_part1    250.4  204.2  180.6
+u_part2    247.6  201.7  178.2
+u_part3    247.1  201.3  177.8
 =========  =====  =====  =====
 
 4.3 Skew
@@ -287,15 +295,15 @@ u_part3    242.5  196.7  173.4
 
 The spread of core_clk arrival is given in the following table, in ps,
 against 80 ps per level and 100 ps flat. The partition's figure is its own
-clock report from its pin (R5), and the others are the top's report (T10).
+clock report from its pin (R6), and the others are the top's report (T12).
 
 =============================  =====  =====  =====  =====
 Spread                         SS     TT     FF     Limit
 =============================  =====  =====  =====  =====
-Partition, 4,744 sinks         17.9   12.9   11.6   80
-Top registers and SRAMs        45.8   33.9   27.9   80
-Partition pins                 2.1    1.8    1.7
-Flat                           45.8   46.8   51.9   100
+Partition, 4,744 sinks         14.7   12.9   13.1   80
+Top registers and SRAMs        33.0   20.1   22.9   80
+Partition pins                 3.3    2.9    2.7
+Flat                           39.0   42.2   50.1   100
 =============================  =====  =====  =====  =====
 
 4.4 Arrival at the port registers
@@ -304,17 +312,21 @@ Flat                           45.8   46.8   51.9   100
 Port budgets count from the mean clock arrival at the registers of each
 port's clock, so the chip times its side against that arrival, not against
 the pin. The mean arrivals and the largest distance of a port register from
-them are given in the following table (run SF1, clocks check, mode func, in
-ps). The rx ports go straight to the partitions, whose rx_clk port
-registers sit 205.1, 151.8 and 121.6 ps from the partition's rx_clk pin at
-SS, TT and FF (SF1).
+them are given in the following table (T12, mode func, in ps). The mean is
+taken over every register of the clock as the sign-off command takes it,
+and the port registers are those that a port reaches through logic alone.
+The figures come from a session on the final database and parasitics of
+T12, since the sign-off command's clocks check has not yet run on it. The
+rx ports go straight to the partitions, whose rx_clk port registers sat
+205.1, 151.8 and 121.6 ps from the partition's rx_clk pin at SS, TT and FF
+in SF1 on R5. These have not been measured on R6.
 
 ==========  ============  ============  ============
 Clock       SS            TT            FF
 ==========  ============  ============  ============
-core_clk    414.6 (15.1)  313.1 (15.2)  256.8 (16.0)
-fh_clk      159.0 (1.8)   112.1 (1.8)   86.1 (1.9)
-ring_clk    382.3 (6.4)   286.6 (4.2)   232.3 (3.9)
+core_clk    411.5 (16.6)  310.7 (9.4)   254.0 (9.4)
+fh_clk      170.6 (1.2)   120.4 (1.0)   92.3 (1.0)
+ring_clk    342.5 (1.8)   251.8 (2.1)   201.7 (2.1)
 ==========  ============  ============  ============
 
 5 Port budgets
@@ -421,9 +433,10 @@ shift   1          1        every tree from core_clk, 200 MHz
 7.2 Chains
 ----------
 
-The chains hold 6,991 of the partition's 7,001 registers and 7,466 of the
-top's 7,476, and the reset synchronizers are left off them. The chains are
-given in the following table (chain records of R5 and T10). SDFH scan flops
+The chains hold 6,991 of the partition's 7,001 registers (R6) and 7,469 of
+the top's 7,479 (T12). The reset synchronizers and the spare flip-flops of
+section 9 are left off them. The chains are given in the following table
+(chain records of R6 and T12). SDFH scan flops
 have only an inverted output, so a chain of odd length inverts.
 
 =============  ======  ===================  ====================================
@@ -437,7 +450,8 @@ Whole block    40      873 to 934
 =============  ======  ===================  ====================================
 
 A load takes 934 shift cycles, 4.67 us at 200 MHz. The project's scan shift
-simulation passed through all 40 chains of the final netlists (SF1).
+simulation passed through all 40 chains of the final netlists of R6 and
+T12, with the length and inversion of every chain as recorded.
 
 8 SRAM models
 =============
@@ -454,29 +468,57 @@ views must replace these before the figures that rest on them are final.
 9 Spare cells and ECOs
 ======================
 
-Spare cells stand in small clusters spread over the core of both levels,
-for metal-only ECOs. An ECO reaches a spare on the routed database without moving
-a cell. It connects the spare's inputs to the changed logic in place of
-their tie net, and the router redoes only the nets that it touches, so only
-the metal and via layers change. The RTL and the flow scripts stay as they
-are, and the ECO is signed off with its own configuration under the same
-limits.
+Both levels contain clusters of spare cells for metal-only ECOs. Every
+cluster holds 19 RVT cells of 2.23 um2 in all: three INVx2, a BUFx2, two
+each of NAND2x1, NOR2x1 and AO22x1, one each of AOI21x1, OAI21x1, AOI22x1,
+OAI22x1 and XOR2x1, two DFFHQNx1, and its own TIEHIx1 and TIELOx1. An AO22x1
+with one of the cluster's inverters on the select serves as a 2:1 mux,
+because the kit has no mux cell. A cell is named ``spare_cNN_NAME_N``
+(spare_c07_nand2_1), and the cluster's tie nets ``spare_cNN_one`` and
+``spare_cNN_zero``. Clusters are numbered row by row from the south-west
+corner.
 
-The spare cells are given in the following table. Its figures are not yet
-measured and are filled in from the build that adds the spares.
+The clusters of each level are given in the following table. The share is
+taken of the standard-cell area without the spares at the routed stage.
 
-==========  ==========  =================  ===================
-Level       Cells       Area (um2)         Share of cell area
-==========  ==========  =================  ===================
-dmp_part    to follow   to follow          to follow
-dmp_top     to follow   to follow          to follow
-==========  ==========  =================  ===================
+==========  ======  ===========  ========  =====  ==========  ======  =====
+Level       Grid    Pitch (um)   Clusters  Cells  Area (um2)  Share   Run
+==========  ======  ===========  ========  =====  ==========  ======  =====
+dmp_part    6 x 4   18.6 x 17.3  24        456    53.5        1.10%   R6
+dmp_top     12 x 6  43.2 x 42.9  30        570    66.9        1.14%   T12
+==========  ======  ===========  ========  =====  ==========  ======  =====
+
+At the top, 42 of the 72 grid points fall on a macro, a partition or a halo
+and hold no cluster. The list of spares of each level, with their masters,
+is written by the placement (``spares.txt``), and the project's cell check
+found every one present with its master on the final layouts of R6 and T12.
+
+The inputs of every spare are tied to its cluster's tie cells and the
+outputs are left open. The flip-flops have D and CLK tied low, so they lie
+outside every clock tree and scan chain and are not timed. Every spare cell
+and tie net is set dont_touch, so no repair sizes, buffers or removes them.
+Spares count neither as hold-fix cells nor in the standard-cell area of
+which the hold-fix and SLVT shares are taken.
+
+An ECO reaches a spare on the routed database without moving a cell. It
+lifts dont_touch from the chosen cells and their tie net, connects their
+inputs to the changed logic in place of the tie net, and the router redoes
+only the nets that it touches, so only the metal and via layers change. A
+spare flip-flop must have its CLK moved to a nearby leaf net of its tree,
+and its clock arrival must then be checked against the skew limit. The RTL
+and the flow scripts stay as they are, and the ECO is signed off with its
+own configuration under the same limits. No ECO has yet been made on the
+spares (R6, T12).
 
 10 Hand-off views
 =================
 
+10.1 Set
+--------
+
 The hand-off views are built by ``make views`` into ``build/views`` for both
-levels. The set is given in the following table.
+levels, from the layouts of R6 and T12. The set is given in the following
+table.
 
 ========================  ===================================================
 View                      Content
@@ -486,11 +528,53 @@ LEF                       abstract with pins, supply straps and obstructions
 Liberty                   timing model at SS, TT and FF
 Netlist                   final Verilog netlist
 SPEF                      extracted parasitics, one file a corner
-SDC                       one file a mode, standalone
+SDC                       one file a mode and corner, standalone, with each
+                          port delay resolved to a number at that corner's
+                          clock arrival
 Hold-fix report           hold-fix cells by the class of endpoint they serve
 Boundary hold report      flat hold slack of the partition-to-top paths at
                           every corner
 ========================  ===================================================
+
+10.2 Hold-fix cells
+-------------------
+
+The hold-fix cells of each level are given in the following table, as a
+share of the standard-cell area without the spares.
+
+==========  ======  ==========  ===========  ======  =====  =====
+Level       Cells   Area (um2)  Cell area    Share   Limit  Run
+==========  ======  ==========  ===========  ======  =====  =====
+dmp_part    1,858   145.9       4,864.6 um2  3.00%   8%     R6
+dmp_top     4,137   283.4       5,864.6 um2  4.83%   10%    T12
+==========  ======  ==========  ===========  ======  =====  =====
+
+In the partition the input ports take 1.50% and the scan and lockup links
+1.00%. At the top the scan and lockup links in shift take 2.87%, the rx
+ports into the partitions 1.31% and the macro inputs 0.58%. The partition
+buses, the ring and the output ports of the top need no hold cell.
+
+10.3 Views against flat timing
+------------------------------
+
+The timing of the top on the partition's views was compared, group by group
+of boundary paths, with flat timing of both layouts (views of R6 and T12).
+The largest difference in the views' favour on a func hold check is
+2.8 ps (fifo_head at SS), and on a func setup check 2.6 ps (estimate_read at
+SS). A chip that times the block on its views must therefore keep 3.0 ps of
+margin on the hold and setup of these paths, and 3.0 ps in shift as well.
+In shift the views read the scan and ring paths 15 to 84 ps worse than flat
+timing, which needs no margin. No boundary path has negative flat slack.
+
+Flat timing of R6 in T12 with extracted wires at both levels is given in the
+following table. It passes in both modes.
+
+======  =======================  ===================
+Mode    Setup                    Hold
+======  =======================  ===================
+func    +22.5 ps at SS           +3.5 ps at FF
+shift   +1,965.2 ps at SS        +3.5 ps at FF
+======  =======================  ===================
 
 11 Open items
 =============
@@ -500,17 +584,18 @@ The open items are given in the following table.
 ===============================  ===============================  ===============================
 Item                             Figure                           Reason or state
 ===============================  ===============================  ===============================
-Testbench time                   117 to 120 s for the twelve      The whole-slot workload alone
-                                 runs against 40 s (SF1)          takes 36 s. The miss stands in
+Testbench time                   120 to 141 s for the twelve      The runs stream 67 whole
+                                 runs against 40 s (SF1, BT1)     symbols, 1.95 ms of simulated
+                                                                  time, so they cannot take
+                                                                  under 54 s. The miss stands in
                                                                   signoff/pending.
-Loss in a symbol's last group    packets flagged, but LOSS_COUNT  The sequencer ends the symbol
-                                 and STATUS.loss not set          on the last group's command,
-                                                                  against the interface
-                                                                  specification, section 6.3.
-                                                                  No testbench run covers it.
-Hold-fix cells at the top        8.85% of cell area against       The share rose from 7.13% (T9)
-                                 10%, planned 6% (T10)            with no change to the hold
-                                                                  repair, for a cause not traced.
+IR drop and power                figures of SF1 on R5 and T10     Not yet measured on R6 and
+                                 (section 3.3)                    T12.
+Hold margin at FF                +3.5 ps in flat timing (T12)     Down from +9.9 ps (T10),
+                                                                  because hold repair no longer
+                                                                  pads endpoints that meet its
+                                                                  margin. No whole sign-off run
+                                                                  on T12 has judged it yet.
 SRAM views                       typical Liberty only, no         Timing, power and IR drop at
                                  layout                           the top are estimates
                                                                   (section 8).
@@ -520,5 +605,11 @@ Sampled checks                   DRC on 36 of 96 windows          The sign-off c
                                  points on random cycles
 Bump sites                       91 VDD sites since SF1           No whole sign-off run has been
                                                                   made with them yet.
-Spare cells, hand-off views      sections 9 and 10                Being built.
+Spare cells                      24 clusters (R6), 30 (T12)       No ECO has been made on them,
+                                                                  so the way an ECO reaches
+                                                                  them is untried.
 ===============================  ===============================  ===============================
+
+The loss of a result in a symbol's last group, open on T10, is counted
+since the change of section 12 of the block specification, which T12
+contains. The testbench's drop run (``+test=drop``) covers it.
