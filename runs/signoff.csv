@@ -14,16 +14,16 @@ dmp_part,synth_cells,23902
 dmp_part,timed_endpoints,28610
 dmp_part,wire_length_um,127384
 dmp_top,bench_mre_per_s,114.08
-dmp_top,cell_area_um2,6135.21
+dmp_top,cell_area_um2,5931.57
 dmp_top,core_area_um2,133502
 dmp_top,die_area_um2,135182
 dmp_top,excepted_endpoints,428
 dmp_top,exceptions,19
-dmp_top,hold_slack_ns,0.009889
+dmp_top,hold_slack_ns,0.003489
 dmp_top,max_delays_ns,5.889
 dmp_top,period_ns,0.889
 dmp_top,power_mw,109.099
-dmp_top,setup_slack_ns,0.040662
-dmp_top,synth_cells,28836
-dmp_top,timed_endpoints,35740
-dmp_top,wire_length_um,411288
+dmp_top,setup_slack_ns,0.032035
+dmp_top,synth_cells,28708
+dmp_top,timed_endpoints,35752
+dmp_top,wire_length_um,406105
