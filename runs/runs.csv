@@ -22,3 +22,7 @@ SP2,dmp_part,sign-off,+4.3,0,+4.1,1 track (global),DRC pass,4853,runs/SP2.rst
 T10,dmp_top,routed,0.0,0.0,9.9,1 track (global),0,6135,runs/T10.rst
 ST2,dmp_top,sign-off,+40.7,0,+9.9,1 track (global),DRC pass,6135,runs/ST2.rst
 SF1,both,sign-off (make signoff),+4.3 / +40.7,0,+4.1 / +9.9,1 track (global),DRC pass,4853 / 6135,runs/SF1.rst
+R6,dmp_part,routed,0.0,0.0,5.1,4 tracks (global),0,4918,runs/R6.rst
+T11,dmp_top,routed,0.0,0.0,4.0,2 tracks (global),0,not recorded,runs/T11.rst
+T12,dmp_top,routed,0.0,0.0,3.5,1 track (global),0,5932,runs/T12.rst
+SR3,both,sign-off figures (--only --record),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tracks (global),not run,4918 / 5932,runs/SR3.rst
