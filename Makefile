@@ -723,15 +723,18 @@ views:
 # ----------------------------------------------------------------------------
 # Both levels are rebuilt from nothing to GDS, then judged by the sign-off
 # command and the project's own checks, and their hand-off views are built.
-# Every part runs even after a failure.
+# Every part runs even after a failure. SIGNOFF_FLAGS=--release applies the
+# release bars, under which an open item fails.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(PART) $(TOP) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
 	@status=0; \
-	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) || status=1; \
-	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) || status=1; \
+	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
