@@ -20,9 +20,8 @@ clock tree set a figure at the top.
 Figures name the run that made them. R6 is the routed partition with its
 spare cells, T12 the routed top built on it, and the hand-off views are
 those of R6 and T12 (all recorded in ``runs/``). The static IR drops and
-the power of section 3.3 come from SF1, the clean ``make signoff`` run on
-the earlier layouts of R5 and T10, because no power or IR analysis has yet
-been made on R6 and T12.
+the power of section 3.3 come from RL1, the release run, which rebuilt R6
+and T12 from a clean checkout with the same sign-off figures.
 
 2 Outline and pins
 ==================
@@ -191,8 +190,7 @@ VSS    78     26.08 + 40i, i = 0 to 12   26.08 + 40j, j = 0 to 5
 
 Each site is fed as an ideal supply over a 1.6 x 1.6 um square of M9. The
 chip's bumps must stand at these sites, or at a denser set, for the figures
-of section 3.3 to hold. Run SF1 was made before the VDD row at y = 256.08 um
-was added, with 78 VDD sites.
+of section 3.3 to hold. RL1 fed the top at these 91 VDD and 78 VSS sites.
 
 3.3 Static IR drop
 ------------------
@@ -200,29 +198,23 @@ was added, with 78 VDD sites.
 The specification allows 3% of the 0.7 V supply on each rail, shared as 1% in
 the partition and 2% at the top, because the drops of the two levels add for
 a cell in a partition. The measured drops are given in the following table.
-They are static, at the workload's power at TT (8.24 mW a partition,
-109.1 mW in all), and were measured by SF1 on the layouts of R5 and T10.
-They are not yet measured on R6 and T12.
+They are static, at the workload's power at TT (8.259 mW a partition,
+109.27 mW in all), and were measured by RL1 on the layouts of R6 and T12.
 
 ==========  =====  =====================  ===========================  ================
 Level       Rail   Share                  Drop                         Run
 ==========  =====  =====================  ===========================  ================
-dmp_part    VDD    1%                     2.12 mV, 0.30%               SF1 on R5
-dmp_part    VSS    1%                     2.39 mV, 0.34%               SF1 on R5
-dmp_top     VDD    2%                     8.94 mV, 1.28%               SF1 on T10
-dmp_top     VSS    2%                     8.19 mV, 1.17%               SF1 on T10
-dmp_top     VDD    2%, 91 sites           7.98 mV, 1.14%               ir alone on T10
-dmp_top     VSS    2%, 78 sites           8.19 mV, 1.17%               ir alone on T10
+dmp_part    VDD    1%                     2.21 mV, 0.315%              RL1 on R6
+dmp_part    VSS    1%                     1.65 mV, 0.236%              RL1 on R6
+dmp_top     VDD    2%, 91 sites           8.00 mV, 1.143%              RL1 on T12
+dmp_top     VSS    2%, 78 sites           8.21 mV, 1.172%              RL1 on T12
 ==========  =====  =====================  ===========================  ================
 
-The last two rows come from the sign-off command's ir check alone
-(``signoff run ... --only ir``) on the layout of T10 with the frozen die's
-sites and the partitions' power of their own run. The extra VDD row takes
-0.96 mV off the VDD drop, and VSS, whose sites did not change, gives SF1's
-figure again. The worst points at the top lie along the north edge of the
+The top's run counted each partition at the 8.259 mW of the partition's
+own run. The worst points at the top lie along the north edge of the
 partitions (VDD in ``u_part0`` near x = 75, y = 217 um, VSS in ``u_part2``
-near x = 322, y = 216 um). The worst partition and top drops add to 1.44%
-on VDD and 1.51% on VSS, against 3%. The top's power includes the
+near x = 322, y = 216 um). The worst partition and top drops add to 1.46%
+on VDD and 1.41% on VSS, against 3%. The top's power includes the
 SRAMs at their typical Liberty power plus the specification's 1.6 mW for each
 fakeram_256x128 and 0.9 mW for each fakeram_256x64, 69.3 mW for the fifteen,
 so the top's drop is an estimate (section 8).
@@ -316,10 +308,10 @@ them are given in the following table (T12, mode func, in ps). The mean is
 taken over every register of the clock as the sign-off command takes it,
 and the port registers are those that a port reaches through logic alone.
 The figures come from a session on the final database and parasitics of
-T12, since the sign-off command's clocks check has not yet run on it. The
-rx ports go straight to the partitions, whose rx_clk port registers sat
-205.1, 151.8 and 121.6 ps from the partition's rx_clk pin at SS, TT and FF
-in SF1 on R5. These have not been measured on R6.
+T12; the sign-off command's clocks check passed on the same layout in RL1.
+The rx ports go straight to the partitions, whose rx_clk registers sat
+207.5, 153.3 and 122.6 ps on average from the partition's rx_clk pin at SS,
+TT and FF (RL1 on R6).
 
 ==========  ============  ============  ============
 Clock       SS            TT            FF
@@ -462,7 +454,7 @@ typical conditions, which serves every corner with a 10% derate. Every figure
 that rests on them is therefore an estimate: the timing of paths into and
 out of the SRAMs (the estimate read above all), their clock arrivals, the
 top's power and the top's IR drop. They have no layout, so the top's GDS
-holds none, and DRC and LVS took them as their LEF pins (SF1). Real memory
+holds none, and DRC and LVS took them as their LEF pins (RL1). Real memory
 views must replace these before the figures that rest on them are final.
 
 9 Spare cells and ECOs
@@ -558,7 +550,8 @@ buses, the ring and the output ports of the top need no hold cell.
 ------------------------------
 
 The timing of the top on the partition's views was compared, group by group
-of boundary paths, with flat timing of both layouts (views of R6 and T12).
+of boundary paths, with flat timing of both layouts (views of R6 and T12,
+rebuilt in RL1 with the same figures).
 The largest difference in the views' favour on a func hold check is
 2.8 ps (fifo_head at SS), and on a func setup check 2.6 ps (estimate_read at
 SS). A chip that times the block on its views must therefore keep 3.0 ps of
@@ -584,27 +577,25 @@ The open items are given in the following table.
 ===============================  ===============================  ===============================
 Item                             Figure                           Reason or state
 ===============================  ===============================  ===============================
-Testbench time                   120 to 141 s for the twelve      The runs stream 67 whole
-                                 runs against 40 s (SF1, BT1)     symbols, 1.95 ms of simulated
+Testbench time                   120 to 158 s for the twelve      The runs stream 67 whole
+                                 runs against 40 s (SF1, BT1,     symbols, 1.95 ms of simulated
+                                 RL1)
                                                                   time, so they cannot take
                                                                   under 54 s. The miss stands in
                                                                   signoff/pending.
-IR drop and power                figures of SF1 on R5 and T10     Not yet measured on R6 and
-                                 (section 3.3)                    T12.
-Hold margin at FF                +3.5 ps in flat timing (T12)     Down from +9.9 ps (T10),
-                                                                  because hold repair no longer
+Hold margin at FF                +3.5 ps in flat timing and in    Down from +9.9 ps (T10),
+                                 sign-off (RL1)                   because hold repair no longer
                                                                   pads endpoints that meet its
-                                                                  margin. No whole sign-off run
-                                                                  on T12 has judged it yet.
+                                                                  margin. The views read hold
+                                                                  up to 2.8 ps better than flat
+                                                                  timing (section 10.3).
 SRAM views                       typical Liberty only, no         Timing, power and IR drop at
                                  layout                           the top are estimates
                                                                   (section 8).
 Sampled checks                   DRC on 36 of 96 windows          The sign-off command's notes
-                                 (partition) and 276 of 1,378     give these (SF1).
-                                 (top), and 28 and 329 compare
+                                 (partition) and 276 of 1,378     give these (RL1).
+                                 (top), and 27 and 345 compare
                                  points on random cycles
-Bump sites                       91 VDD sites since SF1           No whole sign-off run has been
-                                                                  made with them yet.
 Spare cells                      24 clusters (R6), 30 (T12)       No ECO has been made on them,
                                                                   so the way an ECO reaches
                                                                   them is untried.

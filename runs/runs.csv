@@ -26,3 +26,5 @@ R6,dmp_part,routed,0.0,0.0,5.1,4 tracks (global),0,4918,runs/R6.rst
 T11,dmp_top,routed,0.0,0.0,4.0,2 tracks (global),0,not recorded,runs/T11.rst
 T12,dmp_top,routed,0.0,0.0,3.5,1 track (global),0,5932,runs/T12.rst
 SR3,both,sign-off figures (--only --record),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tracks (global),not run,4918 / 5932,runs/SR3.rst
+SF2,both,sign-off (make signoff),+4.6 / not reached,0,+5.0 / not reached,4 tracks / not reached (global),DRC pass,4918 / not reached,runs/SF2.rst
+RL1,both,release sign-off (make signoff --release),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tracks (global),DRC pass,4918 / 5932,runs/RL1.rst
