@@ -5,57 +5,103 @@
 # ============================================================================
 
 # Every step runs even after a failure, so one run shows every miss. A step
-# passes on exit status 0 only.
+# passes on exit status 0 only. The steps run in three lanes side by side:
+# the sign-off command's source checks of each level, and the benches and
+# layout steps. No lane reads what another writes: the source checks read
+# only the RTL, the benches and design.json, and each writes its own folder.
+# The results are printed in a fixed order once every lane has ended.
 
 THREADS=${THREADS:-4}
 LOG=build/ci
 mkdir -p "$LOG"
-passed=0
-failed=0
-failures=""
 
+# Cores for each sign-off lane: what the layout lane leaves, split in two
+CORES=$(nproc 2> /dev/null || echo 4)
+LANE_CORES=$(( (CORES - THREADS) / 2 ))
+[ "$LANE_CORES" -ge 1 ] || LANE_CORES=1
+
+STEPS=""
+
+# Runs one step and leaves its exit status in $LOG/NAME.status
 step() {
     name=$1
     shift
-    echo "=== $name"
+    rm -f "$LOG/$name.status"
     if "$@" > "$LOG/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass $name"
+        echo 0 > "$LOG/$name.status"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name (last lines of $LOG/$name.log)"
-        tail -15 "$LOG/$name.log"
+        echo 1 > "$LOG/$name.status"
     fi
 }
 
-# Specification, model and unit benches
-step lock            signoff lock
-step model           python3 model/test_model.py
-step cases           python3 tests/gen_cases.py --check
-step unit_fifo_ring  sh tb/unit/run_unit.sh
-step unit_mf         sh tools/unit_P1.sh
-step unit_part       sh tools/unit_P2.sh
-step unit_top_math   sh tools/unit_T.sh
-step unit_top_ctrl   sh tools/unit_C.sh
-step unit_vectors    sh tools/unit_v.sh
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Sign-off command on the sources, each level. Coverage runs from RTL freeze
+# on.
+lane_signoff_part() {
+    step signoff_part signoff run signoff/dmp_part.toml --only lock,design,bench,coverage,mutants \
+        -j "$LANE_CORES" --out build/ci/signoff_part
+}
 
-# Sign-off command on the sources, each level. Coverage runs from RTL
-# freeze on.
-step signoff_part    signoff run signoff/dmp_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
-step signoff_top     signoff run signoff/dmp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
+lane_signoff_top() {
+    step signoff_top signoff run signoff/dmp_top.toml --only lock,design,bench,coverage,mutants \
+        -j "$LANE_CORES" --out build/ci/signoff_top
+}
 
-# The top is placed on views of the placed partition, so that CI routes
-# nothing.
-export PART_VIEW_STAGE=placed
+# Specification, model and unit benches, then the layout steps. The top is
+# placed on views of the placed partition, so that CI routes nothing.
+lane_layout() {
+    step lock            signoff lock
+    step model           python3 model/test_model.py
+    step cases           python3 tests/gen_cases.py --check
+    step unit_fifo_ring  sh tb/unit/run_unit.sh
+    step unit_mf         sh tools/unit_P1.sh
+    step unit_part       sh tools/unit_P2.sh
+    step unit_top_math   sh tools/unit_T.sh
+    step unit_top_ctrl   sh tools/unit_C.sh
+    step unit_vectors    sh tools/unit_v.sh
+    export PART_VIEW_STAGE=placed
+    # Partition through global placement, its checks and the equivalence
+    # proof, then early sign-off of every level
+    step flow            make THREADS="$THREADS" ci-flow
+    step floorplan       make THREADS="$THREADS" check-floorplan
+    step floorplan_demo  make THREADS="$THREADS" check-floorplan-demo
+    step early           make THREADS="$THREADS" early
+}
 
-# Partition through global placement, its checks and the equivalence proof
-step flow            make THREADS="$THREADS" ci-flow
-step floorplan       make THREADS="$THREADS" check-floorplan
-step floorplan_demo  make THREADS="$THREADS" check-floorplan-demo
+STEPS="lock model cases unit_fifo_ring unit_mf unit_part unit_top_math unit_top_ctrl unit_vectors"
+STEPS="$STEPS signoff_part signoff_top flow floorplan floorplan_demo early"
 
-# Early sign-off of every level
-step early           make THREADS="$THREADS" early
+echo "three lanes: layout at $THREADS threads, each sign-off lane at $LANE_CORES cores"
+lane_signoff_part &
+part_lane=$!
+lane_signoff_top &
+top_lane=$!
+lane_layout
+wait "$part_lane"
+wait "$top_lane"
+
+# ----------------------------------------------------------------------------
+# Results in a fixed order
+# ----------------------------------------------------------------------------
+passed=0
+failed=0
+failures=""
+for name in $STEPS; do
+    echo "=== $name"
+    status=$(cat "$LOG/$name.status" 2> /dev/null)
+    if [ "$status" = "0" ]; then
+        passed=$((passed + 1))
+        echo "pass $name"
+    else
+        # A step that left no status did not run to its end: it fails
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name (last lines of $LOG/$name.log)"
+        tail -15 "$LOG/$name.log" 2> /dev/null
+    fi
+done
 
 echo
 echo "failed steps:${failures:- none}"
