@@ -15,9 +15,12 @@ THREADS=${THREADS:-4}
 LOG=build/ci
 mkdir -p "$LOG"
 
-# Cores for each sign-off lane: what the layout lane leaves, split in two
+# Jobs for each sign-off lane. The layout lane ends first and the source
+# checks of the partition before those of the top, so each sign-off lane
+# gets three quarters of what the layout lane leaves, and the last lane
+# running then has most of the cores.
 CORES=$(nproc 2> /dev/null || echo 4)
-LANE_CORES=$(( (CORES - THREADS) / 2 ))
+LANE_CORES=$(( (CORES - THREADS) * 3 / 4 ))
 [ "$LANE_CORES" -ge 1 ] || LANE_CORES=1
 
 STEPS=""
