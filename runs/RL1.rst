@@ -156,3 +156,13 @@ both, as the integration notes state.
 - CI (``.ci/run``) ran in a fresh clone of 559dd5c with an empty HOME and an
   empty environment beside the top's sign-off run: 15 steps passed, 0
   failed, in 1,624 s, over the 20-minute aim.
+
+6 After the release
+===================
+
+CI's driver (``scripts/ci.sh``) was changed after 559dd5c to run the two
+source sign-off runs beside the benches and layout steps. In fresh clones
+with an empty HOME and an empty environment, on the otherwise idle machine:
+da0478c, with half the free cores for each sign-off lane, took 1,244 s, and
+845a6e8, with three quarters each, took 944 s; 15 steps passed, 0 failed,
+in both. The release's design, constraints and flow did not change.
