@@ -29,38 +29,38 @@ The top-level ports are listed in the following table. Every input is
 registered once in its own clock domain before use, except clocks, resets and
 the static test inputs.
 
-===================  ===  =====  ========  ==========================================
-Port                 Dir  Width  Clock     Function
-===================  ===  =====  ========  ==========================================
-core_clk             in   1      --        core clock, 1.125 GHz (5 ns in shift)
-core_rst_n           in   1      async     core domain reset, active low
-rx_clk0..3           in   1      --        sample clock of partition n, 491.52 MHz
-rx_rst_n0..3         in   1      async     sample domain reset of partition n
-rx0_data..rx3_data   in   64     rx_clkn   sample word (section 5.1)
-rx0_valid..rx3_valid in   1      rx_clkn   word qualifier
-rx0_first..rx3_first in   1      rx_clkn   word is a symbol header
-fh_clk               in   1      --        fronthaul clock, 390.625 MHz
-fh_rst_n             in   1      async     fronthaul domain reset
-fh_tdata             out  64     fh_clk    AXI4-Stream data
-fh_tkeep             out  8      fh_clk    byte qualifiers
-fh_tlast             out  1      fh_clk    last beat of a packet
-fh_tuser             out  1      fh_clk    loss flag, meaningful with fh_tlast
-fh_tvalid            out  1      fh_clk    beat valid
-fh_tready            in   1      fh_clk    MAC accepts the beat
-desc_data            in   64     core_clk  descriptor beat (section 5.3)
-desc_valid           in   1      core_clk  beat valid
-desc_ready           out  1      core_clk  beat accepted when valid and ready
-ring_clk             in   1      --        register ring clock, 100 MHz
-ring_rst_n           in   1      async     ring domain reset
-ring_in_data         in   8      ring_clk  ring byte in
-ring_in_valid        in   1      ring_clk  ring byte valid
-ring_out_data        out  8      ring_clk  ring byte out
-ring_out_valid       out  1      ring_clk  ring byte valid
-test_mode            in   1      static    1 in scan shift and capture
-scan_en              in   1      core_clk  scan shift enable
-scan_in              in   40     core_clk  chain inputs: [8n+7:8n] partition n, [39:32] top
-scan_out             out  40     core_clk  chain outputs, held low while scan_en is 0
-===================  ===  =====  ========  ==========================================
+====================  ===  =====  ========  ==========================================
+Port                  Dir  Width  Clock     Function
+====================  ===  =====  ========  ==========================================
+core_clk              in   1      --        core clock, 1.125 GHz (5 ns in shift)
+core_rst_n            in   1      async     core domain reset, active low
+rx_clk0..3            in   1      --        sample clock of partition n, 491.52 MHz
+rx_rst_n0..3          in   1      async     sample domain reset of partition n
+rx0_data..rx3_data    in   64     rx_clkn   sample word (section 5.1)
+rx0_valid..rx3_valid  in   1      rx_clkn   word qualifier
+rx0_first..rx3_first  in   1      rx_clkn   word is a symbol header
+fh_clk                in   1      --        fronthaul clock, 390.625 MHz
+fh_rst_n              in   1      async     fronthaul domain reset
+fh_tdata              out  64     fh_clk    AXI4-Stream data
+fh_tkeep              out  8      fh_clk    byte qualifiers
+fh_tlast              out  1      fh_clk    last beat of a packet
+fh_tuser              out  1      fh_clk    loss flag, meaningful with fh_tlast
+fh_tvalid             out  1      fh_clk    beat valid
+fh_tready             in   1      fh_clk    MAC accepts the beat
+desc_data             in   64     core_clk  descriptor beat (section 5.3)
+desc_valid            in   1      core_clk  beat valid
+desc_ready            out  1      core_clk  beat accepted when valid and ready
+ring_clk              in   1      --        register ring clock, 100 MHz
+ring_rst_n            in   1      async     ring domain reset
+ring_in_data          in   8      ring_clk  ring byte in
+ring_in_valid         in   1      ring_clk  ring byte valid
+ring_out_data         out  8      ring_clk  ring byte out
+ring_out_valid        out  1      ring_clk  ring byte valid
+test_mode             in   1      static    1 in scan shift and capture
+scan_en               in   1      core_clk  scan shift enable
+scan_in               in   40     core_clk  chain inputs: [8n+7:8n] partition n, [39:32] top
+scan_out              out  40     core_clk  chain outputs, held low while scan_en is 0
+====================  ===  =====  ========  ==========================================
 
 AXI4-Stream handshakes follow the usual rule: a beat transfers on a rising
 fh_clk edge with fh_tvalid and fh_tready both high, and fh_tvalid never falls,
@@ -292,6 +292,7 @@ Bits      Field
 [34:26]   PRB count of the packet
 [36:35]   modulation
 [37]      two_layers
+[38]      flagged: the packet is known at its header to be untrusted
 [47:40]   packet number within the allocation's symbol, from 0
 [63:56]   8'hA5
 others    0
@@ -312,6 +313,14 @@ lost group (ps_lost), when its allocation's DMRS symbol was not processed in
 full (section 6.4), or when it is cut by a stopped symbol. A cut packet ends
 with one closing beat: fh_tdata = 0, fh_tkeep = 0, fh_tlast = 1, fh_tuser = 1.
 LLR bits of the cut packet that had not filled a beat are dropped.
+
+Header bit 38 (flagged) is 1 when the packet is known to be untrusted as its
+header is placed: its allocation's DMRS-complete bit is clear (section 6.4),
+or the packet's first RE rests on a lost group (section 6.3). Such a packet
+also ends with fh_tuser = 1, so the distributed unit can drop it at its
+header. A packet whose first RE is sound has bit 38 at 0 even when a later RE
+is lost or the packet is cut, and only its last beat carries the flag. Bit 39
+is 0, and the closing beat is as above.
 
 6 Lockstep schedule
 ===================
@@ -601,7 +610,7 @@ stop at 65,535 and are cleared by writing 1 to CLEAR bit 0.
 =======  ============  ====  ========  =========================================
 Address  Name          Type  Reset     Function
 =======  ============  ====  ========  =========================================
-0x00     ID            RO    444D5031  identifier
+0x00     ID            RO    444D5032  identifier
 0x04     SCRATCH       RW    0         free
 0x08     PKT_PRB       RW    64        largest packet in PRBs, [8:0], 0 as 1
 0x0C     LOSS_COUNT    RO    0         stopped symbols
@@ -653,3 +662,17 @@ Ring access meets a core update      the ring reads the value before the
                                      update of the same cycle
 Ring frame for a node in reset       error bit, no access
 ===================================  ==========================================
+
+11 Revisions
+============
+
+The revisions of this specification are given in the following table. Each
+revision names the release of the design that implements it.
+
+========  =======  ==============================================================
+Revision  Release  Change
+========  =======  ==============================================================
+1.0       1.0      Initial revision
+1.1       1.1      Header bit 38 (flagged) added (section 5.4), ID 444D5032
+                   (section 9.2)
+========  =======  ==============================================================

@@ -383,6 +383,17 @@ beat, and nothing of that symbol follows. Every run also checks the
 handshake rules, the outputs of each domain around its reset and the ring
 framing.
 
+The header flag (bit 38) of every packet is checked against the bench's
+expectation. It must be 1 when the model flags the packet, when the
+allocation's DMRS symbol was stopped, or when the packet starts at or after
+a group that the run loses at a known place. It must be 0 when the packet
+starts before the earliest group that the run's losses can reach. A packet
+in between is open, and its header flag is allowed only with a flagged last
+beat. Each run prints the three counts, and the pkt1 and reset_rx runs fail
+when no packet is expected flagged. With ``+release=1.0`` the testbench
+expects the top of release 1.0, with no header flag and ID 444D5031. The
+partition's sign-off runs it so.
+
 The twelve runs (``tb/runs.txt``) are given in the following table.
 
 ================================  ========  ==================================================
@@ -391,7 +402,10 @@ Run                               Case      Checks
 ``+test=pkt1 +seed=6``            short     PKT_PRB = 1, every register's reset value,
                                             scratch registers, unknown addresses, a frame for
                                             no node, and a frame for no node passed at the
-                                            core rate in capture (test_mode 1, scan_en 0)
+                                            core rate in capture (test_mode 1, scan_en 0).
+                                            A second pass loses the first group of PRB 272
+                                            in one partition: header flag on that packet
+                                            alone
 ``+test=skew16 +seed=4``          short     one stream 16 rx_clk cycles early: overflow,
                                             stopped symbol, LOSS_COUNT, STATUS.loss and the
                                             partition counters
@@ -409,8 +423,9 @@ Run                               Case      Checks
                                             lost or correct, top registers kept
 ``+test=reset_rx +seed=8``        short     rx resets of every partition: long, minimum
                                             length, in the DMRS symbol and across a header,
-                                            aligned bits, flagged packets of an allocation
-                                            whose DMRS symbol was stopped
+                                            aligned bits, packets of an allocation whose
+                                            DMRS symbol was stopped, flagged in the header
+                                            and the last beat
 ``+test=mixed +seed=2``           mixed     two slots with a TDD gap, every modulation, one
                                             and two layers, PKT_PRB = 25, MAC gaps, input
                                             pauses, full table, late, overlapping and invalid
@@ -420,7 +435,8 @@ Run                               Case      Checks
                                             estimate write, clipped samples
 ``+test=drop +seed=12``           short     a header inside group 1,636 of partition 1 twice,
                                             then a loss in the last group alone (partition 2,
-                                            symbol 3) counted after a CLEAR
+                                            symbol 3) counted after a CLEAR. The packets cut
+                                            by these losses have no header flag
 ``+test=reset_sweep +seed=10``    short     from a random start: ring resets over every cycle
                                             of a write frame, core resets over a ring
                                             handshake, and fh, rx, core and all resets at
@@ -589,8 +605,8 @@ group waits behind the first.
 12 Changes after freeze
 =======================
 
-The RTL has been changed once since the freeze of section 11.2. The change
-is given in the following table.
+The RTL has been changed twice since the freeze of section 11.2. The changes
+are given in the following table.
 
 =============  ====================================================  ==================
 Unit           Change                                                Reason
@@ -601,8 +617,24 @@ dmp_sched      A lost result that returns after its symbol's last    drop run
                its symbol, as section 6.3 of the interface           the last group of
                specification requires. A flag for each epoch keeps   symbol 3
                the count to one per symbol.
+dmp_pktz       Header bit 38 carries the stage-A flag                revision 1.1 of the
+               (``a_flag = tag_lost | ~tag_dmrs_done``) of the RE    interface
+               that starts the packet.                               specification
+dmp_top_regs   ID reads 444D5032.                                    revision 1.1 of the
+                                                                     interface
+                                                                     specification
 =============  ====================================================  ==================
 
-Only the top's sequencer changed, so the partition's netlist and layout are
-unchanged by it. The reference model does not model the loss counters and
+The first change is in the top's sequencer alone, so the partition's netlist
+and layout are unchanged by it. The reference model does not model the loss counters and
 is unchanged.
+
+The second change makes release 1.1. It is made at the top only, in metal,
+on the spare cells of release 1.0, because the stage-A flag is already held
+in a register and no register has to be added. The partition is unchanged,
+and its netlist, layout and sign-off of release 1.0 stand. The 1.0 sources
+of the two changed files are kept in ``rtl/base`` for the base layout and
+for the partition's testbench, which runs the 1.0 top with
+``+release=1.0``. The reference model writes the header flag in the same
+step as fh_tuser, and the committed cases are unchanged by it, because clean
+streams never flag a packet.

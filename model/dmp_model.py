@@ -488,7 +488,7 @@ def symbol_beat_count(descriptors, slot, symbol, pkt_prb):
     return beats
 
 
-def header_beat(desc, symbol, number, first, count):
+def header_beat(desc, symbol, number, first, count, flagged):
     tdata = (
         desc.ue_id
         | desc.slot << 8
@@ -497,6 +497,7 @@ def header_beat(desc, symbol, number, first, count):
         | count << 26
         | desc.modulation << 35
         | desc.two_layers << 37
+        | int(flagged) << 38
         | number << 40
         | HEADER_TAG << 56
     )
@@ -530,6 +531,7 @@ def parse_packets(beats):
             "prb_count": header >> 26 & 0x1FF,
             "modulation": header >> 35 & 0x3,
             "two_layers": header >> 37 & 0x1,
+            "flagged": header >> 38 & 0x1,
             "number": header >> 40 & 0xFF,
             "tag": header >> 56 & 0xFF,
         }
@@ -649,11 +651,12 @@ def allocation_packets(entry, symbol, llrs, pkt_prb):
     desc = entry.desc
     per_prb = 12 * desc.layers * BITS_PER_RE[desc.modulation]
     flat = llrs.reshape(-1)
+    flagged = not entry.dmrs_complete
     beats = []
     for number, first, count in packet_plan(desc, pkt_prb):
         start = (first - desc.first_prb) * per_prb
-        beats.append(header_beat(desc, symbol, number, first, count))
-        beats.extend(llr_beats(flat[start:start + count * per_prb], not entry.dmrs_complete))
+        beats.append(header_beat(desc, symbol, number, first, count, flagged))
+        beats.extend(llr_beats(flat[start:start + count * per_prb], flagged))
     return beats
 
 

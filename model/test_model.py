@@ -198,6 +198,25 @@ def test_llr_beats():
     assert model.llr_beat_count(64, 3, 1) == 768
 
 
+def test_header_flag():
+    desc = descriptor(ue_id=0x5C, first_prb=10, num_prb=5, modulation=1, two_layers=1, slot=7,
+                      dmrs_symbol=2, num_symbols=3)
+    llrs = np.zeros((12 * desc.num_prb, 2, 4), dtype=np.int64)
+    for complete in (True, False):
+        entry = model.Entry(desc)
+        entry.dmrs_complete = complete
+        beats = model.allocation_packets(entry, 3, llrs, 2)
+        packets = model.parse_packets(beats)
+        assert [fields["first_prb"] for fields, _ in packets] == [10, 12, 14]
+        for fields, _ in packets:
+            assert fields["flagged"] == int(not complete)
+            assert fields["tuser"] == int(not complete)
+        starts = [0] + [index + 1 for index, beat in enumerate(beats[:-1]) if beat.tlast]
+        for index in starts:
+            assert beats[index].tdata >> 38 & 0x3 == int(not complete)
+            assert beats[index].tdata >> 48 & 0xFF == 0
+
+
 # ----------------------------------------------------------------------------
 # Whole chain on a noiseless channel
 # ----------------------------------------------------------------------------
@@ -241,6 +260,7 @@ def test_noiseless():
     by_user = {}
     for fields, llrs in model.parse_packets(egress.beats):
         assert fields["tag"] == model.HEADER_TAG and fields["tuser"] == 0
+        assert fields["flagged"] == 0
         by_user.setdefault((fields["symbol"], fields["ue_id"]), []).append((fields, llrs))
     for desc in users:
         for symbol in range(desc.dmrs_symbol + 1, desc.last_symbol + 1):
@@ -388,6 +408,7 @@ TESTS = [
     test_fnorm_and_quantize,
     test_llr_levels,
     test_llr_beats,
+    test_header_flag,
     test_noiseless,
     test_scalar_path,
 ]

@@ -37,6 +37,9 @@ module dmp_top_tb;
   localparam int TABLE_ENTRIES        = 16;
   localparam int CLOSE_CONTINUE_EDGES = 4;
   localparam int DROPPED_WORDS        = 9;
+  localparam int LAST_PRB_GROUP       = GROUPS - 6;
+  localparam int RESET_LOSS_GROUPS    = 8;
+  localparam int FLAG_BIT             = 38;
 
   // reset masks
   localparam int RESET_CORE = 1;
@@ -57,7 +60,8 @@ module dmp_top_tb;
   localparam logic [7:0]  REG_OVF_COUNT    = 8'h08;
   localparam logic [7:0]  REG_PART_LOSS    = 8'h0C;
   localparam logic [7:0]  REG_UNUSED       = 8'h40;
-  localparam logic [31:0] TOP_ID_VALUE     = 32'h444D5031;
+  localparam logic [31:0] TOP_ID_1_0       = 32'h444D5031;
+  localparam logic [31:0] TOP_ID_1_1       = 32'h444D5032;
   localparam logic [31:0] PART_ID_BASE     = 32'h50410000;
 
   // packet policies of a symbol
@@ -166,6 +170,9 @@ module dmp_top_tb;
   real             watchdog_us    = 0.0;
   int              error_count    = 0;
   longint unsigned random_state   = 64'h0;
+  string           release_name   = "1.1";
+  bit              release_1_0    = 1'b0;
+  logic [31:0]     top_id_value   = TOP_ID_1_1;
 
   real core_phase_ns = 0.0;
   real fh_phase_ns   = 0.0;
@@ -216,6 +223,18 @@ module dmp_top_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     verbose = $test$plusargs("verbose");
+
+    // Release 1.0 has no header flag and the old ID. The partition's own
+    // bench runs the 1.0 top around it.
+    if (!$value$plusargs("release=%s", release_name)) release_name = "1.1";
+    if (release_name == "1.0") begin
+      release_1_0  = 1'b1;
+      top_id_value = TOP_ID_1_0;
+    end else if (release_name != "1.1") begin
+      $display("ERROR: unknown release %s", release_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
     random_state = mix64(longint'(seed) * 64'h100000001B3);
     core_phase_ns = random_fraction() * core_period_ns;
     fh_phase_ns   = random_fraction() * FH_PERIOD_NS;
@@ -336,6 +355,7 @@ module dmp_top_tb;
   int         packet_symbol   [0:MAX_PACKETS-1];
   logic [7:0] packet_user     [0:MAX_PACKETS-1];
   int         packet_elements [0:MAX_PACKETS-1];
+  int         packet_group    [0:MAX_PACKETS-1];
 
   function automatic logic [64:0] rx_word(int stream, int index);
     case (stream)
@@ -449,6 +469,7 @@ module dmp_top_tb;
       packet_start[packet_count]  = beat;
       packet_user[packet_count]   = header[7:0];
       packet_elements[packet_count] = 12 * int'(header[34:26]);
+      packet_group[packet_count]  = 6 * int'(header[25:17]);
       packet_symbol[packet_count] = symbol_index(header[12:8], header[16:13]);
       if (packet_symbol[packet_count] < previous) fail($sformatf("case %s: packets out of symbol order", case_name));
       previous = packet_symbol[packet_count];
@@ -604,6 +625,16 @@ module dmp_top_tb;
       if (skew[other][symbol] > max_skew[symbol]) max_skew[symbol] = skew[other][symbol];
   endfunction
 
+  // Every stream loses the words after the group, so that no FIFO fills
+  // while one waits, and the given stream loses the last word of the group
+  // as well. Its partition then meets the next header inside that group.
+  function automatic void lose_tail(int symbol, int group, int stream);
+    for (int n = 0; n < 4; n++) begin
+      drop_first[n][symbol] = 1 + WORDS_PER_GROUP * (group + 1) - (n == stream ? 1 : 0);
+      drop_count[n][symbol] = WORDS_PER_SYMBOL - drop_first[n][symbol];
+    end
+  endfunction
+
   // The pause pattern depends only on the word's place, so all four streams
   // pause alike and keep their start skew. A marked group waits one cycle
   // before its first word.
@@ -754,9 +785,14 @@ module dmp_top_tb;
   bit          symbol_cut    [MAX_RUN_SYMBOLS];
   int          closings      [MAX_RUN_SYMBOLS];
   bit [255:0]  flagged_users [MAX_PASSES];
+  int          lost_from     [MAX_RUN_SYMBOLS];
+  bit          lost_known    [MAX_RUN_SYMBOLS];
 
   logic [73:0] packet_beats [$];
   int          packets_checked  = 0;
+  int          headers_flagged  = 0;
+  int          headers_clear    = 0;
+  int          headers_open     = 0;
   int          beats_received   = 0;
   int          exact_elements   = 0;
   realtime     last_beat_time   = 0.0;
@@ -787,9 +823,12 @@ module dmp_top_tb;
   endfunction
 
   function automatic string header_text(logic [73:0] beat);
+    string text;
     if (beat[63:56] != 8'hA5) return {"not a header: ", beat_text(beat)};
-    return $sformatf("header ue %h slot %0d symbol %0d first PRB %0d PRBs %0d packet %0d",
+    text = $sformatf("header ue %h slot %0d symbol %0d first PRB %0d PRBs %0d packet %0d",
                      beat[7:0], beat[12:8], beat[16:13], beat[25:17], beat[34:26], beat[47:40]);
+    if (beat[FLAG_BIT]) text = {text, " flagged"};
+    return text;
   endfunction
 
   function automatic int effective_policy(expected_t entry);
@@ -799,11 +838,49 @@ module dmp_top_tb;
     return rule;
   endfunction
 
+  // Header flag of a packet: 1 when the model flags it, when its allocation's
+  // DMRS symbol was stopped, or when its first group is at or after a loss
+  // whose group the run knows. 0 when it starts before the earliest group
+  // that a loss can reach, and -1 (open) otherwise.
+  function automatic int header_flag(expected_t entry);
+    if (release_1_0) return 0;
+    if (expect_memory[packet_start[entry.packet]][FLAG_BIT]) return 1;
+    if (flagged_users[entry.pass][packet_user[entry.packet]]) return 1;
+    if (packet_group[entry.packet] < lost_from[entry.run_symbol]) return 0;
+    return lost_known[entry.run_symbol] ? 1 : -1;
+  endfunction
+
   function automatic logic [73:0] expected_beat(expected_t entry, int index);
     logic [73:0] beat;
     beat = expect_memory[packet_start[entry.packet] + index];
-    if (index == 0) beat[12:8] = shifted_slot(beat[12:8], slot_offset[entry.pass]);
+    if (index == 0) begin
+      beat[12:8]     = shifted_slot(beat[12:8], slot_offset[entry.pass]);
+      beat[FLAG_BIT] = header_flag(entry) == 1;
+    end
     return beat;
+  endfunction
+
+  function automatic bit same_header(expected_t entry, logic [73:0] header);
+    logic [73:0] expected;
+    expected = expected_beat(entry, 0);
+    expected[FLAG_BIT] = header[FLAG_BIT];
+    return expected === header;
+  endfunction
+
+  // An open packet may carry the flag only if it also ends flagged, which
+  // the content check then requires.
+  function automatic void check_header_flag(expected_t entry, logic [73:0] header);
+    int flag;
+    flag = header_flag(entry);
+    if (flag < 0) begin
+      headers_open++;
+      return;
+    end
+    if (flag == 1) headers_flagged++;
+    else headers_clear++;
+    if (header[FLAG_BIT] !== flag[0])
+      fail($sformatf("pass %0d symbol %0d %s: header bit %0d is %b, expected %0d", entry.pass,
+                     packet_symbol[entry.packet], header_text(header), FLAG_BIT, header[FLAG_BIT], flag));
   endfunction
 
   function automatic bit packet_exact(expected_t entry);
@@ -881,7 +958,7 @@ module dmp_top_tb;
     while (expected_queue.size() > 0) begin
       entry = expected_queue[0];
       rule  = effective_policy(entry);
-      if (expected_beat(entry, 0) === header) begin
+      if (same_header(entry, header)) begin
         found = 1'b1;
         break;
       end
@@ -905,6 +982,7 @@ module dmp_top_tb;
 
     void'(expected_queue.pop_front());
     packets_checked++;
+    check_header_flag(entry, header);
     case (rule)
       EXACT: begin
         if (packet_exact(entry)) exact_elements += packet_elements[entry.packet];
@@ -1180,7 +1258,7 @@ module dmp_top_tb;
     logic [31:0] pattern;
     int          node;
     for (node = 0; node < 5; node += full ? 1 : 4)
-      ring_expect(node, REG_ID, node == 0 ? TOP_ID_VALUE : PART_ID_BASE | (node - 1), "ID");
+      ring_expect(node, REG_ID, node == 0 ? top_id_value : PART_ID_BASE | (node - 1), "ID");
     if (!full) return;
 
     // reset values
@@ -1324,6 +1402,8 @@ module dmp_top_tb;
       must_lose[index]  = 1'b0;
       symbol_cut[index] = 1'b0;
       closings[index]   = 0;
+      lost_from[index]  = GROUPS;
+      lost_known[index] = 1'b0;
     end
     for (int pass = 0; pass < MAX_PASSES; pass++) begin
       flagged_users[pass] = '0;
@@ -1335,6 +1415,18 @@ module dmp_top_tb;
   function automatic void mark(int pass, int symbol, int rule, bit lose);
     policy[run_symbol_of(pass, symbol)] = rule;
     if (lose) must_lose[run_symbol_of(pass, symbol)] = 1'b1;
+    if (rule == LOSSY) lost_from[run_symbol_of(pass, symbol)] = 0;
+  endfunction
+
+  // Groups before the given one are never lost. With known set, that group
+  // is lost, and so is every later result of the symbol.
+  function automatic void mark_loss(int pass, int symbol, int group, bit known);
+    lost_from[run_symbol_of(pass, symbol)]  = group;
+    lost_known[run_symbol_of(pass, symbol)] = known;
+  endfunction
+
+  function automatic void require_flagged_headers();
+    if (!release_1_0 && headers_flagged == 0) fail("no packet of the run was expected flagged in its header");
   endfunction
 
   function automatic void mark_absent_after(int pass, int symbol);
@@ -1754,10 +1846,12 @@ module dmp_top_tb;
       drop_first[1][symbol] = WORDS_PER_SYMBOL - DROPPED_WORDS;
       drop_count[1][symbol] = DROPPED_WORDS;
       mark(0, symbol, LOSSY, 1'b1);
+      mark_loss(0, symbol, GROUPS - 2, 1'b1);
     end
     drop_first[2][3] = WORDS_PER_SYMBOL - 1;
     drop_count[2][3] = 1;
     mark(0, 3, LOSSY, 1'b1);
+    mark_loss(0, 3, GROUPS - 1, 1'b1);
     trailing_headers = 1;
     power_up(1'b0);
     ring_smoke(1'b0);
@@ -1794,7 +1888,10 @@ module dmp_top_tb;
     if (!top_status[0]) fail("STATUS loss bit not set after a loss in the last group of symbol 3");
   endtask
 
+  // The second pass loses the first group of the last packet of symbol 1 in
+  // one partition, which flags that packet in its header.
   task automatic test_pkt1();
+    int stream;
     load_case("short", 1'b1);
     watchdog_us = 250.0;
     power_up(1'b0);
@@ -1805,6 +1902,24 @@ module dmp_top_tb;
     run_pass(0, 2);
     wait_drained(50.0);
     expect_clean_counters();
+
+    // header inside the first group of PRB 272
+    stream = random_range(0, 3);
+    lose_tail(1, LAST_PRB_GROUP, stream);
+    mark(1, 1, LOSSY, 1'b1);
+    mark_loss(1, 1, LAST_PRB_GROUP, 1'b1);
+    trailing_headers = 1;
+    $display("loss: partition %0d meets the next header in group %0d of symbol 1", stream, LAST_PRB_GROUP);
+    send_pass_descriptors(1);
+    run_pass(1, 2);
+    wait_drained(50.0);
+    read_counters();
+    if (top_loss != 1) fail($sformatf("LOSS_COUNT %0d, expected 1", top_loss));
+    if (part_loss[stream] != 1) fail($sformatf("partition %0d LOSS_COUNT %0d, expected 1", stream, part_loss[stream]));
+    for (int part = 0; part < 4; part++)
+      if (part_overflow[part] != 0) fail($sformatf("partition %0d OVF_COUNT %0d, expected 0", part, part_overflow[part]));
+    require_flagged_headers();
+
     capture_ring_pass();
   endtask
 
@@ -1891,6 +2006,11 @@ module dmp_top_tb;
     load_case("short", 1'b0);
     watchdog_us = 500.0;
     mark(0, 1, LOSSY, 1'b1);
+
+    // A reset loses at most the groups in its FIFO and the results in
+    // flight, so packets that start 8 groups earlier have no header flag.
+    mark_loss(0, 1, 4999 / WORDS_PER_GROUP - RESET_LOSS_GROUPS, 1'b0);
+
     flag_all_users(1);
     mark(1, 1, LOSSY, 1'b1);
     power_up(1'b0);
@@ -1913,6 +2033,7 @@ module dmp_top_tb;
     if (status[4:1] != 4'hF) fail($sformatf("STATUS aligned bits %b in symbol 2, expected 1111", status[4:1]));
     wait_word(0, 2, 8000);
     mark(0, 2, LOSSY, 1'b1);
+    mark_loss(0, 2, 7999 / WORDS_PER_GROUP - RESET_LOSS_GROUPS, 1'b0);
     #(random_fraction() * RX_PERIOD_NS);
     pulse_reset(RESET_RX0 << 1, RESET_MIN_NS);
     finish_pass();
@@ -1941,6 +2062,7 @@ module dmp_top_tb;
         fail($sformatf("partition %0d OVF_COUNT %0d, expected an overflow behind the lost header", part,
                        part_overflow[part]));
     end
+    require_flagged_headers();
   endtask
 
   // fh reset alone with the MAC holding a beat, then a ring reset in the
@@ -2007,7 +2129,7 @@ module dmp_top_tb;
     if (value !== old_value && value !== new_value)
       fail($sformatf("SCRATCH reads %h after a ring reset, expected %h or %h", value, old_value, new_value));
     ring_expect(0, REG_SCRATCH, top_value, "top SCRATCH after ring reset");
-    ring_expect(0, REG_ID, TOP_ID_VALUE, "top ID after ring reset");
+    ring_expect(0, REG_ID, top_id_value, "top ID after ring reset");
 
     finish_pass();
     wait_drained(50.0);
@@ -2285,7 +2407,7 @@ module dmp_top_tb;
     wait (configured);
     clear_stream_plan();
     clear_scoreboard();
-    $display("test %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns);
+    $display("test %s, seed %0d, core_clk %0.4f ns, release %s", test_name, seed, core_period_ns, release_name);
     if (!(test_name inside {"workload", "mixed", "skew8", "skew16", "stall", "pkt1", "corners", "drop",
                             "reset_core", "reset_rx", "reset_fh_ring", "reset_sweep"})) begin
       $display("ERROR: unknown test %s", test_name);
@@ -2297,6 +2419,8 @@ module dmp_top_tb;
 
     $display("%0d packets checked, %0d egress beats, %0.1f us simulated", packets_checked, beats_received,
              $realtime / 1000.0);
+    $display("header flag: %0d packets expected flagged, %0d expected clear, %0d open", headers_flagged,
+             headers_clear, headers_open);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

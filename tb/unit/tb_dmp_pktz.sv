@@ -173,6 +173,7 @@ task automatic allocation(input int ue, input int slot, input int symbol, input 
         header[34:26] = prbs;
         header[36:35] = modulation;
         header[37]    = (layers == 2);
+        header[38]    = !dmrs_ok || (re_first == lost_re);
         header[47:40] = number;
         header[63:56] = 8'hA5;
         head_beat = '{data: header, keep: 8'hFF, last: 0, user: 0};
@@ -278,9 +279,11 @@ initial begin
     allocation(101, 4, 2, 270, 3, 2, 1, 2, 1, -1, CUT_NONE, 0, 9);
     allocation(102, 4, 3, 40, 4, 0, 2, 0, 1, -1, CUT_NONE, 0, 9);
 
-    // Loss flags: one lost RE in the second packet, then a missing DMRS
+    // Loss flags: a lost RE inside the second packet, a missing DMRS, then
+    // a lost first RE of the second packet
     allocation(110, 5, 1, 0, 6, 3, 2, 2, 1, 30, CUT_NONE, 0, 9);
     allocation(111, 5, 2, 0, 6, 0, 1, 2, 0, -1, CUT_NONE, 0, 9);
+    allocation(112, 5, 3, 0, 6, 1, 1, 2, 1, 24, CUT_NONE, 0, 9);
 
     // Whole carrier at 256QAM on two layers: five packets
     allocation(120, 6, 1, 0, 273, 3, 2, 64, 1, -1, CUT_NONE, 0, 9);

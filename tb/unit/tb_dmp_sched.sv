@@ -829,7 +829,7 @@ initial begin
     if (!desc_ready) begin
         fail("desc_ready low after reset");
     end
-    expect_register(8'h00, 32'h444D5031);
+    expect_register(8'h00, 32'h444D5032);
     expect_register(8'h08, 64);
     ready_watch = 1;
 
