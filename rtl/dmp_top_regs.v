@@ -33,7 +33,7 @@ localparam [7:0] ADDR_LATE_COUNT   = 8'h14;
 localparam [7:0] ADDR_STATUS       = 8'h18;
 localparam [7:0] ADDR_CLEAR        = 8'h1C;
 
-localparam [31:0] ID_VALUE = 32'h444D5031;
+localparam [31:0] ID_VALUE = 32'h444D5032;
 
 reg [31:0] scratch;
 reg [15:0] loss_count;
