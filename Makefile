@@ -19,6 +19,11 @@ LIB_DIR   := $(PLATFORM)/lib/NLDM
 PART := $(BUILD)/dmp_part
 TOP  := $(BUILD)/dmp_top
 
+# Release 1.1 changes the top's function in metal only, on the routed layout
+# of release 1.0. The base layout of both levels keeps the 1.0 sources of the
+# files that changed, which stay in rtl/base under their own names.
+BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
+
 .PHONY: ci tools-check all part-synth part-place part-views top-synth top-place ci-flow early \
         check-floorplan check-floorplan-demo images FORCE
 .DELETE_ON_ERROR:
@@ -54,12 +59,12 @@ LOAD     := flow/load.tcl flow/settings.tcl
 # Partition: synthesis
 # ----------------------------------------------------------------------------
 $(PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
-$(PART)/synth.stamp: $(RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(PART)/synth.stamp: $(BASE_RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(PART)/synth.v: SYN_TOP = dmp_part
 $(PART)/synth.v: SYN_OUT = $(PART)
-$(PART)/synth.v: SYN_RTL = $(RTL)
+$(PART)/synth.v: SYN_RTL = $(BASE_RTL)
 $(PART)/synth.v: SYN_PARAMETERS = MF_LANES=$(MF_LANES)
 $(PART)/synth.v: SYN_SDC = constraints/dmp_part.func.sdc
 $(PART)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(PART_VTS))
@@ -194,12 +199,12 @@ part-views: $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib
 # Top: synthesis
 # ----------------------------------------------------------------------------
 $(TOP)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
-$(TOP)/synth.stamp: $(RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
+$(TOP)/synth.stamp: $(BASE_RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(TOP)/synth.v: SYN_TOP = dmp_top
 $(TOP)/synth.v: SYN_OUT = $(TOP)
-$(TOP)/synth.v: SYN_RTL = $(RTL)
+$(TOP)/synth.v: SYN_RTL = $(BASE_RTL)
 $(TOP)/synth.v: SYN_BLACKBOXES = dmp_part
 $(TOP)/synth.v: SYN_SDC = constraints/dmp_top.func.sdc
 $(TOP)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(PART)/dmp_part_SS.lib
@@ -319,6 +324,66 @@ doc/images/dmp_top_routed.png: $(TOP)/final.def flow/top_image.tcl
 top-image: doc/images/dmp_top_routed.png
 
 # ----------------------------------------------------------------------------
+# Top: functional change of release 1.1
+# ----------------------------------------------------------------------------
+# The 1.1 RTL is synthesized on its own, as the reference of the equivalence
+# check. The change itself is the patch in flow/top_eco.tcl, on the routed
+# 1.0 database.
+.PHONY: top-eco top-eco-synth
+
+ECO_SYNTH := $(TOP)/eco_synth
+ECO_HELD  := M5 M6 M7 M8 M9 VIA45 VIA56 VIA67 VIA78 VIA89
+ECO_NETS  := eco_stock_38 eco_rdata_0 eco_rdata_1
+
+$(ECO_SYNTH)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(ECO_SYNTH)/synth.stamp: $(RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_SYNTH)/synth.v: SYN_TOP = dmp_top
+$(ECO_SYNTH)/synth.v: SYN_OUT = $(ECO_SYNTH)
+$(ECO_SYNTH)/synth.v: SYN_RTL = $(RTL)
+$(ECO_SYNTH)/synth.v: SYN_BLACKBOXES = dmp_part
+$(ECO_SYNTH)/synth.v: SYN_SDC = constraints/dmp_top.func.sdc
+$(ECO_SYNTH)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(PART)/dmp_part_SS.lib
+$(ECO_SYNTH)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp
+	$(run_synthesis)
+
+top-eco-synth: $(ECO_SYNTH)/synth.v
+
+$(TOP)/eco.stamp: $(TOP)/final.odb $(TOP)/spares.txt flow/top_eco.tcl $(TOP_SCENES) FORCE
+	$(stamp)
+$(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v $(TOP)/eco_spares.txt $(TOP)/eco_nets.txt &: $(TOP)/eco.stamp
+	$(TOP_ROUTE_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(call run_stage,flow/top_eco.tcl,$(TOP)/eco.log)
+
+$(TOP)/eco.gds: $(TOP)/eco.def $(PART)/final.gds flow/top_gds.py
+	klayout -zz -r flow/top_gds.py -rd def_in=$(TOP)/eco.def -rd gds_out=$@ -rd top=dmp_top \
+		-rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(TOP_CELL_LEF)' -rd cells='$(TOP_CELL_GDS)' \
+		-rd empty='fakeram_.*' > $(TOP)/eco_gds.log 2>&1 || { tail -5 $(TOP)/eco_gds.log; exit 1; }
+
+$(TOP)/eco_timing.txt $(TOP)/eco.spef &: $(TOP)/eco.odb flow/top_report.tcl $(TOP_SCENES)
+	$(TOP_ROUTE_ENV) FLOW_FROM_STAGE=eco FLOW_REPORT_NETS="$(ECO_NETS)" $(call run_stage,flow/top_report.tcl,$(TOP)/eco_report.log)
+
+# Cells, pins, special nets and the held masks against the base
+$(TOP)/eco_compare.txt: $(TOP)/final.def $(TOP)/eco.def scripts/eco_compare.py
+	python3 scripts/eco_compare.py $(TOP)/final.def $(TOP)/eco.def --held $(ECO_HELD) --out $@ > /dev/null \
+		|| { cat $@; rm -f $@; exit 1; }
+
+# The comparison must fail when M4, which the patch reaches, is held.
+.PHONY: top-eco-demo
+top-eco-demo: $(TOP)/final.def $(TOP)/eco.def
+	$(call expect_failure,python3 scripts/eco_compare.py $(TOP)/final.def $(TOP)/eco.def --held M4 \
+		--out $(TOP)/eco_compare_demo.txt > /dev/null,top-eco-demo)
+
+top-eco: $(TOP)/eco.gds $(TOP)/eco_timing.txt $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
+	@cat $(TOP)/eco_timing.txt
+	@grep -E '^(cells_|nets_|layers_|eco_compare)' $(TOP)/eco_compare.txt
+
+doc/images/dmp_top_eco.png: $(TOP)/eco.def flow/top_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
+		FLOW_FROM_STAGE=eco openroad -exit -no_init flow/top_image.tcl > $(TOP)/image_eco.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The partition through global placement and scan stitch, held to its
@@ -410,7 +475,7 @@ ci:
         check-flat-timing check-flat-timing-demo signoff signoff-run
 
 CHECKS       := $(BUILD)/checks
-CHECK_STAGES := placed clock_tree global_route final
+CHECK_STAGES := placed clock_tree global_route final eco
 latest_stage  = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 PART_STAGE   ?= $(or $(call latest_stage,$(PART)),placed)
 TOP_STAGE    ?= $(or $(call latest_stage,$(TOP)),placed)
@@ -432,7 +497,7 @@ checks:
 
 checks-demo:
 	@status=0; \
-	for check in check-scan-demo check-cells-demo check-xprop-demo check-latency-demo check-flat-timing-demo; do \
+	for check in check-scan-demo check-cells-demo check-xprop-demo check-latency-demo check-flat-timing-demo top-eco-demo; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -493,12 +558,14 @@ check-cells: $(PART)/scan_swap.odb
 	CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) \
 		$(RUN_CHECK) $(CHECKS)/cells/dmp_part.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	CHECK_LEVEL=dmp_top CHECK_STAGE=$(TOP_STAGE) CHECK_BUILD=$(TOP) \
+		CHECK_SPARES_USED=$(if $(filter eco,$(TOP_STAGE)),$(TOP)/eco_spares.txt) \
 		$(RUN_CHECK) $(CHECKS)/cells/dmp_top.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	exit $$status
 
 # A copy of the placed partition with every register padded to 200 ps of hold
-# slack, the outline judged on the netlist before its scan flops, and the
-# partition with one spare resized and another removed
+# slack, the outline judged on the netlist before its scan flops, the
+# partition with one spare resized and another removed, and the top with a
+# list of used spares that names a clock gate
 check-cells-demo:
 	$(PART_ENV) CHECK_STAGE=placed CHECK_OUT=$(CHECKS)/cells/demo \
 		$(call run_stage,scripts/hold_padding.tcl,$(CHECKS)/cells/demo_padding.log)
@@ -508,6 +575,9 @@ check-cells-demo:
 		$(RUN_CHECK) $(CHECKS)/cells/demo_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo outline)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) CHECK_FAULT=spares \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_spares.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo spares)
+	@mkdir -p $(CHECKS)/cells && echo 'u_eq.u_icg_beat.u_icg ICGx2_ASAP7_75t_R c00' > $(CHECKS)/cells/demo_not_spare.txt
+	$(call expect_failure,CHECK_LEVEL=dmp_top CHECK_STAGE=$(TOP_STAGE) CHECK_BUILD=$(TOP) CHECK_SPARES_USED=$(CHECKS)/cells/demo_not_spare.txt \
+		$(RUN_CHECK) $(CHECKS)/cells/demo_used.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo used spares)
 
 # ----------------------------------------------------------------------------
 # Hold-fix cells by endpoint class
@@ -609,29 +679,32 @@ VIEW_MODES   := func shift
 PART_RUN     ?= unnamed
 TOP_RUN      ?= unnamed
 
+# The top is handed off as changed by the release's metal-only patch.
+TOP_FINAL ?= eco
+
 view_mode   = $(basename $(1))
 view_corner = $(patsubst .%,%,$(suffix $(1)))
 
 PART_VIEW_ENV = $(PART_ENV) VIEWS_OUT=$(VIEWS)
-TOP_VIEW_ENV  = $(TOP_ENV) VIEWS_OUT=$(VIEWS) FLOW_PARTITION_LEF=$(VIEWS)/dmp_part.lef \
+TOP_VIEW_ENV  = $(TOP_ENV) VIEWS_OUT=$(VIEWS) FLOW_FROM_STAGE=$(TOP_FINAL) FLOW_PARTITION_LEF=$(VIEWS)/dmp_part.lef \
                 $(foreach corner,$(VIEW_CORNERS),FLOW_PARTITION_LIB_$(corner)=$(VIEWS)/dmp_part_$(corner).lib)
 PART_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmp_part_$(corner).lib)
 
 # Layout, netlist and parasitics as the routed run wrote them
 $(VIEWS)/dmp_part.gds: $(PART)/final.gds
 	@mkdir -p $(@D) && cp $< $@
-$(VIEWS)/dmp_top.gds: $(TOP)/final.gds
+$(VIEWS)/dmp_top.gds: $(TOP)/$(TOP_FINAL).gds
 	@mkdir -p $(@D) && cp $< $@
 $(VIEWS)/dmp_part.v: $(PART)/final.v
 	@mkdir -p $(@D) && cp $< $@
-$(VIEWS)/dmp_top.v: $(TOP)/final.v
+$(VIEWS)/dmp_top.v: $(TOP)/$(TOP_FINAL).v
 	@mkdir -p $(@D) && cp $< $@
 
 # The platform has one set of extraction rules, so each corner gets the same
 # extracted parasitics.
 $(VIEWS)/dmp_part_%.spef: $(PART)/final.spef
 	@mkdir -p $(@D) && cp $< $@
-$(VIEWS)/dmp_top_%.spef: $(TOP)/final.spef
+$(VIEWS)/dmp_top_%.spef: $(TOP)/$(TOP_FINAL).spef
 	@mkdir -p $(@D) && cp $< $@
 
 # Abstracts and timing views, one session a corner
@@ -640,7 +713,7 @@ $(VIEWS)/dmp_part_%.lib: $(PART)/final.odb $(PART)/final.spef flow/block_views.t
 	$(PART_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_part_views_$*.log)
 $(VIEWS)/dmp_part.lef: $(VIEWS)/dmp_part_SS.lib
 
-$(VIEWS)/dmp_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(VIEWS)/dmp_part.lef $(VIEWS)/dmp_part_%.lib \
+$(VIEWS)/dmp_top_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/dmp_part.lef $(VIEWS)/dmp_part_%.lib \
                         flow/block_views.tcl constraints/dmp_top.func.sdc
 	@mkdir -p $(VIEWS)/logs
 	$(TOP_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_top_views_$*.log)
@@ -652,7 +725,7 @@ $(VIEWS)/dmp_part.%.sdc: $(PART)/final.odb $(PART)/final.spef scripts/handoff_sd
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
 	$(PART_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
 		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/dmp_part.$*.sdc.log)
-$(VIEWS)/dmp_top.%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(VIEWS)/dmp_part.lef $(PART_VIEW_LIBS) \
+$(VIEWS)/dmp_top.%.sdc: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/dmp_part.lef $(PART_VIEW_LIBS) \
                         scripts/handoff_sdc.tcl constraints/dmp_top.func.sdc constraints/dmp_top.shift.sdc
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
 	$(TOP_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
@@ -700,7 +773,8 @@ VIEW_FILES := $(foreach level,dmp_part dmp_top,$(VIEWS)/$(level).gds $(VIEWS)/$(
 views-timing: $(VIEWS)/view_against_flat.txt
 	@cat $<
 
-ROUTED   := $(foreach level,$(PART) $(TOP),$(foreach file,final.odb final.def final.v final.gds final.spef,$(level)/$(file)))
+ROUTED   := $(foreach file,final.odb final.def final.v final.gds final.spef,$(PART)/$(file)) \
+            $(foreach file,odb def v gds spef,$(TOP)/$(TOP_FINAL).$(file))
 AS_BUILT := $(foreach file,$(ROUTED),-o $(file))
 
 # The hold-fix table by class comes from its own target. Every part runs
@@ -712,10 +786,10 @@ views:
 	done; \
 	$(MAKE) --no-print-directory $(AS_BUILT) $(VIEW_FILES) || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) views-timing || status=1; \
-	$(MAKE) --no-print-directory $(AS_BUILT) hold-classes PART_STAGE=final TOP_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory $(AS_BUILT) hold-classes PART_STAGE=final TOP_STAGE=$(TOP_FINAL) || status=1; \
 	mkdir -p $(VIEWS)/hold && cp $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/ || status=1; \
 	python3 scripts/views_manifest.py --views $(VIEWS) --part-run '$(PART_RUN)' --top-run '$(TOP_RUN)' \
-		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/final.stamp || status=1; \
+		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -731,10 +805,11 @@ signoff:
 	rm -rf $(PART) $(TOP) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory signoff-run
 
-signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
+signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gds $(TOP)/eco.spef \
+             $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
 	@status=0; \
 	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

@@ -5,12 +5,12 @@
 # One session writes one corner's timing view, because with several corners
 # loaded every view would get the slow clock-to-output.
 
-set from_stage final
+set from_stage [expr {[info exists ::env(FLOW_FROM_STAGE)] ? $::env(FLOW_FROM_STAGE) : "final"}]
 source flow/load.tcl
 
 set out $::env(VIEWS_OUT)
 set ::clock_tree_built 1
-read_spef $build/final.spef
+read_spef $build/$from_stage.spef
 
 # ----------------------------------------------------------------------------
 # Constraints of the view

@@ -15,7 +15,8 @@ foreach memory {fakeram_256x128 fakeram_256x64} {
     read_lef $platform/lef/$memory.lef
 }
 read_lef $::env(FLOW_PARTITION_LEF)
-read_def $build/final.def
+set stage [expr {[info exists ::env(FLOW_FROM_STAGE)] ? $::env(FLOW_FROM_STAGE) : "final"}]
+read_def $build/$stage.def
 
 # Supply nets, fillers and the three lowest metals, which lie over the
 # cells, are hidden. A session without a window refuses
@@ -31,4 +32,5 @@ foreach control $hidden {
 
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[$die dx] / 1000.0 / 1600.0}]
-save_image -resolution $resolution {*}$options doc/images/dmp_top_routed.png
+set picture [expr {$stage eq "final" ? "doc/images/dmp_top_routed.png" : "doc/images/dmp_top_$stage.png"}]
+save_image -resolution $resolution {*}$options $picture

@@ -3,7 +3,7 @@
 # Extracted timing and hold-fix area of the routed top
 # ============================================================================
 
-set from_stage final
+set from_stage [expr {[info exists ::env(FLOW_FROM_STAGE)] ? $::env(FLOW_FROM_STAGE) : "final"}]
 set corners {SS TT FF}
 set ::clock_tree_built 1
 source flow/top_load.tcl
@@ -14,13 +14,13 @@ set block [ord::get_db_block]
 # Parasitics
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/$from_stage.spef
+read_spef $build/$from_stage.spef
 
 # ----------------------------------------------------------------------------
 # Timing by mode and corner
 # ----------------------------------------------------------------------------
-set summary [open $build/final_timing.txt w]
+set summary [open $build/${from_stage}_timing.txt w]
 foreach mode $scene_modes {
     foreach corner $corners {
         set scene ${mode}_$corner
@@ -30,12 +30,31 @@ foreach mode $scene_modes {
         set hold_total [total_negative_slack -min -scene $scene]
         puts $summary [format "%s mode %-5s corner %s wns_ps %7.1f tns_ps %9.1f hold_ps %7.1f hold_tns_ps %9.1f" \
             $level $mode $corner [expr {min($setup, 0.0)}] $total $hold $hold_total]
-        set report $build/final_timing_$scene.rpt
+        set report $build/${from_stage}_timing_$scene.rpt
         report_checks -scene $scene -path_delay max -group_path_count 5 -format full_clock_expanded > $report
         report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded >> $report
     }
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${from_stage}_electrical.rpt
+
+# Paths through named nets, such as those of a patch
+if {[info exists ::env(FLOW_REPORT_NETS)]} {
+    set report $build/${from_stage}_nets.rpt
+    close [open $report w]
+    foreach name $::env(FLOW_REPORT_NETS) {
+        foreach mode $scene_modes {
+            foreach corner $corners {
+                foreach delay {max min} {
+                    set channel [open $report a]
+                    puts $channel "net $name scene ${mode}_$corner delay $delay"
+                    close $channel
+                    report_checks -scene ${mode}_$corner -path_delay $delay -through [get_nets $name] \
+                        -format full_clock_expanded -digits 1 >> $report
+                }
+            }
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Hold-fix cells against standard-cell area
@@ -62,6 +81,6 @@ puts $summary [format "%s hold_fix_cells %d hold_fix_area_um2 %.1f cell_area_um2
     $level $hold_count $hold_area $cell_area $hold_share $hold_limit]
 close $summary
 
-set channel [open $build/final_timing.txt]
+set channel [open $build/${from_stage}_timing.txt]
 puts [read $channel]
 close $channel

@@ -3,7 +3,7 @@
 # Standalone constraints of a level, one mode and corner
 # ============================================================================
 
-set from_stage final
+set from_stage [expr {[info exists ::env(FLOW_FROM_STAGE)] ? $::env(FLOW_FROM_STAGE) : "final"}]
 source flow/load.tcl
 
 set mode   $::env(VIEWS_MODE)
@@ -12,7 +12,7 @@ set name   $level.$mode.$lib_corner
 set digits 4
 
 set ::clock_tree_built 1
-read_spef $build/final.spef
+read_spef $build/$from_stage.spef
 read_sdc constraints/$level.$mode.sdc
 
 # ----------------------------------------------------------------------------
