@@ -63,13 +63,46 @@ set outline_target 58.0
 set outline_band   1.0
 
 # ----------------------------------------------------------------------------
+# Spares used by the ECO
+# ----------------------------------------------------------------------------
+# Lines read "instance master cluster". They are split on white space rather
+# than read as Tcl lists, because instance names can hold backslashes.
+set used_file [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+set listed [dict create]
+if {$used_file ne ""} {
+    if {[catch {open $used_file} handle]} {
+        puts "FAIL spares_used $label: cannot run: cannot read $used_file"
+        exit 1
+    }
+    set line_number 0
+    foreach line [split [read $handle] \n] {
+        incr line_number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name master cluster]} {
+            puts "FAIL spares_used $label: cannot parse line $line_number of $used_file: $line"
+            exit 1
+        }
+        if {[dict exists $listed $name]} {
+            puts "FAIL spares_used $label: $name listed twice in $used_file"
+            exit 1
+        }
+        dict set listed $name [list $master $cluster]
+    }
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
 # Cell census
 # ----------------------------------------------------------------------------
 # The flow renames the cells of each hold repair hold_fix_<stage>_<n>, and a
 # repair that is not renamed leaves them as hold<n>. Taps, fill and decaps
 # carry no logic and count neither as cells nor in the logic area, but taps
 # do fill sites and count in the utilization. Spare cells (spare_*) fill
-# sites too, and are counted apart from the logic.
+# sites too, and are counted apart from the logic, but a spare that the ECO
+# used counts as logic.
 set cells       0
 set cell_area   0.0
 set site_area   0.0
@@ -78,6 +111,8 @@ set hold_area   0.0
 set slvt_cells  0
 set spare_cells [dict create]
 set spare_area  0.0
+set used_cells  [dict create]
+set used_area   0.0
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -93,14 +128,18 @@ foreach inst [$block getInsts] {
     if {[regexp {^TAPCELL} $name] || [$master getType] eq "CORE_WELLTAP"} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
-        dict set spare_cells [$inst getName] $name
+    set inst_name [$inst getName]
+    if {[string match spare_* $inst_name] && [dict exists $listed $inst_name]} {
+        dict set used_cells $inst_name $name
+        set used_area [expr {$used_area + $area}]
+    } elseif {[string match spare_* $inst_name]} {
+        dict set spare_cells $inst_name $name
         set spare_area [expr {$spare_area + $area}]
         continue
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold([0-9]+|_fix_.+)$} [$inst getName]]} {
+    if {[regexp {^hold([0-9]+|_fix_.+)$} $inst_name]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $area}]
     }
@@ -140,6 +179,19 @@ verdict [expr {$slvt_share <= $slvt_limit}] [format "slvt_share %s: %d of %d cel
 # ----------------------------------------------------------------------------
 # Spares against the placement's record
 # ----------------------------------------------------------------------------
+# The placement ties spare inputs to the cluster's own nets (spare_c<n>_one
+# and spare_c<n>_zero), so a spare on any other net is wired to logic.
+proc on_logic {name} {
+    global block
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && ![string match spare_* [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The outline is judged before the spares are placed, so that run has none.
 if {!$outline} {
     set record_file [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "$::env(CHECK_BUILD)/spares.txt"}]
@@ -157,23 +209,33 @@ if {!$outline} {
         set changed {}
         set missing {}
         dict for {name master} $recorded {
-            if {![dict exists $spare_cells $name]} {
+            if {[dict exists $spare_cells $name]} {
+                set placed [dict get $spare_cells $name]
+            } elseif {[dict exists $used_cells $name]} {
+                set placed [dict get $used_cells $name]
+            } else {
                 lappend missing $name
-            } elseif {[dict get $spare_cells $name] ne $master} {
-                lappend changed "$name [dict get $spare_cells $name]"
+                continue
+            }
+            if {$placed ne $master} {
+                lappend changed "$name $placed"
             }
         }
         set unrecorded {}
+        set wired {}
         set cluster_names {}
         foreach name [dict keys $spare_cells] {
             if {![dict exists $recorded $name]} {
                 lappend unrecorded $name
             }
+            if {[on_logic $name]} {
+                lappend wired $name
+            }
             lappend cluster_names [regexp -inline {^spare_c[0-9]+} $name]
         }
         set clusters [llength [lsort -unique $cluster_names]]
         set spare_share [expr {100.0 * $spare_area / $cell_area}]
-        verdict [expr {[dict size $spare_cells] > 0 && [llength $changed] == 0 && [llength $missing] == 0 && [llength $unrecorded] == 0}] \
+        verdict [expr {[dict size $spare_cells] > 0 && [llength $changed] == 0 && [llength $missing] == 0 && [llength $unrecorded] == 0 && [llength $wired] == 0}] \
             [format "spares %s: %d clusters, %d cells, %.1f um2, %.2f%% of the standard cells, %d of %d recorded present with their masters" \
             $label $clusters [dict size $spare_cells] $spare_area $spare_share \
             [expr {[dict size $recorded] - [llength $changed] - [llength $missing]}] [dict size $recorded]]
@@ -185,6 +247,43 @@ if {!$outline} {
         }
         foreach name $unrecorded {
             puts "NOTE spares $label: not recorded $name"
+        }
+        foreach name $wired {
+            puts "NOTE spares $label: on a logic net but not listed as used $name"
+        }
+
+        # Spares used by the ECO
+        if {$used_file ne ""} {
+            set faults {}
+            dict for {name entry} $listed {
+                lassign $entry master cluster
+                if {![dict exists $recorded $name]} {
+                    lappend faults "not a spare of the record $name"
+                    continue
+                }
+                if {$master ne [dict get $recorded $name]} {
+                    lappend faults "$name listed as $master, recorded as [dict get $recorded $name]"
+                }
+                if {"spare_$cluster" ne [regexp -inline {^spare_c[0-9]+} $name]} {
+                    lappend faults "$name listed in cluster $cluster"
+                }
+                if {![dict exists $used_cells $name]} {
+                    lappend faults "$name missing from the database"
+                    continue
+                }
+                if {$master ne [dict get $used_cells $name]} {
+                    lappend faults "$name listed as $master, placed as [dict get $used_cells $name]"
+                }
+                if {![on_logic $name]} {
+                    lappend faults "$name listed but on no logic net"
+                }
+            }
+            verdict [expr {[llength $faults] == 0}] \
+                [format "spares_used %s: spares used by the ECO, %d cells, %.2f um2, counted as logic, %d listed in %s" \
+                $label [dict size $used_cells] $used_area [dict size $listed] $used_file]
+            foreach fault $faults {
+                puts "NOTE spares_used $label: $fault"
+            }
         }
     }
 }
