@@ -369,6 +369,26 @@ $(TOP)/eco_compare.txt: $(TOP)/final.def $(TOP)/eco.def scripts/eco_compare.py
 	python3 scripts/eco_compare.py $(TOP)/final.def $(TOP)/eco.def --held $(ECO_HELD) --out $@ > /dev/null \
 		|| { cat $@; rm -f $@; exit 1; }
 
+# The base is the 1.0 layout as its release run RL1 built it, known by the
+# MD5 sums of both final DEFs. The GDS carries its write time, so a layout
+# from another build is compared by XOR (BASE_PART_GDS, BASE_TOP_GDS).
+.PHONY: base-check
+BASE_PART_DEF_MD5 := 302a8295ad23d6cbab58775595bf3d28
+BASE_TOP_DEF_MD5  := 80e54591ddd80a72b14b888954b64cc3
+
+base-check: $(PART)/final.def $(TOP)/final.def
+	@status=0; \
+	for pair in $(PART)/final.def:$(BASE_PART_DEF_MD5) $(TOP)/final.def:$(BASE_TOP_DEF_MD5); do \
+		file=$${pair%%:*}; want=$${pair##*:}; got=$$(md5sum $$file | cut -d' ' -f1); \
+		if [ "$$got" = "$$want" ]; then echo "PASS base $$file $$got"; \
+		else echo "FAIL base $$file $$got, release 1.0 has $$want"; status=1; fi; \
+	done; \
+	exit $$status
+	$(if $(BASE_PART_GDS),$(PYTHON_EXE) scripts/gds_xor.py $(BASE_PART_GDS) $(PART)/final.gds --top dmp_part \
+		--expect-equal --out $(PART)/base_xor.txt)
+	$(if $(BASE_TOP_GDS),$(PYTHON_EXE) scripts/gds_xor.py $(BASE_TOP_GDS) $(TOP)/final.gds --top dmp_top \
+		--expect-equal --out $(TOP)/base_xor.txt)
+
 # The comparison must fail when M4, which the patch reaches, is held.
 .PHONY: top-eco-demo
 top-eco-demo: $(TOP)/final.def $(TOP)/eco.def
@@ -808,6 +828,7 @@ signoff:
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gds $(TOP)/eco.spef \
              $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
 	@status=0; \
+	$(MAKE) --no-print-directory base-check || status=1; \
 	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=eco || status=1; \

@@ -16,7 +16,8 @@ plans, and the design's own hazards. Each finding that held is listed in the
 following table with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Runs named ``+test=NAME`` are
 runs of the top-level testbench. Rows F1 and F2 were found in the runs after
-layout rather than in a review of the plan.
+layout rather than in a review of the plan. Rows E1 to E5 come from the
+review of the plan for release 1.1, a metal-only functional change at the top.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,45 @@ layout rather than in a review of the plan.
        from a reference register to a further 15 ps. The share is 4.83% in
        T12.
      - ``make check-cells`` on T12, runs T11 and T12
+   * - E1
+     - A header bit for the DMRS state alone needs a new register, and a spare
+       flip-flop has no scan input, so it would be a functional flop on no
+       chain.
+     - serious
+     - Header bit [38] carries the stage-A flag itself, which the packetizer
+       already holds as it places the header. No register is added, so the
+       clock trees and scan chains of 1.0 hold.
+     - ``+test=pkt1`` (lost first group) and ``+test=reset_rx`` (stopped DMRS
+       symbol), which fail if no header is expected flagged; scan shift on
+       the patched top (``make checks``, E1 run)
+   * - E2
+     - Copying resynthesized cones onto spares cannot fit a cluster, and gate
+       names differ between two syntheses.
+     - serious
+     - The patch is four gates on seven named 1.0 nets at the D inputs of
+       u_pktz.stock[38] and u_ring_node.resp_rdata[1:0]. The term that sets
+       bit 38 keeps the core reset and the egress-reset clear.
+     - sign-off equivalence and RTL checks against the 1.1 RTL (E1 run), and
+       the sign-off gatesim check of the bench on the patched netlist (RL2)
+   * - E3
+     - The base cannot be identified by GDS sums, which carry the write time.
+     - serious
+     - The base is identified by the MD5 sums of both final DEFs, rebuilt at
+       the release run's thread counts. The GDS is compared by a layout XOR.
+     - release run record (runs/RL2.rst)
+   * - E4
+     - The cell report counts every ``spare_*`` instance as a spare, and
+       renaming a used spare reads as a removed cell in the frozen check.
+     - serious
+     - Used spares keep their names and places. The cell report takes the
+       ECO's list of used spares and counts them as logic.
+     - ``make check-cells`` on the patched top, ``make check-cells-demo``
+       (a list that names a clock gate)
+   * - E5
+     - Both levels synthesize from one RTL folder, and the partition's
+       testbench reads the top's RTL.
+     - minor
+     - The base of both levels builds from rtl/base, the 1.0 sources of the
+       two changed files. The partition's sign-off bench takes them with
+       ``+release=1.0``.
+     - partition's final DEF sum against RL1's (runs/RL2.rst)

@@ -28,8 +28,8 @@ foreach mode $scene_modes {
         set total [total_negative_slack -max -scene $scene]
         set hold  [worst_slack -min -scene $scene]
         set hold_total [total_negative_slack -min -scene $scene]
-        puts $summary [format "%s mode %-5s corner %s wns_ps %7.1f tns_ps %9.1f hold_ps %7.1f hold_tns_ps %9.1f" \
-            $level $mode $corner [expr {min($setup, 0.0)}] $total $hold $hold_total]
+        puts $summary [format "%s mode %-5s corner %s setup_ps %7.1f wns_ps %7.1f tns_ps %9.1f hold_ps %7.1f hold_tns_ps %9.1f" \
+            $level $mode $corner $setup [expr {min($setup, 0.0)}] $total $hold $hold_total]
         set report $build/${from_stage}_timing_$scene.rpt
         report_checks -scene $scene -path_delay max -group_path_count 5 -format full_clock_expanded > $report
         report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded >> $report
