@@ -389,6 +389,27 @@ base-check: $(PART)/final.def $(TOP)/final.def
 	$(if $(BASE_TOP_GDS),$(PYTHON_EXE) scripts/gds_xor.py $(BASE_TOP_GDS) $(TOP)/final.gds --top dmp_top \
 		--expect-equal --out $(TOP)/base_xor.txt)
 
+# The 1.1 RTL's synthesized top proved against that RTL, the partitions and
+# SRAMs taken at their pins. With sign-off's equivalence check of the final
+# netlist against this one, the chain covers every compare point.
+ECO_PROOF := $(ECO_SYNTH)/proof
+
+$(ECO_PROOF)/rtl.ok: EQ_TOP = dmp_top
+$(ECO_PROOF)/rtl.ok: EQ_RTL = $(RTL)
+$(ECO_PROOF)/rtl.ok: EQ_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(abspath $(PART)/dmp_part_SS.lib)
+$(ECO_PROOF)/rtl.ok: EQ_CLOCKS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 fh_clk ring_clk
+$(ECO_PROOF)/rtl.ok: EQ_RESETS = core_rst_n fh_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
+$(ECO_PROOF)/rtl.ok: $(ECO_SYNTH)/synth.v
+	rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)/in
+	cp $(ECO_SYNTH)/synth.v $(ECO_PROOF)/in/netlist.v
+	cp -r $(ECO_SYNTH)/stages $(ECO_PROOF)/in/stages
+	$(call run_equivalence,$$(realpath $(ECO_PROOF)),rtl)
+	@$(call equivalence_verdict,$(ECO_PROOF)) > $@
+
+.PHONY: top-eco-proof
+top-eco-proof: $(ECO_PROOF)/rtl.ok
+	@cat $<
+
 # The comparison must fail when M4, which the patch reaches, is held.
 .PHONY: top-eco-demo
 top-eco-demo: $(TOP)/final.def $(TOP)/eco.def
@@ -829,6 +850,7 @@ signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gd
              $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
 	@status=0; \
 	$(MAKE) --no-print-directory base-check || status=1; \
+	$(MAKE) --no-print-directory $(CI)/rtl.ok top-eco-proof || status=1; \
 	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=eco || status=1; \
