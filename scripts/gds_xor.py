@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import sys
 
 import klayout.db as db
@@ -31,29 +32,49 @@ def main():
             return 1
         layouts.append(layout)
 
-    # Layers of either file, matched by layer and datatype
+    # Each cell's own shapes are XORed layer by layer, and its instances
+    # compared by master and placement, which is the whole layout without
+    # flattening it.
     keys = set()
     for layout in layouts:
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             keys.add((info.layer, info.datatype))
 
+    names = [set(cell.name for cell in layout.each_cell()) for layout in layouts]
     lines = []
     changed = []
-    for layer, datatype in sorted(keys):
-        regions = []
-        for layout in layouts:
-            index = layout.find_layer(layer, datatype)
-            if index is None:
-                regions.append(db.Region())
-            else:
-                regions.append(db.Region(layout.cell(args.top).begin_shapes_rec(index)))
-        difference = regions[0] ^ regions[1]
-        area = difference.area() / 1.0e6
-        count = difference.count()
-        lines.append(f'{layer}/{datatype} xor_polygons {count} xor_area_um2 {area:.6f}')
-        if count:
-            changed.append(f'{layer}/{datatype}')
+    for name in sorted(names[0] ^ names[1]):
+        lines.append(f'cell {name} in one layout only')
+        changed.append(f'cell:{name}')
+    totals = {}
+    for name in sorted(names[0] & names[1]):
+        cells = [layout.cell(name) for layout in layouts]
+        placements = []
+        for layout, cell in zip(layouts, cells):
+            placements.append(sorted(f'{layout.cell(inst.cell_index).name} {inst.cplx_trans} {inst.na} {inst.nb}'
+                                     for inst in cell.each_inst()))
+        if placements[0] != placements[1]:
+            gone = collections.Counter(text.split()[0] for text in set(placements[0]) - set(placements[1]))
+            new = collections.Counter(text.split()[0] for text in set(placements[1]) - set(placements[0]))
+            for master in sorted(set(gone) | set(new)):
+                lines.append(f'cell {name} instances of {master}: {gone[master]} only in the first, {new[master]} only in the second')
+                changed.append(f'instances:{master}')
+        for layer, datatype in sorted(keys):
+            regions = []
+            for layout, cell in zip(layouts, cells):
+                index = layout.find_layer(layer, datatype)
+                regions.append(db.Region() if index is None else db.Region(cell.shapes(index)))
+            difference = regions[0] ^ regions[1]
+            count = difference.count()
+            if count:
+                key = f'{layer}/{datatype}'
+                polygons, area = totals.get(key, (0, 0.0))
+                totals[key] = (polygons + count, area + difference.area() / 1.0e6)
+    for key in sorted(totals, key=lambda text: tuple(int(part) for part in text.split('/'))):
+        polygons, area = totals[key]
+        lines.append(f'{key} xor_polygons {polygons} xor_area_um2 {area:.6f}')
+        changed.append(key)
 
     status = 0
     if args.expect_equal and changed:
