@@ -18,8 +18,9 @@ ports of ``dmp_top``. The partition is described here where its pins, grid or
 clock tree set a figure at the top.
 
 Figures name the run that made them. R6 is the routed partition with its
-spare cells, T12 the routed top built on it, and the hand-off views are
-those of R6 and T12 (all recorded in ``runs/``). The static IR drops and
+spare cells, T12 the routed top built on it, and the hand-off views of 1.0
+are those of R6 and T12 (all recorded in ``runs/``). Release 1.1 changes
+the top in metal only (section 12). The static IR drops and
 the power of section 3.3 come from RL1, the release run, which rebuilt R6
 and T12 from a clean checkout with the same sign-off figures.
 
@@ -499,8 +500,21 @@ only the nets that it touches, so only the metal and via layers change. A
 spare flip-flop must have its CLK moved to a nearby leaf net of its tree,
 and its clock arrival must then be checked against the skew limit. The RTL
 and the flow scripts stay as they are, and the ECO is signed off with its
-own configuration under the same limits. No ECO has yet been made on the
-spares (R6, T12).
+own configuration under the same limits.
+
+Release 1.1 made the first such ECO, at the top (section 12). It used the
+spares of the following table, which keep their names, places and masters.
+The cell check counts them as logic from the list that the ECO stage writes
+(``eco_spares.txt``).
+
+==================  ===========  =======  ===================================
+Instance            Master       Cluster  Function
+==================  ===========  =======  ===================================
+spare_c17_inv_0     INVx2        c17      a_flag from the QN of u_pktz.a_flag
+spare_c17_mux_0     AO22x1       c17      D of u_pktz.stock[38]
+spare_c15_mux_0     AO22x1       c15      D of u_ring_node.resp_rdata[1]
+spare_c15_mux_1     AO22x1       c15      D of u_ring_node.resp_rdata[0]
+==================  ===========  =======  ===================================
 
 10 Hand-off views
 =================
@@ -579,8 +593,7 @@ Item                             Figure                           Reason or stat
 ===============================  ===============================  ===============================
 Testbench time                   120 to 158 s for the twelve      The runs stream 67 whole
                                  runs against 40 s (SF1, BT1,     symbols, 1.95 ms of simulated
-                                 RL1)
-                                                                  time, so they cannot take
+                                 RL1)                             time, so they cannot take
                                                                   under 54 s. The miss stands in
                                                                   signoff/pending.
 Hold margin at FF                +3.5 ps in flat timing and in    Down from +9.9 ps (T10),
@@ -596,11 +609,43 @@ Sampled checks                   DRC on 36 of 96 windows          The sign-off c
                                  (partition) and 276 of 1,378     give these (RL1).
                                  (top), and 27 and 345 compare
                                  points on random cycles
-Spare cells                      24 clusters (R6), 30 (T12)       No ECO has been made on them,
-                                                                  so the way an ECO reaches
-                                                                  them is untried.
+Spare cells                      4 of 570 used at the top (E1,    The ECO of release 1.1 used
+                                 RL2)                             them. The partition's spares
+                                                                  are untried.
 ===============================  ===============================  ===============================
 
 The loss of a result in a symbol's last group, open on T10, is counted
 since the change of section 12 of the block specification, which T12
 contains. The testbench's drop run (``+test=drop``) covers it.
+
+
+12 Revision 1.1
+===============
+
+Release 1.1 changes the top's function by a metal-only ECO on the routed
+layout of release 1.0. Revision 1.1 of the interface specification gives the
+change, which an integrator sees in two places:
+
+* Egress header bit [38] (``flagged``) is 1 when the packet is known to be
+  untrusted at its header, because its allocation's DMRS symbol was not
+  processed in full or its first RE rests on a lost group. fh_tuser on the
+  packet's last beat is then 1 as well.
+* The top's ID register (node 0, address 0x00) reads 444D5032.
+
+Nothing else changes. The die, core, pins and their order, the power grid
+and bump sites, the clock trees, the scan chains, the resets and the port
+budgets are those of 1.0. The partition is not rebuilt, and its layout,
+LEF, Liberty, netlist and parasitics are those of 1.0. The top's views are
+built again from the patched database by ``make views``, and runs/RL2.rst
+compares them with those of 1.0.
+
+The patch drives the D inputs of u_pktz.stock[38] and
+u_ring_node.resp_rdata[1:0] through the four spares of section 9. No cell
+was added, removed, moved or resized, and no register was added. Only the 14
+nets whose pins changed were routed, on M1 to M4 and the vias V1 to V3. Masks
+M5 to M9 and V4 to V9 are unchanged, so they are reused. Timing at every
+mode and corner moved by at most 0.1 ps in the flow's extracted report, and
+the patched paths keep at least +50.8 ps of setup slack at SS (E1). The
+record of the patch is runs/E1.rst, and that of the release run
+runs/RL2.rst.
+
