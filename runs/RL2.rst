@@ -12,7 +12,8 @@ RL2, release 1.1, both levels
 
 ``make signoff THREADS=8 ROUTE_THREADS=8 PART_RUN=RL2 TOP_RUN=RL2
 SIGNOFF_FLAGS=--release`` ran in a fresh clone of the repository at commit
-d12d587, with no build folder, from 14:57 UTC on 2026-12-24. The thread
+d12d587, with no build folder, from 14:57 UTC on 2026-12-24, and both
+sign-off runs ended with SIGNOFF PASS by 17:04. The thread
 counts are those of RL1. It rebuilt the base of both levels from
 ``rtl/base`` to GDS, made the top's metal-only patch (stage ``eco``),
 synthesized the 1.1 RTL as the reference of the equivalence check, and then
@@ -84,7 +85,28 @@ The partition passed with the figures of RL1, to the printed digit:
 Its mutant survivors are those of RL1 (7, 91, 96, 99, 102, 107, 109), since
 its bench keeps the 1.0 sources with ``+release=1.0``.
 
-The top's sign-off had not ended when this record was written.
+The top passed under the release bars with the frozen check applied, in
+5,100 s or so of its own run:
+
+::
+
+    PASS  frozen       16 of 16 items passed, 453 s
+    PASS  gatesim      24 of 24 items passed, 1091 s
+    PASS  drc          3 of 3 items passed, 2517 s
+    PASS  ir           2 of 2 items passed, 4729 s
+    figures: bench_mre_per_s=114.08 synth_cells=28647 die_area_um2=1.3518e+05 core_area_um2=1.335e+05
+             cell_area_um2=5931.6 wire_length_um=4.0669e+05 power_mw=109.27 period_ns=0.889
+             setup_slack_ns=0.032034 hold_slack_ns=0.003474 timed_endpoints=35752 ...
+    SIGNOFF PASS dmp_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The frozen figures are cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 14. Against RL1 the top's setup slack moved
+from +32.035 to +32.034 ps, hold from +3.489 to +3.474 ps, and power stayed
+109.27 mW. The worst IR drop is 1.17% (8.2 mV). The synthesized cells are
+those of the 1.1 RTL (28,647, against 28,727 for 1.0). The mutant survivors
+are 5, 19, 94, 100 and 102, as in RL1. The lock check was not applicable in
+the clone, which has no locked limits beside it; ``signoff lock`` in the
+working checkout passes.
 
 5 RTL check and proofs
 ======================
@@ -104,6 +126,21 @@ final netlist equal to its synthesized one, where an undecided point fails.
 =============
 
 DRC is sampled: the sign-off command checks 276 of the top's 1,378 windows
-of 10 um on each run. Further draws with ``--seed`` are recorded in section
-7 where they finished. LVS holds the layout to its cells and pins, with the
-SRAMs as black boxes.
+of 10 um on each run. On the patched top it was run twice more with
+``signoff run signoff/dmp_top.toml --only drc --seed N``, N = 1 and 2, each
+with its own ``--out``. Both passed with 0 violations (3,208 s and 3,182 s),
+as did the draw of RL2. ``scripts/drc_windows.py`` names each window by its
+clipped layout, and counts 499 distinct windows over the three draws:
+
+::
+
+    .../rl2/build/signoff/dmp_top/drc: 276 windows, 275 distinct, 275 not in the folders before
+    .../drc_seed1/drc: 276 windows, 274 distinct, 117 not in the folders before
+    .../drc_seed2/drc: 276 windows, 275 distinct, 107 not in the folders before
+    drc_windows: 499 distinct windows in all
+
+The script finds one or two pairs of windows within a single draw to be the
+same, where a window holds little but a macro's edge, so the count may be a
+few windows low. A third seed was stopped unrun for time. 879 of the 1,378
+windows were not checked. LVS holds the layout to its cells and pins, with
+the SRAMs as black boxes.

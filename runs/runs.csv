@@ -29,3 +29,4 @@ SR3,both,sign-off figures (--only --record),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tra
 SF2,both,sign-off (make signoff),+4.6 / not reached,0,+5.0 / not reached,4 tracks / not reached (global),DRC pass,4918 / not reached,runs/SF2.rst
 RL1,both,release sign-off (make signoff --release),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tracks (global),DRC pass,4918 / 5932,runs/RL1.rst
 E1,dmp_top,metal-only ECO on RL1 (make top-eco),+27.4 (flow report),0,+3.4,not run (incremental),0 violations,5932,runs/E1.rst
+RL2,both,release 1.1 sign-off (make signoff --release),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tracks (global base),DRC pass (3 draws at the top),4918 / 5932,runs/RL2.rst
