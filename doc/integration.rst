@@ -635,9 +635,11 @@ change, which an integrator sees in two places:
 Nothing else changes. The die, core, pins and their order, the power grid
 and bump sites, the clock trees, the scan chains, the resets and the port
 budgets are those of 1.0. The partition is not rebuilt, and its layout,
-LEF, Liberty, netlist and parasitics are those of 1.0. The top's views are
-built again from the patched database by ``make views``, and runs/RL2.rst
-compares them with those of 1.0.
+LEF, Liberty, netlist and parasitics are those of 1.0, byte for byte. The
+top's LEF is unchanged. Its Liberty keeps every pin and arc, and its values
+moved by at most 1.73 ps (scan_out at SS) and by 0.04 ps or less on the
+functional ports, because the top was extracted again with the patch's
+wires (RL2).
 
 The patch drives the D inputs of u_pktz.stock[38] and
 u_ring_node.resp_rdata[1:0] through the four spares of section 9. No cell

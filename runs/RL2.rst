@@ -122,7 +122,28 @@ EQUIVALENT with scan_en and test_mode at 0 from reset, the partitions and
 SRAMs taken at their pins), and the sign-off equivalence check proves each
 final netlist equal to its synthesized one, where an undecided point fails.
 
-6 Not checked
+6 Own checks and views
+======================
+
+After both sign-off runs, ``make checks`` passed every check on the
+partition's final and the top's eco database (scan shift with 8 and 40
+chains as recorded, hold-fix 3.00% and 4.83% with the 4,137 hold cells of
+1.0, SLVT 0% and 11.6%, spares with the 4 used ones counted as logic,
+four-state 0 unknown on the RTL and the eco netlist, latency 33/29 cycles,
+flat timing func +22.5/+3.4 ps and shift +1,965.2/+3.4 ps), and
+``make views`` built the hand-off set from the eco stage. The run ended with
+exit status 0.
+
+Against RL1's views, the partition's LEF, Liberty, netlist and parasitics
+are the same files byte for byte. The top's LEF is unchanged. The top's
+Liberty has the same pins and arcs, and 131 of its 520 pins at SS (130 at
+TT, 129 at FF) carry values that moved, because the top was extracted again
+with the patch's wires beside the old ones. The largest change is 1.73 ps
+at SS on scan_out[34], and no value of the other pins moved by more than
+0.27 ps (scan_in and scan_en). The values of desc_data, ring_in_data,
+core_clk and the resets moved by 0.04 ps or less.
+
+7 Not checked
 =============
 
 DRC is sampled: the sign-off command checks 276 of the top's 1,378 windows
