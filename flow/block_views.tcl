@@ -21,7 +21,7 @@ read_spef $build/$from_stage.spef
 set abstract_views 1
 rename set_driving_cell view_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/$level.func.sdc
+read_sdc constraints/$config.func.sdc
 rename set_driving_cell {}
 rename view_set_driving_cell set_driving_cell
 

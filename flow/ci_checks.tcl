@@ -21,7 +21,7 @@ proc fail {what} {
 # ----------------------------------------------------------------------------
 set mode $::env(FLOW_MODE)
 with_output_to_variable messages {
-    read_sdc constraints/$level.$mode.sdc
+    read_sdc constraints/$config.$mode.sdc
 }
 foreach line [split $messages \n] {
     if {[regexp {STA-(0363|0364|0365|0366|0367|0471)|not found|does nothing} $line]} {

@@ -5,7 +5,7 @@
 
 set from_stage scan_stitch
 source flow/load.tcl
-read_sdc constraints/$level.func.sdc
+read_sdc constraints/$config.func.sdc
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DFFHQN* DFFLQN* DLL* DHL*}
 

@@ -19,7 +19,11 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routi
 # ----------------------------------------------------------------------------
 # Plain fillers only, because decap cells placed beside finished wires can
 # break their spacing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -5,7 +5,7 @@
 
 set from_netlist $::env(FLOW_NETLIST)
 source flow/load.tcl
-read_sdc constraints/dmp_part.func.sdc
+read_sdc constraints/$config.func.sdc
 
 # ----------------------------------------------------------------------------
 # Outline from the synthesized area

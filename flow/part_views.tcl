@@ -19,7 +19,7 @@ if {$from_stage eq "final"} {
 # The top times its paths into the partition from its own drivers, so the
 # view is written without the driving cells of the partition's SDC.
 set abstract_views 1
-read_sdc constraints/dmp_part.func.sdc
+read_sdc constraints/$config.func.sdc
 if {$from_stage ne "final"} {
     estimate_parasitics -placement
 }

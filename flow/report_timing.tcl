@@ -7,7 +7,7 @@ set from_stage placed
 source flow/load.tcl
 
 set mode $::env(FLOW_MODE)
-read_sdc constraints/$level.$mode.sdc
+read_sdc constraints/$config.$mode.sdc
 estimate_parasitics -placement
 
 set report $build/timing_$mode.rpt

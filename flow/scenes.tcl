@@ -36,7 +36,7 @@ proc corner_libraries {corner} {
 }
 
 foreach mode $modes {
-    read_sdc -mode $mode constraints/$level.$mode.sdc
+    read_sdc -mode $mode constraints/$config.$mode.sdc
 }
 foreach mode $modes {
     foreach corner $scene_corners {

@@ -4,6 +4,10 @@
 # ============================================================================
 
 set level $::env(FLOW_LEVEL)
+
+# A speed grade keeps the level's modules and names its own constraints and
+# limits (dmp_part_1250).
+set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : $level}]
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_PLATFORM)
 

@@ -5,7 +5,7 @@
 
 set from_netlist $::env(FLOW_NETLIST)
 source flow/load.tcl
-read_sdc constraints/dmp_top.func.sdc
+read_sdc constraints/$config.func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -71,7 +71,7 @@ proc corner_libraries {corner} {
 }
 
 foreach mode $scene_modes {
-    read_sdc -mode $mode constraints/$level.$mode.sdc
+    read_sdc -mode $mode constraints/$config.$mode.sdc
 }
 foreach mode $scene_modes {
     foreach corner $corners {

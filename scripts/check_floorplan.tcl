@@ -113,7 +113,7 @@ if {$level eq "dmp_part"} {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-set limits [open signoff/$level.limits.toml]
+set limits [open signoff/$config.limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> locked_top
 close $limits
 verdict [expr {$max_routing_layer eq $locked_top}] "routing layers" \

@@ -7,7 +7,7 @@ set from_stage final
 source flow/load.tcl
 set ::clock_tree_built 1
 read_spef $build/final.spef
-read_sdc constraints/$level.func.sdc
+read_sdc constraints/$config.func.sdc
 
 set clock core_clk
 set insertion_limit [expr {[info exists ::env(FLOW_INSERTION_LIMIT)] ? $::env(FLOW_INSERTION_LIMIT) : 595.0}]

@@ -7,6 +7,7 @@ set mode     $::env(FLAT_MODE)
 set out      $::env(FLAT_OUT)
 set label    "$mode $::env(FLAT_STAGE)"
 set platform $::env(FLAT_PLATFORM)
+set config   [expr {[info exists ::env(FLAT_CONFIG)] ? $::env(FLAT_CONFIG) : "dmp_top"}]
 set corners  {SS TT FF}
 
 set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF)]
@@ -57,7 +58,7 @@ report_parasitic_annotation -report_unannotated > $out/${mode}_annotation.rpt
 if {$::env(FLAT_PROPAGATED)} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/dmp_top.$mode.sdc
+read_sdc constraints/$config.$mode.sdc
 
 # In func the partitions' rx_clk is the top's rx_clk{n}, and their FIFO
 # pointers cross into core_clk inside them. The top's constraints bound only

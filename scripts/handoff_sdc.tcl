@@ -13,7 +13,7 @@ set digits 4
 
 set ::clock_tree_built 1
 read_spef $build/$from_stage.spef
-read_sdc constraints/$level.$mode.sdc
+read_sdc constraints/$config.$mode.sdc
 
 # ----------------------------------------------------------------------------
 # Slack under the project's constraints

@@ -5,7 +5,7 @@
 
 set from_stage $::env(CHECK_STAGE)
 source flow/load.tcl
-read_sdc constraints/$level.func.sdc
+read_sdc constraints/$config.func.sdc
 
 # Every register is padded to this much hold slack, far beyond the
 # uncertainty, so that the hold cells pass the area limit.

@@ -7,6 +7,7 @@ set mode     $::env(VIEWS_MODE)
 set views    $::env(VIEWS_OUT)
 set out      $views/view_timing
 set platform $::env(FLOW_PLATFORM)
+set config   [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "dmp_top"}]
 set label    "view_timing $mode"
 set corners  {SS TT FF}
 
@@ -49,7 +50,7 @@ link_design dmp_top
 read_spef $views/dmp_top_SS.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/dmp_top.$mode.sdc
+read_sdc constraints/$config.$mode.sdc
 
 # ----------------------------------------------------------------------------
 # Boundary groups, as in the flat check
