@@ -9,15 +9,36 @@ include tools/tools.mk
 
 THREADS   ?= 4
 MF_LANES  ?= 2
-PART_VTS  ?= L R
-TOP_VTS   ?= L R SL
 BUILD     ?= build
 RTL       ?= $(sort $(wildcard rtl/*.v))
 PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR   := $(PLATFORM)/lib/NLDM
 
-PART := $(BUILD)/dmp_part
-TOP  := $(BUILD)/dmp_top
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# The block runs core_clk at 1.125 GHz. GRADE=1250 builds the 1.25 GHz grade,
+# levels dmp_part_1250 and dmp_top_1250, in folders of their own: the same
+# modules, placed from the block's synthesized netlists, with the grade's
+# constraints and SLVT allowed in the partition.
+GRADE ?=
+grade_name = $(1)$(if $(GRADE),_$(GRADE))
+PART_NAME := $(call grade_name,dmp_part)
+TOP_NAME  := $(call grade_name,dmp_top)
+
+BLOCK_PART := $(BUILD)/dmp_part
+BLOCK_TOP  := $(BUILD)/dmp_top
+PART       := $(BUILD)/$(PART_NAME)
+TOP        := $(BUILD)/$(TOP_NAME)
+
+PART_SYN_VTS := L R
+PART_VTS     ?= $(if $(GRADE),L R SL,L R)
+TOP_VTS      ?= L R SL
+
+PART_FUNC_SDC  := constraints/$(PART_NAME).func.sdc
+PART_SHIFT_SDC := constraints/$(PART_NAME).shift.sdc
+TOP_FUNC_SDC   := constraints/$(TOP_NAME).func.sdc
+TOP_SHIFT_SDC  := constraints/$(TOP_NAME).shift.sdc
 
 # Release 1.1 changes the top's function in metal only, on the routed layout
 # of release 1.0. The base layout of both levels keeps the 1.0 sources of the
@@ -58,22 +79,25 @@ LOAD     := flow/load.tcl flow/settings.tcl
 # ----------------------------------------------------------------------------
 # Partition: synthesis
 # ----------------------------------------------------------------------------
-$(PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
-$(PART)/synth.stamp: $(BASE_RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BLOCK_PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(BLOCK_PART)/synth.stamp: $(BASE_RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
-$(PART)/synth.v: SYN_TOP = dmp_part
-$(PART)/synth.v: SYN_OUT = $(PART)
-$(PART)/synth.v: SYN_RTL = $(BASE_RTL)
-$(PART)/synth.v: SYN_PARAMETERS = MF_LANES=$(MF_LANES)
-$(PART)/synth.v: SYN_SDC = constraints/dmp_part.func.sdc
-$(PART)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(PART_VTS))
-$(PART)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
-$(PART)/synth.v: $(PART)/synth.stamp
+$(BLOCK_PART)/synth.v: SYN_TOP = dmp_part
+$(BLOCK_PART)/synth.v: SYN_OUT = $(BLOCK_PART)
+$(BLOCK_PART)/synth.v: SYN_RTL = $(BASE_RTL)
+$(BLOCK_PART)/synth.v: SYN_PARAMETERS = MF_LANES=$(MF_LANES)
+$(BLOCK_PART)/synth.v: SYN_SDC = constraints/dmp_part.func.sdc
+$(BLOCK_PART)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
+$(BLOCK_PART)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
+$(BLOCK_PART)/synth.v: $(BLOCK_PART)/synth.stamp
 	$(run_synthesis)
 
-part-synth: $(PART)/synth.v
-	@grep -E '^(cells|registers|area|worst)' $(PART)/synth_results.rpt
+part-synth: $(BLOCK_PART)/synth.v
+	@grep -E '^(cells|registers|area|worst)' $(BLOCK_PART)/synth_results.rpt
+
+# The grade places the block's netlist as synthesized.
+PART_NETLIST := $(BLOCK_PART)/synth.v
 
 # ----------------------------------------------------------------------------
 # Partition: floorplan to placement
@@ -82,11 +106,11 @@ part-synth: $(PART)/synth.v
 # cell area at the freeze)
 PART_CORE ?= 111.45 69.11
 
-PART_ENV = $(FLOW_ENV) FLOW_VTS='$(PART_VTS)' FLOW_LEVEL=dmp_part FLOW_BUILD=$(PART) FLOW_NETLIST=$(PART)/synth.v \
+PART_ENV = $(FLOW_ENV) FLOW_VTS='$(PART_VTS)' FLOW_LEVEL=dmp_part FLOW_CONFIG=$(PART_NAME) FLOW_BUILD=$(PART) FLOW_NETLIST=$(PART_NETLIST) \
            $(if $(PART_CORE),FLOW_CORE_SIZE='$(PART_CORE)')
 
 $(PART)/floorplan.stamp: private STAMP_SETTINGS = $(PART_CORE) $(PART_VTS)
-$(PART)/floorplan.stamp: $(PART)/synth.v flow/part_floorplan.tcl constraints/dmp_part.func.sdc $(LOAD) FORCE
+$(PART)/floorplan.stamp: $(PART_NETLIST) flow/part_floorplan.tcl $(PART_FUNC_SDC) $(LOAD) FORCE
 	$(stamp)
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	$(PART_ENV) $(call run_stage,flow/part_floorplan.tcl,$(PART)/floorplan.log)
@@ -101,7 +125,7 @@ $(PART)/scan_swap.stamp: $(PART)/pdn.odb flow/scan_swap.tcl $(LOAD) FORCE
 $(PART)/scan_swap.odb: $(PART)/scan_swap.stamp
 	$(PART_ENV) $(call run_stage,flow/scan_swap.tcl,$(PART)/scan_swap.log)
 
-$(PART)/global_place.stamp: $(PART)/scan_swap.odb flow/global_place.tcl constraints/dmp_part.func.sdc $(LOAD) FORCE
+$(PART)/global_place.stamp: $(PART)/scan_swap.odb flow/global_place.tcl $(PART_FUNC_SDC) $(LOAD) FORCE
 	$(stamp)
 $(PART)/global_place.odb: $(PART)/global_place.stamp
 	$(PART_ENV) $(call run_stage,flow/global_place.tcl,$(PART)/global_place.log)
@@ -111,12 +135,12 @@ $(PART)/scan_stitch.stamp: $(PART)/global_place.odb flow/scan_stitch.tcl $(LOAD)
 $(PART)/scan_stitch.odb: $(PART)/scan_stitch.stamp
 	$(PART_ENV) $(call run_stage,flow/scan_stitch.tcl,$(PART)/scan_stitch.log)
 
-$(PART)/placed.stamp: $(PART)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl constraints/dmp_part.func.sdc $(LOAD) FORCE
+$(PART)/placed.stamp: $(PART)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl $(PART_FUNC_SDC) $(LOAD) FORCE
 	$(stamp)
 $(PART)/placed.odb: $(PART)/placed.stamp
 	$(PART_ENV) $(call run_stage,flow/detail_place.tcl,$(PART)/detail_place.log)
 
-$(PART)/timing_%.txt: $(PART)/placed.odb flow/report_timing.tcl constraints/dmp_part.%.sdc
+$(PART)/timing_%.txt: $(PART)/placed.odb flow/report_timing.tcl constraints/$(PART_NAME).%.sdc
 	$(PART_ENV) FLOW_MODE=$* $(call run_stage,flow/report_timing.tcl,$(PART)/report_$*.log)
 
 part-place: $(PART)/timing_func.txt $(PART)/timing_shift.txt
@@ -131,7 +155,7 @@ ROUTE_THREADS ?= 8
 PART_CELL_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(PART_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PART_CELL_GDS := $(foreach vt,$(PART_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-PART_SCENES   := flow/scenes.tcl constraints/dmp_part.func.sdc constraints/dmp_part.shift.sdc
+PART_SCENES   := flow/scenes.tcl $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
 
 $(PART)/clock_tree.stamp: private STAMP_SETTINGS = $(CLOCK_TREE_OPTIONS)
 $(PART)/clock_tree.stamp: $(PART)/placed.odb flow/clock_tree.tcl $(PART_SCENES) $(LOAD) FORCE
@@ -161,7 +185,7 @@ part-route: $(PART)/final.gds $(PART)/final_timing.txt
 	@cat $(PART)/final_timing.txt
 
 # Insertion delay and skew of core_clk, one session a corner
-$(PART)/clock_report_%.txt: $(PART)/final.spef scripts/clock_report.tcl constraints/dmp_part.func.sdc
+$(PART)/clock_report_%.txt: $(PART)/final.spef scripts/clock_report.tcl $(PART_FUNC_SDC)
 	$(PART_ENV) FLOW_CORNER=$* $(call run_stage,scripts/clock_report.tcl,$(PART)/clock_report_$*.log)
 
 part-clocks: $(PART)/clock_report_SS.txt $(PART)/clock_report_TT.txt $(PART)/clock_report_FF.txt
@@ -188,7 +212,7 @@ part-image: doc/images/dmp_part_routed.png
 PART_VIEW_STAGE ?= final
 PART_VIEW_INPUTS = $(if $(filter final,$(PART_VIEW_STAGE)),$(PART)/final.odb $(PART)/final.spef,$(PART)/placed.odb)
 
-$(PART)/dmp_part_%.lib: $(PART_VIEW_INPUTS) flow/part_views.tcl constraints/dmp_part.func.sdc
+$(PART)/dmp_part_%.lib: $(PART_VIEW_INPUTS) flow/part_views.tcl $(PART_FUNC_SDC)
 	$(PART_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=$(PART_VIEW_STAGE) $(call run_stage,flow/part_views.tcl,$(PART)/views_$*.log)
 
 $(PART)/dmp_part.lef: $(PART)/dmp_part_SS.lib
@@ -198,6 +222,7 @@ part-views: $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib
 # ----------------------------------------------------------------------------
 # Top: synthesis
 # ----------------------------------------------------------------------------
+ifndef GRADE
 $(TOP)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(TOP)/synth.stamp: $(BASE_RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -215,15 +240,25 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 top-synth: $(TOP)/synth.v
 	@grep -E '^(cells|registers|area|worst)' $(TOP)/synth_results.rpt
 
+TOP_NETLIST := $(TOP)/synth.v
+else
+# The grade places the block's synthesis of the 1.1 RTL, which the block
+# builds against its own partition's view.
+$(BLOCK_TOP)/eco_synth/synth.v: FORCE
+	$(MAKE) --no-print-directory GRADE= $@
+
+TOP_NETLIST := $(BLOCK_TOP)/eco_synth/synth.v
+endif
+
 # ----------------------------------------------------------------------------
 # Top: floorplan to placement
 # ----------------------------------------------------------------------------
-TOP_ENV = $(FLOW_ENV) FLOW_VTS='$(TOP_VTS)' FLOW_LEVEL=dmp_top FLOW_BUILD=$(TOP) FLOW_NETLIST=$(TOP)/synth.v \
+TOP_ENV = $(FLOW_ENV) FLOW_VTS='$(TOP_VTS)' FLOW_LEVEL=dmp_top FLOW_CONFIG=$(TOP_NAME) FLOW_BUILD=$(TOP) FLOW_NETLIST=$(TOP_NETLIST) \
           FLOW_PARTITION_LEF=$(PART)/dmp_part.lef FLOW_PARTITION_LIB_SS=$(PART)/dmp_part_SS.lib
 TOP_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib
 
 $(TOP)/floorplan.stamp: private STAMP_SETTINGS = $(TOP_VTS)
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_VIEWS) flow/top_floorplan.tcl constraints/dmp_top.func.sdc $(LOAD) FORCE
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(TOP_VIEWS) flow/top_floorplan.tcl $(TOP_FUNC_SDC) $(LOAD) FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(call run_stage,flow/top_floorplan.tcl,$(TOP)/floorplan.log)
@@ -238,7 +273,7 @@ $(TOP)/scan_swap.stamp: $(TOP)/pdn.odb flow/scan_swap.tcl $(LOAD) FORCE
 $(TOP)/scan_swap.odb: $(TOP)/scan_swap.stamp
 	$(TOP_ENV) $(call run_stage,flow/scan_swap.tcl,$(TOP)/scan_swap.log)
 
-$(TOP)/global_place.stamp: $(TOP)/scan_swap.odb flow/global_place.tcl constraints/dmp_top.func.sdc $(LOAD) FORCE
+$(TOP)/global_place.stamp: $(TOP)/scan_swap.odb flow/global_place.tcl $(TOP_FUNC_SDC) $(LOAD) FORCE
 	$(stamp)
 $(TOP)/global_place.odb: $(TOP)/global_place.stamp
 	$(TOP_ENV) $(call run_stage,flow/global_place.tcl,$(TOP)/global_place.log)
@@ -248,12 +283,12 @@ $(TOP)/scan_stitch.stamp: $(TOP)/global_place.odb flow/scan_stitch.tcl $(LOAD) F
 $(TOP)/scan_stitch.odb: $(TOP)/scan_stitch.stamp
 	$(TOP_ENV) $(call run_stage,flow/scan_stitch.tcl,$(TOP)/scan_stitch.log)
 
-$(TOP)/placed.stamp: $(TOP)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl constraints/dmp_top.func.sdc $(LOAD) FORCE
+$(TOP)/placed.stamp: $(TOP)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl $(TOP_FUNC_SDC) $(LOAD) FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(TOP_ENV) $(call run_stage,flow/detail_place.tcl,$(TOP)/detail_place.log)
 
-$(TOP)/timing_%.txt: $(TOP)/placed.odb flow/report_timing.tcl constraints/dmp_top.%.sdc
+$(TOP)/timing_%.txt: $(TOP)/placed.odb flow/report_timing.tcl constraints/$(TOP_NAME).%.sdc
 	$(TOP_ENV) FLOW_MODE=$* $(call run_stage,flow/report_timing.tcl,$(TOP)/report_$*.log)
 
 top-place: $(TOP)/timing_func.txt $(TOP)/timing_shift.txt
@@ -265,7 +300,7 @@ top-place: $(TOP)/timing_func.txt $(TOP)/timing_shift.txt
 .PHONY: top-route top-clocks top-image
 
 TOP_ROUTE_ENV  = $(TOP_ENV) FLOW_PARTITION_LIB_TT=$(PART)/dmp_part_TT.lib FLOW_PARTITION_LIB_FF=$(PART)/dmp_part_FF.lib
-TOP_SCENES    := flow/top_load.tcl flow/settings.tcl constraints/dmp_top.func.sdc constraints/dmp_top.shift.sdc
+TOP_SCENES    := flow/top_load.tcl flow/settings.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_ALL_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib $(PART)/dmp_part_FF.lib
 TOP_CELL_LEF  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(TOP_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -323,6 +358,7 @@ doc/images/dmp_top_routed.png: $(TOP)/final.def flow/top_image.tcl
 
 top-image: doc/images/dmp_top_routed.png
 
+ifndef GRADE
 # ----------------------------------------------------------------------------
 # Top: functional change of release 1.1
 # ----------------------------------------------------------------------------
@@ -424,6 +460,8 @@ doc/images/dmp_top_eco.png: $(TOP)/eco.def flow/top_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
 		FLOW_FROM_STAGE=eco openroad -exit -no_init flow/top_image.tcl > $(TOP)/image_eco.log 2>&1
 
+endif
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -431,7 +469,7 @@ doc/images/dmp_top_eco.png: $(TOP)/eco.def flow/top_image.tcl
 # constraints and grid, then its netlist proved against the RTL.
 CI := $(PART)/ci
 
-$(CI)/checks_%.txt: $(PART)/scan_stitch.odb flow/ci_checks.tcl constraints/dmp_part.%.sdc
+$(CI)/checks_%.txt: $(PART)/scan_stitch.odb flow/ci_checks.tcl constraints/$(PART_NAME).%.sdc
 	@mkdir -p $(CI)
 	$(PART_ENV) FLOW_CI=$(CI) FLOW_MODE=$* $(call run_stage,flow/ci_checks.tcl,$(CI)/checks_$*.log)
 	@cat $@
@@ -441,20 +479,20 @@ $(CI)/checks_%.txt: $(PART)/scan_stitch.odb flow/ci_checks.tcl constraints/dmp_p
 $(CI)/%.ok: EQ_TOP = dmp_part
 $(CI)/%.ok: EQ_RTL = $(RTL)
 $(CI)/%.ok: EQ_PARAMETERS = MF_LANES=$(MF_LANES)
-$(CI)/%.ok: EQ_LIBERTY = $(call corner_liberty,SS,$(PART_VTS))
+$(CI)/%.ok: EQ_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
 $(CI)/%.ok: EQ_CLOCKS = core_clk rx_clk ring_clk
 $(CI)/%.ok: EQ_RESETS = core_rst_n rx_rst_n ring_rst_n
 
-$(CI)/rtl.ok: $(PART)/synth.v
+$(CI)/rtl.ok: $(PART_NETLIST)
 	rm -rf $(CI)/rtl && mkdir -p $(CI)/rtl/in
-	cp $(PART)/synth.v $(CI)/rtl/in/netlist.v
-	cp -r $(PART)/stages $(CI)/rtl/in/stages
+	cp $(PART_NETLIST) $(CI)/rtl/in/netlist.v
+	cp -r $(BLOCK_PART)/stages $(CI)/rtl/in/stages
 	$(call run_equivalence,$$(realpath $(CI)/rtl),rtl)
 	@$(call equivalence_verdict,$(CI)/rtl) > $@
 
 $(CI)/layout.ok: $(CI)/checks_func.txt $(CI)/checks_shift.txt $(CI)/rtl.ok
 	rm -rf $(CI)/layout && mkdir -p $(CI)/layout/in
-	cp $(PART)/synth.v $(CI)/layout/in/golden.v
+	cp $(PART_NETLIST) $(CI)/layout/in/golden.v
 	cp $(CI)/netlist.v $(CI)/layout/in/netlist.v
 	$(call run_equivalence,$$(realpath $(CI)/layout),netlist)
 	@$(call equivalence_verdict,$(CI)/layout) > $@
@@ -465,13 +503,13 @@ ci-flow: $(CI)/layout.ok
 # ----------------------------------------------------------------------------
 # Sign-off, early constraint and tap checks
 # ----------------------------------------------------------------------------
-PART_DESIGN ?= designs/dmp_part.json
-TOP_DESIGN  ?= design.json
+PART_DESIGN ?= designs/$(PART_NAME).json
+TOP_DESIGN  ?= $(if $(GRADE),designs/$(TOP_NAME).json,design.json)
 
 early: $(PART)/placed.odb $(TOP)/placed.odb part-views
-	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) \
+	signoff run signoff/$(PART_NAME).toml -D design=$(PART_DESIGN) -j $(THREADS) \
 		--early $(PART)/placed.def --out $(PART)/signoff_early
-	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) \
+	signoff run signoff/$(TOP_NAME).toml -D design=$(TOP_DESIGN) -j $(THREADS) \
 		--early $(TOP)/placed.def --out $(TOP)/signoff_early
 
 # ----------------------------------------------------------------------------
@@ -515,8 +553,8 @@ ci:
         check-xprop check-xprop-netlist check-xprop-demo check-latency check-latency-demo \
         check-flat-timing check-flat-timing-demo signoff signoff-run
 
-CHECKS       := $(BUILD)/checks
-CHECK_STAGES := placed clock_tree global_route final eco
+CHECKS       := $(BUILD)/$(call grade_name,checks)
+CHECK_STAGES := placed clock_tree global_route final $(if $(GRADE),,eco)
 latest_stage  = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 PART_STAGE   ?= $(or $(call latest_stage,$(PART)),placed)
 TOP_STAGE    ?= $(or $(call latest_stage,$(TOP)),placed)
@@ -686,7 +724,7 @@ PART_SPEF ?= $(or $(wildcard $(PART)/$(PART_STAGE).spef),$(PART_EXPORT).spef)
 TOP_SPEF  ?= $(or $(wildcard $(TOP)/$(TOP_STAGE).spef),$(TOP_EXPORT).spef)
 parasitics = $(if $(filter $(CHECKS)/%,$(1)),estimated,extracted)
 FLAT_CLOCKS = $(if $(filter placed,$(TOP_STAGE)),ideal,propagated)
-FLAT_ENV    = FLAT_STAGE=$(TOP_STAGE) FLAT_PLATFORM=$(PLATFORM) FLAT_OUT=$(CHECKS)/flat/$(TOP_STAGE) \
+FLAT_ENV    = FLAT_STAGE=$(TOP_STAGE) FLAT_CONFIG=$(TOP_NAME) FLAT_PLATFORM=$(PLATFORM) FLAT_OUT=$(CHECKS)/flat/$(TOP_STAGE) \
               FLAT_TOP_NETLIST=$(TOP_EXPORT).v FLAT_PART_NETLIST=$(PART_EXPORT).v \
               FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PROPAGATED=$(if $(filter propagated,$(FLAT_CLOCKS)),1,0) \
               FLAT_NOTE='$(FLAT_CLOCKS) clocks, parasitics $(call parasitics,$(PART_SPEF)) in the partition \
@@ -705,6 +743,42 @@ check-flat-timing-demo: $(PART_EXPORT).v $(TOP_EXPORT).v
 	$(call expect_failure,$(FLAT_ENV) FLAT_PART_SPEF=$(CHECKS)/flat/missing.spef FLAT_MODE=func \
 		$(RUN_CHECK) $(CHECKS)/flat/demo.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl,check-flat-timing-demo)
 
+ifndef GRADE
+# ----------------------------------------------------------------------------
+# Nets of the 1.0 top that carry the terms of release 1.1
+# ----------------------------------------------------------------------------
+# The search runs the 1.0 sources (BASE_RTL) beside the cones of the patched
+# registers in the routed 1.0 netlist, with the same random state each cycle,
+# and names the nets that equal each term of flow/eco_terms.txt.
+.PHONY: eco-net-search eco-net-search-demo
+
+ECO_SEARCH         ?= $(TOP)/eco_search
+ECO_SEARCH_NETLIST ?= $(TOP)/final.v
+ECO_SEARCH_CYCLES  ?= 20000
+ECO_SEARCH_RUN      = python3 scripts/eco_net_search.py --netlist $(ECO_SEARCH_NETLIST) \
+                      --rtl $(BASE_RTL) $(RTL_MODELS) --liberty $(call corner_liberty,TT,$(TOP_VTS)) \
+                      --simulator tools/simulate.sh --cycles $(ECO_SEARCH_CYCLES)
+
+$(ECO_SEARCH)/search.txt: $(ECO_SEARCH_NETLIST) flow/eco_terms.txt scripts/eco_net_search.py \
+                          scripts/cell_models.py $(BASE_RTL) $(RTL_MODELS)
+	@THREADS=$(THREADS) $(RUN_CHECK) $(ECO_SEARCH)/search.log eco_net_search \
+		$(ECO_SEARCH_RUN) --terms flow/eco_terms.txt --out $(ECO_SEARCH)
+
+eco-net-search: $(ECO_SEARCH)/search.txt
+	@cat $<
+
+# Two faulty inputs: the driver of rdata_1_d's net loses an input, and a term
+# file asks for the D value of resp_rdata[1] in release 1.1, which no net of
+# 1.0 carries. Each must fail.
+eco-net-search-demo: $(ECO_SEARCH_NETLIST) flow/eco_terms.txt
+	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(ECO_SEARCH)/demo_cut.log eco_net_search \
+		$(ECO_SEARCH_RUN) --terms flow/eco_terms.txt --out $(ECO_SEARCH)/demo_cut --cut _16874_,eco-net-search-demo cut net)
+	@mkdir -p $(ECO_SEARCH) && { cat flow/eco_terms.txt; \
+		echo "term  rdata_1_new  u_ring_node.reg_rdata[1] | u_top_regs.reg_addr == 8'h00"; } > $(ECO_SEARCH)/demo_terms.txt
+	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(ECO_SEARCH)/demo_absent.log eco_net_search \
+		$(ECO_SEARCH_RUN) --terms $(ECO_SEARCH)/demo_terms.txt --out $(ECO_SEARCH)/demo_absent,eco-net-search-demo absent term)
+endif
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -714,14 +788,14 @@ check-flat-timing-demo: $(PART_EXPORT).v $(TOP_EXPORT).v
 # The top's views and timing take the partition's hand-off views.
 .PHONY: views views-timing
 
-VIEWS        := $(BUILD)/views
+VIEWS        := $(BUILD)/$(call grade_name,views)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 PART_RUN     ?= unnamed
 TOP_RUN      ?= unnamed
 
 # The top is handed off as changed by the release's metal-only patch.
-TOP_FINAL ?= eco
+TOP_FINAL ?= $(if $(GRADE),final,eco)
 
 view_mode   = $(basename $(1))
 view_corner = $(patsubst .%,%,$(suffix $(1)))
@@ -749,25 +823,25 @@ $(VIEWS)/dmp_top_%.spef: $(TOP)/$(TOP_FINAL).spef
 	@mkdir -p $(@D) && cp $< $@
 
 # Abstracts and timing views, one session a corner
-$(VIEWS)/dmp_part_%.lib: $(PART)/final.odb $(PART)/final.spef flow/block_views.tcl constraints/dmp_part.func.sdc
+$(VIEWS)/dmp_part_%.lib: $(PART)/final.odb $(PART)/final.spef flow/block_views.tcl $(PART_FUNC_SDC)
 	@mkdir -p $(VIEWS)/logs
 	$(PART_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_part_views_$*.log)
 $(VIEWS)/dmp_part.lef: $(VIEWS)/dmp_part_SS.lib
 
 $(VIEWS)/dmp_top_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/dmp_part.lef $(VIEWS)/dmp_part_%.lib \
-                        flow/block_views.tcl constraints/dmp_top.func.sdc
+                        flow/block_views.tcl $(TOP_FUNC_SDC)
 	@mkdir -p $(VIEWS)/logs
 	$(TOP_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_top_views_$*.log)
 $(VIEWS)/dmp_top.lef: $(VIEWS)/dmp_top_SS.lib
 
 # Standalone constraints, one file a mode and corner (dmp_part.func.SS.sdc)
 $(VIEWS)/dmp_part.%.sdc: $(PART)/final.odb $(PART)/final.spef scripts/handoff_sdc.tcl \
-                         constraints/dmp_part.func.sdc constraints/dmp_part.shift.sdc
+                         $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
 	$(PART_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
 		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/dmp_part.$*.sdc.log)
 $(VIEWS)/dmp_top.%.sdc: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/dmp_part.lef $(PART_VIEW_LIBS) \
-                        scripts/handoff_sdc.tcl constraints/dmp_top.func.sdc constraints/dmp_top.shift.sdc
+                        scripts/handoff_sdc.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
 	$(TOP_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
 		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/dmp_top.$*.sdc.log)
@@ -786,19 +860,19 @@ $(VIEWS)/sdc/dmp_top.%.ok: $(VIEWS)/dmp_top.%.sdc $(VIEWS)/dmp_top.v $(foreach c
 	@mv $@.new $@
 
 # Flat timing of the boundary groups on the hand-off netlists and parasitics
-VIEW_FLAT_ENV = FLAT_STAGE=handoff FLAT_PLATFORM=$(PLATFORM) FLAT_OUT=$(VIEWS)/flat \
+VIEW_FLAT_ENV = FLAT_STAGE=handoff FLAT_CONFIG=$(TOP_NAME) FLAT_PLATFORM=$(PLATFORM) FLAT_OUT=$(VIEWS)/flat \
                 FLAT_TOP_NETLIST=$(VIEWS)/dmp_top.v FLAT_PART_NETLIST=$(VIEWS)/dmp_part.v \
                 FLAT_TOP_SPEF=$(VIEWS)/dmp_top_SS.spef FLAT_PART_SPEF=$(VIEWS)/dmp_part_SS.spef FLAT_PROPAGATED=1 \
                 FLAT_NOTE='propagated clocks, extracted parasitics of both levels'
 
 $(VIEWS)/flat/%_summary.txt: $(VIEWS)/dmp_top.v $(VIEWS)/dmp_part.v $(VIEWS)/dmp_top_SS.spef $(VIEWS)/dmp_part_SS.spef \
-                             scripts/flat_timing.tcl constraints/dmp_top.%.sdc
+                             scripts/flat_timing.tcl constraints/$(TOP_NAME).%.sdc
 	$(VIEW_FLAT_ENV) FLAT_MODE=$* $(RUN_CHECK) $(VIEWS)/logs/flat_$*.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl
 
 # The same groups as the top sees them through the partition's views
 $(VIEWS)/view_timing/%_summary.txt: $(VIEWS)/dmp_top.v $(VIEWS)/dmp_top_SS.spef $(PART_VIEW_LIBS) \
-                                    scripts/view_timing.tcl constraints/dmp_top.%.sdc
-	FLOW_PLATFORM=$(PLATFORM) VIEWS_OUT=$(VIEWS) VIEWS_MODE=$* \
+                                    scripts/view_timing.tcl constraints/$(TOP_NAME).%.sdc
+	FLOW_PLATFORM=$(PLATFORM) FLOW_CONFIG=$(TOP_NAME) VIEWS_OUT=$(VIEWS) VIEWS_MODE=$* \
 		$(RUN_CHECK) $(VIEWS)/logs/view_timing_$*.log view_timing $(PLACE_ROUTE) scripts/view_timing.tcl
 
 $(VIEWS)/view_against_flat.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/flat/$(mode)_summary.txt $(VIEWS)/view_timing/$(mode)_summary.txt) \
@@ -834,6 +908,68 @@ views:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Drop-in check of a speed grade
+# ----------------------------------------------------------------------------
+# A grade must replace the released block unchanged at the top and in the
+# chip. Its placed and final DEFs and hand-off LEFs are held to the block's,
+# which may come from another build folder (DROPIN_BLOCK). The products are
+# read as they stand and never built from here, and a missing one fails.
+.PHONY: dropin-check dropin-check-demo
+
+DROPIN_BLOCK   ?= $(BUILD)
+BLOCK_VIEWS    := $(DROPIN_BLOCK)/views
+GRADE_PART     := $(PART)
+GRADE_TOP      := $(TOP)
+GRADE_VIEWS    := $(VIEWS)
+DROPIN_OUT     ?= $(CHECKS)/dropin
+DROPIN_COMPARE := python3 scripts/dropin_compare.py
+DROPIN_REPORTS := $(foreach level,dmp_part dmp_top,$(foreach stage,placed final,$(DROPIN_OUT)/$(level)_$(stage).txt))
+
+# The partition holds no macro, the top its four partitions and 15 memories.
+dropin-check:
+	@mkdir -p $(DROPIN_OUT) && rm -f $(DROPIN_REPORTS)
+	@status=0; \
+	$(DROPIN_COMPARE) --macro-count 0 --def $(DROPIN_BLOCK)/dmp_part/placed.def $(GRADE_PART)/placed.def \
+		--out $(DROPIN_OUT)/dmp_part_placed.txt > /dev/null || status=1; \
+	$(DROPIN_COMPARE) --macro-count 0 --def $(DROPIN_BLOCK)/dmp_part/final.def $(GRADE_PART)/final.def \
+		--lef $(BLOCK_VIEWS)/dmp_part.lef $(GRADE_VIEWS)/dmp_part.lef \
+		--out $(DROPIN_OUT)/dmp_part_final.txt > /dev/null || status=1; \
+	$(DROPIN_COMPARE) --macro-count 19 --def $(DROPIN_BLOCK)/dmp_top/placed.def $(GRADE_TOP)/placed.def \
+		--out $(DROPIN_OUT)/dmp_top_placed.txt > /dev/null || status=1; \
+	$(DROPIN_COMPARE) --macro-count 19 --def $(DROPIN_BLOCK)/dmp_top/final.def $(GRADE_TOP)/final.def \
+		--lef $(BLOCK_VIEWS)/dmp_top.lef $(GRADE_VIEWS)/dmp_top.lef \
+		--out $(DROPIN_OUT)/dmp_top_final.txt > /dev/null || status=1; \
+	grep -H -E '^(FAIL|dropin_compare)' $(DROPIN_REPORTS); \
+	exit $$status
+
+# One pin of the block's own partition is moved by one track, once in the
+# placed DEF (by the X track step of its layer) and once in the hand-off LEF.
+# The LEF holds no tracks, so its step is the M5 pitch in microns.
+DROPIN_DEMO_PIN  ?= core_rst_n
+DROPIN_DEMO_STEP ?= 0.048
+DROPIN_MOVE_DEF  := $$1 == "TRACKS" && $$2 == "X" { step[$$(NF - 1)] = $$(NF - 3) } \
+                    /^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+                    pins && $$1 == "-" { inside = ($$2 == pin) } \
+                    inside && $$2 == "LAYER" { layer = $$3 } \
+                    inside && ($$2 == "PLACED" || $$2 == "FIXED") && step[layer] > 0 { $$4 += step[layer]; moved = 1 } \
+                    { print } END { exit !moved }
+DROPIN_MOVE_LEF  := $$1 == "PIN" { inside = ($$2 == pin) } $$1 == "END" && $$2 == pin { inside = 0 } \
+                    inside && $$1 == "RECT" && !moved { $$2 += step; $$4 += step; moved = 1 } \
+                    { print } END { exit !moved }
+
+dropin-check-demo:
+	@mkdir -p $(DROPIN_OUT)/demo
+	awk -v pin='$(DROPIN_DEMO_PIN)' '$(DROPIN_MOVE_DEF)' $(DROPIN_BLOCK)/dmp_part/placed.def > $(DROPIN_OUT)/demo/moved_pin.def
+	$(call expect_failure,$(DROPIN_COMPARE) --macro-count 0 --def $(DROPIN_BLOCK)/dmp_part/placed.def $(DROPIN_OUT)/demo/moved_pin.def \
+		--out $(DROPIN_OUT)/demo/moved_pin_def.txt > /dev/null,dropin-check-demo def)
+	@grep -F '    $(DROPIN_DEMO_PIN): place' $(DROPIN_OUT)/demo/moved_pin_def.txt
+	awk -v pin='$(DROPIN_DEMO_PIN)' -v step=$(DROPIN_DEMO_STEP) '$(DROPIN_MOVE_LEF)' $(BLOCK_VIEWS)/dmp_part.lef \
+		> $(DROPIN_OUT)/demo/moved_pin.lef
+	$(call expect_failure,$(DROPIN_COMPARE) --lef $(BLOCK_VIEWS)/dmp_part.lef $(DROPIN_OUT)/demo/moved_pin.lef \
+		--out $(DROPIN_OUT)/demo/moved_pin_lef.txt > /dev/null,dropin-check-demo lef)
+	@grep -F '    $(DROPIN_DEMO_PIN): shapes' $(DROPIN_OUT)/demo/moved_pin_lef.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels are rebuilt from nothing to GDS, then judged by the sign-off
@@ -846,6 +982,7 @@ signoff:
 	rm -rf $(PART) $(TOP) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory signoff-run
 
+ifndef GRADE
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gds $(TOP)/eco.spef \
              $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
 	@status=0; \
@@ -856,3 +993,12 @@ signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gd
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+else
+signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
+	@status=0; \
+	signoff run signoff/$(PART_NAME).toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_NAME).toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+endif
