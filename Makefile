@@ -460,6 +460,12 @@ doc/images/dmp_top_eco.png: $(TOP)/eco.def flow/top_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
 		FLOW_FROM_STAGE=eco openroad -exit -no_init flow/top_image.tcl > $(TOP)/image_eco.log 2>&1
 
+# The four used spares and the 14 changed nets, from the patch's records
+doc/images/dmp_top_eco_detail.png: $(TOP)/eco.def $(TOP)/eco_spares.txt $(TOP)/eco_nets.txt flow/top_image_eco.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
+		openroad -exit -no_init flow/top_image_eco.tcl > $(TOP)/image_eco_detail.log 2>&1 \
+		|| { tail -5 $(TOP)/image_eco_detail.log; exit 1; }
+
 endif
 
 # ----------------------------------------------------------------------------
