@@ -158,12 +158,12 @@ PART_CELL_GDS := $(foreach vt,$(PART_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_2
 PART_SCENES   := flow/scenes.tcl $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
 
 $(PART)/clock_tree.stamp: private STAMP_SETTINGS = $(CLOCK_TREE_OPTIONS)
-$(PART)/clock_tree.stamp: $(PART)/placed.odb flow/clock_tree.tcl $(PART_SCENES) $(LOAD) FORCE
+$(PART)/clock_tree.stamp: $(PART)/placed.odb flow/clock_tree.tcl flow/port_buffers.tcl $(PART_SCENES) $(LOAD) FORCE
 	$(stamp)
 $(PART)/clock_tree.odb: $(PART)/clock_tree.stamp
 	$(PART_ENV) FLOW_CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' $(call run_stage,flow/clock_tree.tcl,$(PART)/clock_tree.log)
 
-$(PART)/global_route.stamp: $(PART)/clock_tree.odb flow/global_route.tcl $(PART_SCENES) $(LOAD) FORCE
+$(PART)/global_route.stamp: $(PART)/clock_tree.odb flow/global_route.tcl flow/port_buffers.tcl $(PART_SCENES) $(LOAD) FORCE
 	$(stamp)
 $(PART)/global_route.odb: $(PART)/global_route.stamp
 	$(PART_ENV) $(call run_stage,flow/global_route.tcl,$(PART)/global_route.log)

@@ -31,6 +31,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
+# Setup repair takes out a port buffer where the port's path is short of
+# time, as on est_rdata once its input register is unpadded. The port gets
+# it back, and a second repair may size it but not remove it.
+source flow/port_buffers.tcl
+set rebuffered [buffer_ports]
+puts "global_route: port buffers restored on [llength $rebuffered] ports: $rebuffered"
+if {[llength $rebuffered] > 0} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
