@@ -243,9 +243,13 @@ top-synth: $(TOP)/synth.v
 TOP_NETLIST := $(TOP)/synth.v
 else
 # The grade places the block's synthesis of the 1.1 RTL, which the block
-# builds against its own partition's view.
+# builds against its own partition's view. The block's thread counts are
+# those of its release runs, so that its partition, and with it that netlist,
+# come out as released.
+BLOCK_THREADS := 8
+
 $(BLOCK_TOP)/eco_synth/synth.v: FORCE
-	$(MAKE) --no-print-directory GRADE= $@
+	$(MAKE) --no-print-directory GRADE= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
 
 TOP_NETLIST := $(BLOCK_TOP)/eco_synth/synth.v
 endif
@@ -307,6 +311,11 @@ TOP_CELL_LEF  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef $(abspath $(PART)/dmp_part.lef)
 TOP_CELL_GDS  := $(foreach vt,$(TOP_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART)/final.gds
 
+# Setup margin of the repair on the top's global routes, 5 ps unless set. The
+# grade keeps more, because hold repair on extracted wires takes setup slack
+# from the scan inputs' paths into the partitions (a 0.1 ps miss with 5 ps).
+TOP_ROUTE_SETUP_MARGIN ?= $(if $(GRADE),15.0)
+
 # The top's tap trees take their own options, since a skew bound there lets
 # the tree builder spread the top's registers further.
 TOP_CLOCK_TREE_OPTIONS ?= $(CLOCK_TREE_OPTIONS)
@@ -322,10 +331,11 @@ $(TOP)/clock_tree.stamp: $(TOP)/trees.odb flow/top_repair.tcl $(TOP_SCENES) FORC
 $(TOP)/clock_tree.odb: $(TOP)/clock_tree.stamp
 	$(TOP_ROUTE_ENV) $(call run_stage,flow/top_repair.tcl,$(TOP)/repair.log)
 
+$(TOP)/global_route.stamp: private STAMP_SETTINGS = $(TOP_ROUTE_SETUP_MARGIN)
 $(TOP)/global_route.stamp: $(TOP)/clock_tree.odb flow/top_global_route.tcl flow/top_clock_lib.tcl $(TOP_SCENES) FORCE
 	$(stamp)
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
-	$(TOP_ROUTE_ENV) $(call run_stage,flow/top_global_route.tcl,$(TOP)/global_route.log)
+	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_SETUP_MARGIN),FLOW_ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN)) $(call run_stage,flow/top_global_route.tcl,$(TOP)/global_route.log)
 
 $(TOP)/final.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl $(TOP_SCENES) FORCE
 	$(stamp)

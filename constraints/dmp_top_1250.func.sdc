@@ -121,6 +121,14 @@ set resets [get_ports {core_rst_n fh_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# A partition's view times its reset pins against its own clock pins, so the
+# arc takes the partition's insertion delay off the bound, which the flat
+# bound does not. The partitions' pins therefore keep the period less that
+# insertion, 200 ps at SS (174 ps at the rx synchronizers, 212 to 238 ps on
+# the core tree).
+set partition_resets [get_pins {u_part*/core_rst_n u_part*/rx_rst_n u_part*/ring_rst_n}]
+set_max_delay [expr {$core_period - 200.0}] -ignore_clock_latency -from $resets -to $partition_resets
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

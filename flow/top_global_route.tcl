@@ -52,7 +52,7 @@ balance_memories settle_routed
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-set setup_margin 5.0
+set setup_margin [expr {[info exists ::env(FLOW_ROUTE_SETUP_MARGIN)] ? $::env(FLOW_ROUTE_SETUP_MARGIN) : 5.0}]
 set hold_margin  10.0
 
 repair_design

@@ -78,6 +78,13 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# est_rdata comes from the top's macros in every mode, no earlier than their
+# clock-to-output.
+[[timing.port]]
+name = ["est_rdata*"]
+modes = ["shift"]
+input_ns = [0.18, 2.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
