@@ -20,11 +20,14 @@ LIB_DIR   := $(PLATFORM)/lib/NLDM
 # The block runs core_clk at 1.125 GHz. GRADE=1250 builds the 1.25 GHz grade,
 # levels dmp_part_1250 and dmp_top_1250, in folders of their own: the same
 # modules, placed from the block's synthesized netlists, with the grade's
-# constraints and SLVT allowed in the partition.
+# constraints. The grade's partition closes on LVT and RVT as the block's
+# does. With SLVT it closed no better, and its abstract then obstructs the
+# SLVT implant layers too, which the block's does not.
 GRADE ?=
 grade_name = $(1)$(if $(GRADE),_$(GRADE))
 PART_NAME := $(call grade_name,dmp_part)
 TOP_NAME  := $(call grade_name,dmp_top)
+GRADE_LABEL := $(if $(filter 1250,$(GRADE)),1.25 GHz,$(GRADE))
 
 BLOCK_PART := $(BUILD)/dmp_part
 BLOCK_TOP  := $(BUILD)/dmp_top
@@ -32,7 +35,7 @@ PART       := $(BUILD)/$(PART_NAME)
 TOP        := $(BUILD)/$(TOP_NAME)
 
 PART_SYN_VTS := L R
-PART_VTS     ?= $(if $(GRADE),L R SL,L R)
+PART_VTS     ?= L R
 TOP_VTS      ?= L R SL
 
 PART_FUNC_SDC  := constraints/$(PART_NAME).func.sdc
@@ -258,11 +261,22 @@ endif
 # Top: floorplan to placement
 # ----------------------------------------------------------------------------
 TOP_ENV = $(FLOW_ENV) FLOW_VTS='$(TOP_VTS)' FLOW_LEVEL=dmp_top FLOW_CONFIG=$(TOP_NAME) FLOW_BUILD=$(TOP) FLOW_NETLIST=$(TOP_NETLIST) \
-          FLOW_PARTITION_LEF=$(PART)/dmp_part.lef FLOW_PARTITION_LIB_SS=$(PART)/dmp_part_SS.lib
+          FLOW_PARTITION_LEF=$(PART)/dmp_part.lef FLOW_PARTITION_LIB_SS=$(PART)/dmp_part_SS.lib \
+          $(if $(TOP_PIN_RECORD),FLOW_PIN_RECORD=$(TOP_PIN_RECORD))
 TOP_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib
 
+# A grade's top takes the released block's pins, recorded from its placed
+# layout by make pin-record (flow/dmp_top_pins.tcl).
+TOP_PIN_RECORD := $(if $(GRADE),flow/dmp_top_pins.tcl)
+
+ifndef GRADE
+.PHONY: pin-record
+pin-record: $(TOP)/placed.def scripts/pin_record.py
+	python3 scripts/pin_record.py $(TOP)/placed.def --out flow/dmp_top_pins.tcl
+endif
+
 $(TOP)/floorplan.stamp: private STAMP_SETTINGS = $(TOP_VTS)
-$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(TOP_VIEWS) flow/top_floorplan.tcl $(TOP_FUNC_SDC) $(LOAD) FORCE
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_PIN_RECORD) flow/top_floorplan.tcl $(TOP_FUNC_SDC) $(LOAD) FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(call run_stage,flow/top_floorplan.tcl,$(TOP)/floorplan.log)
@@ -416,18 +430,22 @@ $(TOP)/eco_compare.txt: $(TOP)/final.def $(TOP)/eco.def scripts/eco_compare.py
 		|| { cat $@; rm -f $@; exit 1; }
 
 # The base is the 1.0 layout as its release run RL1 built it, known by the
-# MD5 sums of both final DEFs. The GDS carries its write time, so a layout
-# from another build is compared by XOR (BASE_PART_GDS, BASE_TOP_GDS).
+# MD5 sums of both final DEFs, and the patched top is release 1.1's as RL2
+# built it. The GDS carries its write time, so a layout from another build
+# is compared by XOR (BASE_PART_GDS, BASE_TOP_GDS).
 .PHONY: base-check
 BASE_PART_DEF_MD5 := 302a8295ad23d6cbab58775595bf3d28
 BASE_TOP_DEF_MD5  := 80e54591ddd80a72b14b888954b64cc3
+ECO_TOP_DEF_MD5   := 17b50bdf5272342b1fd7ed109352ccf0
 
-base-check: $(PART)/final.def $(TOP)/final.def
+base-check: $(PART)/final.def $(TOP)/final.def $(TOP)/eco.def
 	@status=0; \
-	for pair in $(PART)/final.def:$(BASE_PART_DEF_MD5) $(TOP)/final.def:$(BASE_TOP_DEF_MD5); do \
-		file=$${pair%%:*}; want=$${pair##*:}; got=$$(md5sum $$file | cut -d' ' -f1); \
+	for pair in $(PART)/final.def:$(BASE_PART_DEF_MD5):1.0 $(TOP)/final.def:$(BASE_TOP_DEF_MD5):1.0 \
+	            $(TOP)/eco.def:$(ECO_TOP_DEF_MD5):1.1; do \
+		file=$${pair%%:*}; rest=$${pair#*:}; want=$${rest%%:*}; release=$${rest##*:}; \
+		got=$$(md5sum $$file | cut -d' ' -f1); \
 		if [ "$$got" = "$$want" ]; then echo "PASS base $$file $$got"; \
-		else echo "FAIL base $$file $$got, release 1.0 has $$want"; status=1; fi; \
+		else echo "FAIL base $$file $$got, release $$release has $$want"; status=1; fi; \
 	done; \
 	exit $$status
 	$(if $(BASE_PART_GDS),$(PYTHON_EXE) scripts/gds_xor.py $(BASE_PART_GDS) $(PART)/final.gds --top dmp_part \
@@ -920,7 +938,7 @@ views:
 	$(MAKE) --no-print-directory $(AS_BUILT) hold-classes PART_STAGE=final TOP_STAGE=$(TOP_FINAL) || status=1; \
 	mkdir -p $(VIEWS)/hold && cp $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/ || status=1; \
 	python3 scripts/views_manifest.py --views $(VIEWS) --part-run '$(PART_RUN)' --top-run '$(TOP_RUN)' \
-		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp || status=1; \
+		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp $(if $(GRADE),--grade '$(GRADE_LABEL)') || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

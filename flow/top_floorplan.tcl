@@ -174,6 +174,12 @@ set_io_pin_constraint -region bottom:* \
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
+# A speed grade puts every pin back where the released block has it, since
+# the pin placer follows the netlist.
+if {[info exists ::env(FLOW_PIN_RECORD)]} {
+    source $::env(FLOW_PIN_RECORD)
+}
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------

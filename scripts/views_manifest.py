@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--part-stamp", required=True)
     parser.add_argument("--top-stamp", required=True)
+    parser.add_argument("--grade", help="name of a speed grade, whose views replace the block's")
     arguments = parser.parse_args()
 
     views = pathlib.Path(arguments.views)
@@ -68,9 +69,18 @@ def main():
         return 1
 
     width = max(len(row[0]) for row in rows)
-    lines = [
-        "Offshore-DMP hand-off views",
-        "",
+    lines = ["Offshore-DMP hand-off views" + (f", {arguments.grade} grade" if arguments.grade else ""), ""]
+    if arguments.grade:
+        lines += [
+            "The grade replaces the 1.125 GHz block in place. The LEF of each level",
+            "is the block's (make dropin-check compares them), so the outlines, pins,",
+            "grid and bumps stay. Every other view differs from the block's and must",
+            "be swapped with it: the GDS, netlist, Liberty, SPEF and the SDC of each",
+            "mode, whose core_clk and the bounds that follow it are the grade's.",
+            "",
+        ]
+        kinds_kept = {"abstract"}
+    lines += [
         "The extraction rules of the ASAP7 platform hold one RC set, so the SPEF",
         "of each corner is the same extraction, written once a corner.",
         "The SDC files are written per mode and corner, because each port delay",
@@ -79,7 +89,10 @@ def main():
         f"{'file':<{width}}  {'level':<8}  {'kind':<12}  {'bytes':>11}  {'built':<16}  {'commit':<20}  run",
     ]
     for name, level, kind, size, built, revision, run in rows:
-        lines.append(f"{name:<{width}}  {level:<8}  {kind:<12}  {size:>11}  {built:<16}  {revision:<20}  {run}")
+        line = f"{name:<{width}}  {level:<8}  {kind:<12}  {size:>11}  {built:<16}  {revision:<20}  {run}"
+        if arguments.grade and kind != "report":
+            line += ", same as the block's" if kind in kinds_kept else ", swap for the block's"
+        lines.append(line)
     (views / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
     print(f"views_manifest: {len(rows)} files in {views}/MANIFEST.txt")
     return 0
