@@ -29,6 +29,10 @@ PART_NAME := $(call grade_name,dmp_part)
 TOP_NAME  := $(call grade_name,dmp_top)
 GRADE_LABEL := $(if $(filter 1250,$(GRADE)),1.25 GHz,$(GRADE))
 
+# The block's own thread counts in its release runs, which a grade keeps
+# when it builds the block's netlists
+BLOCK_THREADS := 8
+
 BLOCK_PART := $(BUILD)/dmp_part
 BLOCK_TOP  := $(BUILD)/dmp_top
 PART       := $(BUILD)/$(PART_NAME)
@@ -82,6 +86,7 @@ LOAD     := flow/load.tcl flow/settings.tcl
 # ----------------------------------------------------------------------------
 # Partition: synthesis
 # ----------------------------------------------------------------------------
+ifndef GRADE
 $(BLOCK_PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(BLOCK_PART)/synth.stamp: $(BASE_RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -98,6 +103,12 @@ $(BLOCK_PART)/synth.v: $(BLOCK_PART)/synth.stamp
 
 part-synth: $(BLOCK_PART)/synth.v
 	@grep -E '^(cells|registers|area|worst)' $(BLOCK_PART)/synth_results.rpt
+else
+# The grade places the block's netlist, synthesized as the block's release
+# runs synthesize it.
+$(BLOCK_PART)/synth.v: FORCE
+	$(MAKE) --no-print-directory GRADE= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
+endif
 
 # The grade places the block's netlist as synthesized.
 PART_NETLIST := $(BLOCK_PART)/synth.v
@@ -249,8 +260,6 @@ else
 # builds against its own partition's view. The block's thread counts are
 # those of its release runs, so that its partition, and with it that netlist,
 # come out as released.
-BLOCK_THREADS := 8
-
 $(BLOCK_TOP)/eco_synth/synth.v: FORCE
 	$(MAKE) --no-print-directory GRADE= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
 
