@@ -685,7 +685,7 @@ check-cells: $(PART)/scan_swap.odb
 	exit $$status
 
 # A copy of the placed partition with every register padded to 200 ps of hold
-# slack, the outline judged on the netlist before its scan flops, the
+# slack, the outline judged on the netlist with its tree and repair cells, the
 # partition with one spare resized and another removed, and the top with a
 # list of used spares that names a clock gate
 check-cells-demo:
@@ -693,7 +693,7 @@ check-cells-demo:
 		$(call run_stage,scripts/hold_padding.tcl,$(CHECKS)/cells/demo_padding.log)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=padded CHECK_BUILD=$(CHECKS)/cells/demo CHECK_SPARES=$(PART)/spares.txt \
 		$(RUN_CHECK) $(CHECKS)/cells/demo.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo)
-	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=floorplan CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
+	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo outline)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) CHECK_FAULT=spares \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_spares.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo spares)

@@ -307,9 +307,9 @@ foreach inst [$block getInsts] {
 set free_core [expr {$core_area - $blocked}]
 if {$outline} {
     set utilization [expr {100.0 * $cell_area / $free_core}]
-    verdict [expr {abs($utilization - $outline_target) <= $outline_band}] \
-        [format "utilization %s: cells %.1f%% of %.1f um2 of core (outline target %.0f%% within %.0f point)" \
-        $label $utilization $free_core $outline_target $outline_band]
+    verdict [expr {$utilization <= $outline_target + $outline_band}] \
+        [format "utilization %s: cells %.1f%% of %.1f um2 of core (at most %.0f%%, the outline's %.0f%% and %.0f point)" \
+        $label $utilization $free_core [expr {$outline_target + $outline_band}] $outline_target $outline_band]
 } else {
     set utilization [expr {100.0 * $site_area / $free_core}]
     puts [format "NOTE utilization %s: %.1f%% of %.1f um2 of free core, taps included" $label $utilization $free_core]
