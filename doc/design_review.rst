@@ -17,7 +17,8 @@ following table with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Runs named ``+test=NAME`` are
 runs of the top-level testbench. Rows F1 and F2 were found in the runs after
 layout rather than in a review of the plan. Rows E1 to E5 come from the
-review of the plan for release 1.1, a metal-only functional change at the top.
+review of the plan for release 1.1, a metal-only functional change at the top,
+and rows S1 to S5 from that for release 1.2, the 1.25 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +210,48 @@ review of the plan for release 1.1, a metal-only functional change at the top.
        two changed files. The partition's sign-off bench takes them with
        ``+release=1.0``.
      - partition's final DEF sum against RL1's (runs/RL2.rst)
+   * - S1
+     - est_rdata has 776 ps at 0.800 ns, of which the macro's clock-to-output
+       takes 240 ps and the top about 655 ps in all. The partition's input
+       register was padded for hold, because est_rdata had a minimum input
+       delay of 0, and the pad took most of its share.
+     - serious
+     - The grade gives est_rdata a minimum input delay of 180 ps in func and
+       shift, below the macros' early clock-to-output of 196 ps, so hold
+       repair leaves the register unpadded. The port buffers that setup
+       repair then took out are put back.
+     - partition's hold-fix cells on est_rdata: 474 in RL2, 0 in G8; flat
+       boundary hold of the estimate read at FF +64.4 ps (G8); the release
+       run RL4
+   * - S2
+     - The grade's constraints kept the block's 889 ps bounds on the resets
+       and crossings.
+     - serious
+     - The grade's SDC derives every bound that follows core_clk from its
+       800 ps period, and bounds scan inputs into the rx and ring trees at
+       the 5 ns shift period. The top also bounds the resets at the
+       partitions' pins, whose views hide the partitions' insertion.
+     - sign-off's sdc, crossings and exceptions checks in RL4; flat reset
+       paths +108 ps at SS (G6); crossing bounds in runs/RL4.rst
+   * - S3
+     - skew16 might stop overflowing at a faster core clock, with the
+       testbench locked.
+     - checked
+     - The twelve runs pass on the 1.1 RTL at +period_ns=0.800.
+     - sign-off's bench check of the grade (RL4), workload 114.08 M RE/s
+   * - S4
+     - A 58% band within 1 point fails a smaller netlist and limits a
+       re-synthesis.
+     - serious
+     - Utilization is a ceiling of 59% at the outline. The grade places the
+       block's netlist, so it reads 58.0% at scan swap, and no path class
+       needed re-synthesis.
+     - cell report at scan swap and final (G8, RL4)
+   * - S5
+     - An integrator who keeps the block's SDC times the grade at 889 ps.
+     - serious
+     - The LEF is the view that stays. The GDS, netlist, Liberty, SPEF and
+       SDC of each mode are swapped, as the views' manifest and the
+       integration notes say.
+     - ``make dropin-check`` (LEF equal, G8 and RL4), the grade's hand-off
+       SDC at 0.800 ns (RL4)

@@ -30,3 +30,11 @@ SF2,both,sign-off (make signoff),+4.6 / not reached,0,+5.0 / not reached,4 track
 RL1,both,release sign-off (make signoff --release),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tracks (global),DRC pass,4918 / 5932,runs/RL1.rst
 E1,dmp_top,metal-only ECO on RL1 (make top-eco),+27.4 (flow report),0,+3.4,not run (incremental),0 violations,5932,runs/E1.rst
 RL2,both,release 1.1 sign-off (make signoff --release),+4.6 / +32.0,0,+5.0 / +3.5,4 / 1 tracks (global base),DRC pass (3 draws at the top),4918 / 5932,runs/RL2.rst
+G1,dmp_part_1250,clock tree (flow report),+0.4 (shift hold -18.4),0,-18.4,not recorded,not routed (fill stopped),not recorded,runs/G1.rst
+G2,dmp_part_1250,final (flow report),+19.3,0,+5.3,not recorded,sign-off drc pass,4852,runs/G2.rst
+G3,dmp_top_1250,final (flow report; flat -0.8),+16.8,0,+3.3,not recorded,not judged,5975,runs/G3.rst
+G4,dmp_top_1250,final (flow report),-0.1,-0.1,+4.2,not recorded,not judged,5978,runs/G4.rst
+G5,dmp_top_1250,final (flow report),+24.3,0,+4.1,not recorded,not judged,6080,runs/G5.rst
+G6,both 1250,final (flow report),+11.1 / +25.4,0,+5.8 / +6.9,not recorded,partition sign-off drc pass,4852 / 6015,runs/G6.rst
+G7,dmp_part_1250,final (flow report; L and R only),+12.7,0,+5.6,not recorded,not judged,4994,runs/G7.rst
+G8,both 1250,final (flow report),+12.7 / +24.9,0,+5.6 / +6.0,not recorded,not judged,4994 / 6024,runs/G8.rst
