@@ -212,11 +212,14 @@ part-clocks-demo: $(PART)/final.spef
 		echo "part-clocks-demo: a 100 ps insertion limit passed"; exit 1; fi
 	@grep -A3 '^clock_report:' $(PART)/clock_report_demo.log
 
-doc/images/dmp_part_routed.png: $(PART)/final.def flow/image_routed.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(PART) FLOW_PLATFORM=$(PLATFORM) \
+PART_PICTURE := doc/images/$(PART_NAME)_routed.png
+TOP_PICTURE  := doc/images/$(TOP_NAME)_routed.png
+
+$(PART_PICTURE): $(PART)/final.def flow/image_routed.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(PART) FLOW_PLATFORM=$(PLATFORM) FLOW_PICTURE=$@ \
 		openroad -exit -no_init flow/image_routed.tcl > $(PART)/image_routed.log 2>&1
 
-part-image: doc/images/dmp_part_routed.png
+part-image: $(PART_PICTURE)
 
 # ----------------------------------------------------------------------------
 # Partition: views for the top
@@ -385,11 +388,11 @@ $(TOP)/clocks_final.txt: $(TOP)/final.spef flow/top_clocks.tcl flow/top_clock_li
 top-clocks: $(TOP)/clocks_final.txt
 	@cat $<
 
-doc/images/dmp_top_routed.png: $(TOP)/final.def flow/top_image.tcl
+$(TOP_PICTURE): $(TOP)/final.def flow/top_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
-		openroad -exit -no_init flow/top_image.tcl > $(TOP)/image_routed.log 2>&1
+		FLOW_PICTURE=$@ openroad -exit -no_init flow/top_image.tcl > $(TOP)/image_routed.log 2>&1
 
-top-image: doc/images/dmp_top_routed.png
+top-image: $(TOP_PICTURE)
 
 ifndef GRADE
 # ----------------------------------------------------------------------------

@@ -24,4 +24,5 @@ foreach control $hidden {
 
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[$die dx] / 1000.0 / 1000.0}]
-save_image -resolution $resolution {*}$options doc/images/dmp_part_routed.png
+set picture [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) : "doc/images/dmp_part_routed.png"}]
+save_image -resolution $resolution {*}$options $picture

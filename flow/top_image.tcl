@@ -33,4 +33,7 @@ foreach control $hidden {
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[$die dx] / 1000.0 / 1600.0}]
 set picture [expr {$stage eq "final" ? "doc/images/dmp_top_routed.png" : "doc/images/dmp_top_$stage.png"}]
+if {[info exists ::env(FLOW_PICTURE)]} {
+    set picture $::env(FLOW_PICTURE)
+}
 save_image -resolution $resolution {*}$options $picture
