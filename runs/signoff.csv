@@ -13,6 +13,20 @@ dmp_part,setup_slack_ns,0.004617
 dmp_part,synth_cells,23902
 dmp_part,timed_endpoints,28610
 dmp_part,wire_length_um,127384
+dmp_part_1250,bench_mre_per_s,114.08
+dmp_part_1250,cell_area_um2,4994.42
+dmp_part_1250,core_area_um2,7703.84
+dmp_part_1250,die_area_um2,8098.55
+dmp_part_1250,excepted_endpoints,374
+dmp_part_1250,exceptions,16
+dmp_part_1250,hold_slack_ns,0.005363
+dmp_part_1250,max_delays_ns,5.8
+dmp_part_1250,period_ns,0.8
+dmp_part_1250,power_mw,8.68897
+dmp_part_1250,setup_slack_ns,0.017856
+dmp_part_1250,synth_cells,23902
+dmp_part_1250,timed_endpoints,28610
+dmp_part_1250,wire_length_um,128436
 dmp_top,bench_mre_per_s,114.08
 dmp_top,cell_area_um2,5931.57
 dmp_top,core_area_um2,133502
