@@ -41,3 +41,17 @@ dmp_top,setup_slack_ns,0.032035
 dmp_top,synth_cells,28708
 dmp_top,timed_endpoints,35752
 dmp_top,wire_length_um,406105
+dmp_top_1250,bench_mre_per_s,114.08
+dmp_top_1250,cell_area_um2,6023.83
+dmp_top_1250,core_area_um2,133502
+dmp_top_1250,die_area_um2,135182
+dmp_top_1250,excepted_endpoints,440
+dmp_top_1250,exceptions,20
+dmp_top_1250,hold_slack_ns,0.005593
+dmp_top_1250,max_delays_ns,6.4
+dmp_top_1250,period_ns,0.8
+dmp_top_1250,power_mw,116.613
+dmp_top_1250,setup_slack_ns,0.031457
+dmp_top_1250,synth_cells,28647
+dmp_top_1250,timed_endpoints,35752
+dmp_top_1250,wire_length_um,408530
