@@ -651,3 +651,95 @@ the patched paths keep at least +50.8 ps of setup slack at SS (E1). The
 record of the patch is runs/E1.rst, and that of the release run
 runs/RL2.rst.
 
+
+
+13 The 1.25 GHz grade
+=====================
+
+Release 1.2 adds a faster grade of the block, with core_clk at 1.25 GHz
+(0.800 ns) in mode func. Its levels are ``dmp_part_1250`` and
+``dmp_top_1250``, built by ``make GRADE=1250`` into folders of their own.
+The modules, their function (that of release 1.1), the modes, the clock,
+port and instance names, the scan chains and the other clocks are the
+block's. The grade is placed from the block's synthesized netlists: the
+partition's, and the top's synthesis of the 1.1 RTL.
+
+13.1 What stays and what is swapped
+-----------------------------------
+
+The grade replaces the 1.125 GHz block in place. The views that stay and
+those that an integrator must swap are given in the following table.
+
+===============================  ==========  ===================================
+View or feature                  Grade       Basis
+===============================  ==========  ===================================
+LEF of each level                stays       equal to the block's
+                                             (``make dropin-check``, G8, RL4 against RL3)
+Die, core, pins and pin order    stays       the top takes the block's pins
+                                             (flow/dmp_top_pins.tcl)
+Partition and macro places       stays       as the block's
+Power grid, bump sites, spares   stays       as the block's
+Scan chains, function, RTL       stays       release 1.1
+GDS, netlist, SPEF               swap        new layouts
+Liberty, SS, TT and FF           swap        new timing
+SDC of each mode                 swap        core_clk at 800 ps, and the
+                                             bounds that follow it
+===============================  ==========  ===================================
+
+An integrator who keeps the block's SDC times the grade at 889 ps. The
+grade's func SDC bounds the resets and the rx, fh and ring crossings at
+800 ps, the period. At the top it also bounds the resets at the partitions'
+reset pins at 600 ps, because a partition's view times those pins against
+its own clock pin and so takes the partition's clock insertion (about
+200 ps at SS) off a bound that is set without clock latency.
+
+13.2 Port budgets
+-----------------
+
+The partition's core_clk budgets are set again for 800 ps less 24 ps of
+setup uncertainty. They are given in the following table, beside the
+block's.
+
+=============================  =====  ==========  ==========
+Ports                          Dir    Block       Grade
+=============================  =====  ==========  ==========
+sched_*, part_id               in     600 ps      560 ps
+est_rdata                      in     700 ps      660 ps,
+                                                  minimum 180 ps
+smp_*                          out    450 ps      420 ps
+ps_*                           out    350 ps      330 ps
+est_addr, est_ce, est_we,      out    350 ps      330 ps
+est_wdata
+scan_in, scan_out (func)       both   500 ps      450 ps
+=============================  =====  ==========  ==========
+
+est_rdata comes from the top's macros, no earlier than their clock-to-output
+of 196 ps with the early derate, so its minimum input delay is 180 ps in
+both modes. The partition's hold repair then leaves its input register
+unpadded, which the one-cycle estimate read needs at 800 ps. Flat timing
+shows the top's side: the estimate read keeps +64.4 ps of hold at FF and
++171.7 ps of setup at SS (G8). The partition carries no hold-fix cell on any
+est_rdata input, where the block's carries 474 on its 128 inputs (RL2).
+
+13.3 Figures
+------------
+
+The grade's figures are given beside the block's in the following table.
+
+===============================  ======================  ======================
+Figure                           Block (1.125 GHz)       Grade (1.25 GHz)
+===============================  ======================  ======================
+Setup, sign-off, partition/top   +4.6 / +32.0 ps (RL1)   +17.9 / +31.5 ps (RL4)
+Hold, sign-off, partition/top    +5.0 / +3.5 ps (RL1)    +5.4 / +5.6 ps (RL4)
+Flat timing func, setup/hold     +22.5 / +3.4 ps (E1)    +12.7 / +5.6 ps (G8)
+SLVT share, partition/top        0% / 11.6% (RL1)        0% / 19.9% (G8)
+Hold-fix share, partition/top    3.00% / 4.83% (RL1)     2.17% / 5.07% (G8)
+Power, workload, top             109.27 mW (RL1)         116.61 mW (RL4)
+Static IR drop, top VDD/VSS      1.14% / 1.17% (RL1)     1.20% / 1.23% (RL4)
+Core insertion, flat SS          458 ps (T12)            460 ps (G8)
+===============================  ======================  ======================
+
+The views read the grade's boundary groups within 3.4 ps of flat timing in
+func, in the views' favour on fifo_head hold at SS (G8). A chip that times
+the grade on its views must keep 3.5 ps of margin on the hold and setup of
+these paths, where the block needs 3.0 ps.
