@@ -42,6 +42,16 @@ run under the release bars was started on commit 303a558, which holds the
 top's row, at 23:24 UTC with 14 jobs, alone on the machine, and had not
 ended when this record was written.
 
+The verdicts read:
+
+::
+
+    SIGNOFF PASS dmp_part_1250: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dmp_top_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dmp_part_1250: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    (top)  PASS  levels  dmp_part: build/signoff/dmp_part_1250/report.json says PASS
+    (top)  PASS  drc     3 of 3 items passed, 6704 s; 276 of the die's 1378 windows
+
 RL4's final DEFs equal G8's (MD5 de7b92dd... partition, 1e0ea103... top),
 built at 8 threads, and its flow, checks and views gave G8's figures.
 
