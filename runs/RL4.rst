@@ -94,6 +94,23 @@ Every own check passed on the final databases in the release run:
     PASS flat_timing func final: worst setup 12.7 ps (SS), worst hold 5.6 ps (FF)
     PASS flat_timing shift final: worst setup 1938.2 ps (SS), worst hold 5.6 ps (FF)
 
+The hold-fix cells by class (``make hold-classes``, in the views) are given
+in the following table as shares of each level's standard-cell area. The
+partition buses and the top's output ports need none.
+
+=============================  ==========  ==========
+Class                          Partition   Top
+=============================  ==========  ==========
+Scan and lockup links, shift   0.93%       2.44%
+Input ports                    0.83%       0.10%
+rx ports into the partitions   -           1.08%
+Estimate macro inputs          -           1.03%
+Weight macro inputs            -           0.37%
+Other registers                0.31%       0.04%
+Crossings and resets           0.09%       0.01%
+All                            2.17%       5.07%
+=============================  ==========  ==========
+
 The utilization check of fd57f7f held the scan netlist to 58% within one
 point and passed at 58.0%. Its ceiling form, which later commits hold, was
 run on G8's identical layout: 58.0% against at most 59%. The clock reports
