@@ -39,8 +39,11 @@ The recorded runs gave each recorded check "not applicable", so they are
 no release verdict. The partition's run under the release bars compared its
 figures with the record and passed every check, record included. The top's
 run under the release bars was started on commit 303a558, which holds the
-top's row, at 23:24 UTC with 14 jobs, alone on the machine, and had not
-ended when this record was written.
+top's row, at 23:24 UTC with 14 jobs, alone on the machine. By 00:09 UTC it
+had passed 18 checks (slack 45 of 45 items, drc, lvs, electrical, mutants,
+gatesim among them) and failed none, with power, ir, sdc, macros, routing
+and the closing checks still running. The session's stop ended it there,
+without a verdict.
 
 The verdicts read:
 
