@@ -40,3 +40,5 @@ G7,dmp_part_1250,final (flow report; L and R only),+12.7,0,+5.6,not recorded,not
 G8,both 1250,final (flow report),+12.7 / +24.9,0,+5.6 / +6.0,not recorded,not judged,4994 / 6024,runs/G8.rst
 RL3,both,release 1.2 block (make signoff --release; top sign-off killed for memory),+4.6 / not judged,0,+5.0 / not judged,not recorded,partition DRC pass,4918 / 5932,runs/RL3.rst
 RL4,both 1250,release 1.2 grade (make GRADE=1250 signoff; sign-off in runs of their own),+17.9 / +31.5 (sign-off),0,+5.4 / +5.6 (sign-off),not recorded,DRC pass (both levels),4994 / 6024,runs/RL4.rst
+RL5,both,release 1.2 block (make signoff --release on 979283a),+4.6 / +32.0 (sign-off),0,+5.0 / +3.5 (sign-off),not recorded,DRC pass (both levels),4918 / 5932,runs/RL5.rst
+RL6,both 1250,release 1.2 grade (make GRADE=1250 signoff --release on 979283a),+17.9 / +31.5 (sign-off),0,+5.4 / +5.6 (sign-off),not recorded,DRC pass (both levels),4994 / 6024,runs/RL6.rst
