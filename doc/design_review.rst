@@ -222,7 +222,7 @@ and rows S1 to S5 from that for release 1.2, the 1.25 GHz grade.
        repair then took out are put back.
      - partition's hold-fix cells on est_rdata: 474 in RL2, 0 in G8; flat
        boundary hold of the estimate read at FF +64.4 ps (G8); the release
-       run RL4
+       runs RL4 and RL6
    * - S2
      - The grade's constraints kept the block's 889 ps bounds on the resets
        and crossings.
@@ -231,14 +231,14 @@ and rows S1 to S5 from that for release 1.2, the 1.25 GHz grade.
        800 ps period, and bounds scan inputs into the rx and ring trees at
        the 5 ns shift period. The top also bounds the resets at the
        partitions' pins, whose views hide the partitions' insertion.
-     - sign-off's sdc, crossings and exceptions checks in RL4; flat reset
+     - sign-off's sdc, crossings and exceptions checks in RL4 and RL6; flat reset
        paths +108 ps at SS (G6); crossing bounds in runs/RL4.rst
    * - S3
      - skew16 might stop overflowing at a faster core clock, with the
        testbench locked.
      - checked
      - The twelve runs pass on the 1.1 RTL at +period_ns=0.800.
-     - sign-off's bench check of the grade (RL4), workload 114.08 M RE/s
+     - sign-off's bench check of the grade (RL4, RL6), workload 114.08 M RE/s
    * - S4
      - A 58% band within 1 point fails a smaller netlist and limits a
        re-synthesis.
@@ -246,12 +246,12 @@ and rows S1 to S5 from that for release 1.2, the 1.25 GHz grade.
      - Utilization is a ceiling of 59% at the outline. The grade places the
        block's netlist, so it reads 58.0% at scan swap, and no path class
        needed re-synthesis.
-     - cell report at scan swap and final (G8, RL4)
+     - cell report at scan swap and final (G8, RL4, RL6)
    * - S5
      - An integrator who keeps the block's SDC times the grade at 889 ps.
      - serious
      - The LEF is the view that stays. The GDS, netlist, Liberty, SPEF and
        SDC of each mode are swapped, as the views' manifest and the
        integration notes say.
-     - ``make dropin-check`` (LEF equal, G8 and RL4), the grade's hand-off
-       SDC at 0.800 ns (RL4)
+     - ``make dropin-check`` (LEF equal, G8, RL4 and RL6), the grade's
+       hand-off SDC at 0.800 ns (RL4, RL6)

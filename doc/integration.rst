@@ -674,7 +674,8 @@ those that an integrator must swap are given in the following table.
 View or feature                  Grade       Basis
 ===============================  ==========  ===================================
 LEF of each level                stays       equal to the block's
-                                             (``make dropin-check``, G8, RL4 against RL3)
+                                             (``make dropin-check``, G8, RL4 against RL3,
+                                             RL6 against RL5)
 Die, core, pins and pin order    stays       the top takes the block's pins
                                              (flow/dmp_top_pins.tcl)
 Partition and macro places       stays       as the block's
@@ -729,13 +730,13 @@ The grade's figures are given beside the block's in the following table.
 ===============================  ======================  ======================
 Figure                           Block (1.125 GHz)       Grade (1.25 GHz)
 ===============================  ======================  ======================
-Setup, sign-off, partition/top   +4.6 / +32.0 ps (RL1)   +17.9 / +31.5 ps (RL4)
-Hold, sign-off, partition/top    +5.0 / +3.5 ps (RL1)    +5.4 / +5.6 ps (RL4)
+Setup, sign-off, partition/top   +4.6 / +32.0 ps (RL1)   +17.9 / +31.5 ps (RL6)
+Hold, sign-off, partition/top    +5.0 / +3.5 ps (RL1)    +5.4 / +5.6 ps (RL6)
 Flat timing func, setup/hold     +22.5 / +3.4 ps (E1)    +12.7 / +5.6 ps (G8)
 SLVT share, partition/top        0% / 11.6% (RL1)        0% / 19.9% (G8)
 Hold-fix share, partition/top    3.00% / 4.83% (RL1)     2.17% / 5.07% (G8)
-Power, workload, top             109.27 mW (RL1)         116.61 mW (RL4)
-Static IR drop, top VDD/VSS      1.14% / 1.17% (RL1)     1.20% / 1.23% (RL4)
+Power, workload, top             109.27 mW (RL1)         116.61 mW (RL6)
+Static IR drop, top VDD/VSS      1.14% / 1.17% (RL1)     1.20% / 1.23% (RL6)
 Core insertion, flat SS          458 ps (T12)            460 ps (G8)
 ===============================  ======================  ======================
 

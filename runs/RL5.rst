@@ -67,7 +67,7 @@ Figure                         dmp_part            dmp_top
 Setup slack, worst              +4.6 ps (func SS)   +32.0 ps (func SS)
 Hold slack, worst               +5.0 ps (func FF)   +3.5 ps (FF)
 Power, workload                 8.26 mW             109.27 mW
-Static IR drop                  0.31%               1.17%
+Static IR drop, VDD / VSS       0.32% / 0.24%       1.14% / 1.17%
 Workload throughput             114.08 M RE/s       114.08 M RE/s
 Cell area                       4,918.1 um2         5,931.6 um2
 Frozen (top)                    --                  cells added, removed, resized, moved 0; nets rerouted 14

@@ -53,7 +53,7 @@ Figure                         dmp_part_1250       dmp_top_1250
 Setup slack, worst              +17.9 ps (func SS)  +31.5 ps (func SS)
 Hold slack, worst               +5.4 ps (FF)        +5.6 ps (FF)
 Power, workload                 8.69 mW             116.61 mW
-Static IR drop                  0.29%               1.23%
+Static IR drop, VDD / VSS       0.29% / 0.27%       1.20% / 1.23%
 Workload throughput             114.08 M RE/s       114.08 M RE/s
 Cell area                       4,994.4 um2         6,023.8 um2
 =============================  ==================  ==================
