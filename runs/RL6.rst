@@ -92,6 +92,23 @@ skew in the partition at SS; 459.9 / 353.3 / 302.4 ps of flat insertion at
 SS / TT / FF (limit 595 ps); 40.1 ps of skew at the top level at SS, and
 51.8 ps flat at FF (limits 80 and 100 ps).
 
+``make GRADE=1250 hold-classes``, run after the run in the same clone, gave
+RL4's table of hold-fix cells by class, as shares of each level's
+standard-cell area:
+
+=============================  ==========  ==========
+Class                          Partition   Top
+=============================  ==========  ==========
+Scan and lockup links, shift   0.93%       2.44%
+Input ports                    0.83%       0.10%
+rx ports into the partitions   -           1.08%
+Estimate macro inputs          -           1.03%
+Weight macro inputs            -           0.37%
+Other registers                0.31%       0.04%
+Crossings and resets           0.09%       0.01%
+All                            2.17%       5.07%
+=============================  ==========  ==========
+
 ``make views`` built the hand-off set. Against RL4's set, every LEF,
 Liberty, netlist, SPEF and SDC file is byte for byte the same; the GDS files
 differ only in their date records (BGNLIB and BGNSTR), by a
@@ -116,5 +133,4 @@ the same commit, and passed at both levels:
 
 The sign-off runs' DRC is sampled (36 of the partition's 96 windows and 276
 of the top's 1,378 in this draw), as for the block. The SRAMs keep typical
-views only. The hold-fix cells by class were not counted again in this run;
-the layouts are RL4's byte for byte, whose table is in runs/RL4.rst.
+views only.
