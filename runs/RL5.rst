@@ -27,8 +27,8 @@ two of them exceeded the machine's 47 GB in RL3 (a sign-off process of
 01:07 UTC, while its partition's sign-off ran, to 02:20 UTC, when RL5's top
 sign-off had given its verdict; its partition run went on meanwhile, and
 only the start of its top run waited. The highest memory in use on the
-machine while both ran was 27.9 GB, and a top's sign-off process alone
-reached 19.4 GB (a log of ``free`` and of the largest processes every 30 s).
+machine while both ran was 27.9 GB, and a top's sign-off process reached
+19.4 GB (a log of ``free`` and of the largest processes every 30 s).
 
 2 Base and patch
 ================
