@@ -8,6 +8,7 @@ set top        $env(SYNTH_TOP)
 set out_dir    $env(SYNTH_OUT)
 set sources    $env(SYNTH_RTL)
 set parameters $env(SYNTH_PARAMETERS)
+set defines    [expr {[info exists env(SYNTH_DEFINES)] ? $env(SYNTH_DEFINES) : {}}]
 set blackboxes $env(SYNTH_BLACKBOXES)
 set sdc        $env(SYNTH_SDC)
 
@@ -31,6 +32,9 @@ foreach lef $env(SYNTH_LEF) {
 set read_options [list -top $top]
 foreach parameter $parameters {
     lappend read_options -parameter $parameter
+}
+foreach define $defines {
+    lappend read_options -define $define
 }
 foreach module $blackboxes {
     lappend read_options -blackbox $module

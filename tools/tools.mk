@@ -9,14 +9,14 @@ PLACE_ROUTE_VERSION := laypnr -version
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# The caller sets SYN_TOP, SYN_OUT, SYN_RTL, SYN_PARAMETERS, SYN_BLACKBOXES,
-# SYN_SDC, SYN_LIBERTY and SYN_CLOCK_STOPS for the level.
+# The caller sets SYN_TOP, SYN_OUT, SYN_RTL, SYN_PARAMETERS, SYN_DEFINES,
+# SYN_BLACKBOXES, SYN_SDC, SYN_LIBERTY and SYN_CLOCK_STOPS for the level.
 SYN_EFFORT   ?= medium
 SYN_DONT_USE ?= DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
 define run_synthesis
 	SYNTH_TOP='$(SYN_TOP)' SYNTH_OUT='$(SYN_OUT)' SYNTH_RTL='$(SYN_RTL)' \
-	SYNTH_PARAMETERS='$(SYN_PARAMETERS)' SYNTH_BLACKBOXES='$(SYN_BLACKBOXES)' \
+	SYNTH_PARAMETERS='$(SYN_PARAMETERS)' SYNTH_DEFINES='$(SYN_DEFINES)' SYNTH_BLACKBOXES='$(SYN_BLACKBOXES)' \
 	SYNTH_SDC='$(SYN_SDC)' SYNTH_LIBERTY='$(SYN_LIBERTY)' SYNTH_LEF='' SYNTH_KEEP='' \
 	SYNTH_DONT_USE='$(SYN_DONT_USE)' SYNTH_EFFORT='$(SYN_EFFORT)' \
 	SYNTH_CLOCK_STOPS='$(SYN_CLOCK_STOPS)' SYNTH_THREADS='$(THREADS)' \
@@ -60,7 +60,7 @@ HOLD_REPAIR_OPTIONS := -hold_missed_only
 # FOLDER/in/golden.v (KIND netlist). The folder must be a real path.
 define run_equivalence
 	$(if $(filter rtl,$(2)),gatesyn ref --top $(EQ_TOP) $(foreach lib,$(EQ_LIBERTY),--lib $(lib)) \
-		$(foreach parameter,$(EQ_PARAMETERS),-G $(parameter)) \
+		$(foreach parameter,$(EQ_PARAMETERS),-G $(parameter)) $(foreach define,$(EQ_DEFINES),-D $(define)) \
 		-o $(1)/in/reference.v $(EQ_RTL) > $(1)/reference.log 2>&1)
 	tclsh tools/eqcheck_job.tcl $(1) $(EQ_TOP) '$(EQ_CLOCKS)' '$(EQ_RESETS)' '$(EQ_LIBERTY)' $(2) > $(1)/job.yaml
 	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
