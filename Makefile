@@ -1024,6 +1024,22 @@ dropin-check-demo:
 # release bars, under which an open item fails.
 SIGNOFF_FLAGS ?=
 
+# A top-level sign-off run takes up to 20 GB, and two at once overrun a 48 GB
+# machine. Each one therefore holds a lock file for its whole run, and a top
+# run of another build on the same machine waits for it. SIGNOFF_LOCK moves
+# the file, to share it between machines or to keep builds apart.
+SIGNOFF_LOCK ?= /var/tmp/offshore-dmp-signoff-top.lock
+
+.PHONY: signoff-top
+signoff-top:
+	@exec 9>> $(SIGNOFF_LOCK); \
+	if ! flock -n 9; then \
+		echo "signoff-top: $(TOP_NAME) waits for $(SIGNOFF_LOCK) from $$(date -u +%H:%M:%S)"; \
+		flock 9 || exit 1; \
+	fi; \
+	echo "signoff-top: $(TOP_NAME) holds $(SIGNOFF_LOCK) from $$(date -u +%H:%M:%S)"; \
+	signoff run signoff/$(TOP_NAME).toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS)
+
 signoff:
 	rm -rf $(PART) $(TOP) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory signoff-run
@@ -1035,7 +1051,7 @@ signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gd
 	$(MAKE) --no-print-directory base-check || status=1; \
 	$(MAKE) --no-print-directory $(CI)/rtl.ok top-eco-proof || status=1; \
 	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dmp_top.toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
@@ -1043,7 +1059,7 @@ else
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
 	@status=0; \
 	signoff run signoff/$(PART_NAME).toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP_NAME).toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

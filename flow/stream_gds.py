@@ -56,6 +56,11 @@ for cell in result.each_cell():
         print("stream_gds: cell %s is not placed" % cell.name)
         faults += 1
 
-result.write(gds_out)
+# The library and structure dates are written as zeros, so that a rebuilt
+# GDS equals its release run's byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds_out, save_options)
 print("stream_gds: %s, %d cells, %d faults" % (gds_out, result.cells(), faults))
 sys.exit(1 if faults else 0)

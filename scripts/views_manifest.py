@@ -6,6 +6,7 @@
 
 import argparse
 import datetime
+import hashlib
 import pathlib
 import subprocess
 import sys
@@ -62,7 +63,8 @@ def main():
             continue
         level = next((name for name in ("dmp_part", "dmp_top") if path.name.startswith(name)), "both")
         built = datetime.datetime.fromtimestamp(path.stat().st_mtime).strftime("%Y-%m-%d %H:%M")
-        rows.append((str(relative), level, KINDS[path.suffix], path.stat().st_size, built, revision, runs[level]))
+        digest = hashlib.md5(path.read_bytes()).hexdigest()
+        rows.append((str(relative), level, KINDS[path.suffix], path.stat().st_size, digest, built, revision, runs[level]))
 
     if not rows:
         print(f"FAIL views_manifest: no views in {views}")
@@ -85,11 +87,14 @@ def main():
         "of each corner is the same extraction, written once a corner.",
         "The SDC files are written per mode and corner, because each port delay",
         "is resolved to a number that holds that corner's clock arrival.",
+        "The GDS files carry zero dates in their library and structure records,",
+        "so a rebuild of the same layout gives the same file, and every view,",
+        "the GDS among them, is compared with a release by its MD5 below.",
         "",
-        f"{'file':<{width}}  {'level':<8}  {'kind':<12}  {'bytes':>11}  {'built':<16}  {'commit':<20}  run",
+        f"{'file':<{width}}  {'level':<8}  {'kind':<12}  {'bytes':>11}  {'md5':<32}  {'built':<16}  {'commit':<20}  run",
     ]
-    for name, level, kind, size, built, revision, run in rows:
-        line = f"{name:<{width}}  {level:<8}  {kind:<12}  {size:>11}  {built:<16}  {revision:<20}  {run}"
+    for name, level, kind, size, digest, built, revision, run in rows:
+        line = f"{name:<{width}}  {level:<8}  {kind:<12}  {size:>11}  {digest:<32}  {built:<16}  {revision:<20}  {run}"
         if arguments.grade and kind != "report":
             line += ", same as the block's" if kind in kinds_kept else ", swap for the block's"
         lines.append(line)
