@@ -596,7 +596,7 @@ ci:
 # Each check runs on the latest stage that a level has reached, or on the
 # stage named by PART_STAGE and TOP_STAGE, and leaves its logs in build/checks.
 .PHONY: checks checks-demo check-scan check-scan-demo check-cells check-cells-demo \
-        check-xprop check-xprop-netlist check-xprop-demo check-latency check-latency-demo \
+        check-xprop check-xprop-netlist check-xprop-demo check-latency check-latency-demo check-latency-lanes-demo \
         check-flat-timing check-flat-timing-demo signoff signoff-run
 
 CHECKS       := $(BUILD)/$(call grade_name,checks)
@@ -622,7 +622,7 @@ checks:
 
 checks-demo:
 	@status=0; \
-	for check in check-scan-demo check-cells-demo check-xprop-demo check-latency-demo check-flat-timing-demo top-eco-demo; do \
+	for check in check-scan-demo check-cells-demo check-xprop-demo check-latency-demo check-latency-lanes-demo check-flat-timing-demo top-eco-demo; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -748,18 +748,39 @@ check-xprop-demo:
 		tools/simulate.sh $(CHECKS)/xprop/demo xprop_top_tb $(CHECKS)/xprop/demo/files.f \
 		+case=$(SHORT_CASE) +symbols=2 +level=rtl-missing-reset,check-xprop-demo)
 
-check-latency:
-	@$(call bench_list,$(CHECKS)/latency/rtl,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH))
-	@THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/latency/rtl/sim.log latency \
-		tools/simulate.sh $(CHECKS)/latency/rtl latency_top_tb $(CHECKS)/latency/rtl/files.f +case=$(SHORT_CASE)
+# The derivative's run compiles the RTL with its define and takes its own
+# short case.
+LATENCY_CHECKS := $(CHECKS)/latency$(if $(DERIVATIVE),_$(DERIVATIVE))
+LATENCY_CASE   := $(abspath tests/cases$(if $(DERIVATIVE),_$(DERIVATIVE))/short)
+LATENCY_DEFINE := $(if $(filter c60,$(DERIVATIVE)),+define+DMP_C60)
+latency_list    = $(call bench_list,$(1),$(2))$(if $(LATENCY_DEFINE), && echo $(LATENCY_DEFINE) >> $(1)/files.f)
 
-# A copy of the RTL with 12 register stages in front of the packetizer
+check-latency:
+	@$(call latency_list,$(LATENCY_CHECKS)/rtl,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH))
+	@THREADS=$(THREADS) $(RUN_CHECK) $(LATENCY_CHECKS)/rtl/sim.log latency \
+		tools/simulate.sh $(LATENCY_CHECKS)/rtl latency_top_tb $(LATENCY_CHECKS)/rtl/files.f +case=$(LATENCY_CASE)
+
+# A copy of the block's RTL with 12 register stages in front of the
+# packetizer. The derivative's figure would pass even with them, so its
+# demonstration is the lane count below.
 check-latency-demo:
 	python3 scripts/rtl_fault.py --fault late-llr --rtl rtl --out $(CHECKS)/latency/demo/rtl
 	@$(call bench_list,$(CHECKS)/latency/demo,$(RTL_MODELS) $(LATENCY_BENCH)) && ls $(abspath $(CHECKS))/latency/demo/rtl/*.v >> $(CHECKS)/latency/demo/files.f
 	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/latency/demo/sim.log latency \
 		tools/simulate.sh $(CHECKS)/latency/demo latency_top_tb $(CHECKS)/latency/demo/files.f \
 		+case=$(SHORT_CASE),check-latency-demo)
+
+# The top given the other lane count by a parameter override, its partitions
+# left at their own
+LANES_FAULT := $(LATENCY_CHECKS)/lanes_demo/lanes_fault.v
+
+check-latency-lanes-demo:
+	@$(call latency_list,$(LATENCY_CHECKS)/lanes_demo,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH)) && echo $(abspath $(LANES_FAULT)) >> $(LATENCY_CHECKS)/lanes_demo/files.f
+	@printf 'module latency_lanes_fault;\n  latency_top_tb bench ();\n  defparam bench.dut.MF_LANES = %s;\nendmodule\n' \
+		$(if $(filter c60,$(DERIVATIVE)),2,1) > $(LANES_FAULT)
+	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(LATENCY_CHECKS)/lanes_demo/sim.log latency \
+		tools/simulate.sh $(LATENCY_CHECKS)/lanes_demo latency_lanes_fault $(LATENCY_CHECKS)/lanes_demo/files.f \
+		+case=$(LATENCY_CASE),check-latency-lanes-demo)
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy

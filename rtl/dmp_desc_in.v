@@ -3,7 +3,9 @@
 // Descriptor port, beat assembly and rule checks
 // ============================================================================
 
-module dmp_desc_in (
+module dmp_desc_in #(
+    parameter CARRIER_PRB = 273
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -33,6 +35,9 @@ module dmp_desc_in (
     output reg  [7:0]  llr_gain,
     input  wire        resolve
 );
+
+localparam [9:0] CARRIER_END = CARRIER_PRB;
+localparam       HAS_SHORT   = (CARRIER_PRB % 2) == 1;
 
 // ----------------------------------------------------------------------------
 // Port side
@@ -173,10 +178,12 @@ wire [3:0] asm_num_symbols = word_0[41:38];
 wire [9:0] prb_sum    = {1'b0, asm_first_prb} + {1'b0, asm_num_prb};
 wire [4:0] symbol_sum = {1'b0, asm_dmrs_symbol} + {1'b0, asm_num_symbols};
 
-// An odd count must end at PRB 272, which forms bundle 136 on its own.
+// An odd count must end at the carrier's last PRB, which forms a bundle on
+// its own only in an odd carrier (PRB 272 of 273). An even carrier has no
+// such bundle, so there every odd count is rejected.
 wire odd_start    = asm_first_prb[0];
-wire odd_end      = asm_num_prb[0] & (prb_sum != 10'd273);
-wire past_carrier = prb_sum > 10'd273;
+wire odd_end      = asm_num_prb[0] & (!HAS_SHORT | (prb_sum != CARRIER_END));
+wire past_carrier = prb_sum > CARRIER_END;
 wire no_prbs      = asm_num_prb == 9'd0;
 wire bad_slot     = asm_slot > 5'd19;
 wire bad_symbols  = (asm_num_symbols == 4'd0) | (symbol_sum > 5'd14);

@@ -3,7 +3,9 @@
 // DMRS channel estimate and Gram terms per bundle
 // ============================================================================
 
-module dmp_dmrs_est (
+module dmp_dmrs_est #(
+    parameter CARRIER_PRB = 273
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -26,7 +28,12 @@ module dmp_dmrs_est (
     input  wire         gram_taken
 );
 
-localparam [7:0] SHORT_BUNDLE = 8'd136;
+// An odd carrier ends on a bundle of one PRB (bundle 136 of 273 PRBs). Its
+// flags are also gated where they are read, so that an even carrier builds
+// none of them.
+localparam integer HALF_CARRIER = CARRIER_PRB / 2;
+localparam         HAS_SHORT    = (CARRIER_PRB % 2) == 1;
+localparam [7:0]   SHORT_BUNDLE = HALF_CARRIER[7:0];
 
 // ----------------------------------------------------------------------------
 // Bundle run
@@ -45,7 +52,7 @@ reg       group_short;
 wire       group_start  = word_valid && (word_antenna == 3'd0);
 wire       run_continue = run_active && (run_bundle == word_bundle);
 wire [3:0] group_number = run_continue ? run_count : 4'd0;
-wire [3:0] group_total  = (word_bundle == SHORT_BUNDLE) ? 4'd6 : 4'd12;
+wire [3:0] group_total  = (HAS_SHORT && (word_bundle == SHORT_BUNDLE)) ? 4'd6 : 4'd12;
 wire       completes    = (group_number + 4'd1) == group_total;
 
 always @(posedge clk) begin
@@ -66,7 +73,7 @@ always @(posedge clk) begin
         group_first  <= (group_number == 4'd0);
         group_odd    <= group_number[0];
         group_last   <= completes;
-        group_short  <= (word_bundle == SHORT_BUNDLE);
+        group_short  <= HAS_SHORT && (word_bundle == SHORT_BUNDLE);
     end
 end
 
@@ -194,7 +201,7 @@ end
 // Average and round
 // ----------------------------------------------------------------------------
 // h = sat_12((S * R + 2**15) >> 16), with R = 171 for six pairs and 341
-// for the three pairs of bundle 136. R is split as 171 = 21*8 + 3 and
+// for the three pairs of the short bundle. R is split as 171 = 21*8 + 3 and
 // 341 = 21*16 + 5, so the first stage forms S*21 and 3S or 5S, and the
 // second adds them with the rounding constant.
 reg               scaled_valid;
@@ -223,8 +230,8 @@ always @(posedge clk) begin
         scaled_short   <= final_short;
         for (part = 0; part < 4; part = part + 1) begin
             scaled_high[part] <= $signed(final_sums[21*part +: 21]) * 26'sd21;
-            scaled_low[part]  <= (final_short ? $signed({final_sums[21*part+20], final_sums[21*part +: 21], 2'd0})
-                                              : $signed({{2{final_sums[21*part+20]}}, final_sums[21*part +: 21], 1'd0}))
+            scaled_low[part]  <= ((HAS_SHORT && final_short) ? $signed({final_sums[21*part+20], final_sums[21*part +: 21], 2'd0})
+                                                             : $signed({{2{final_sums[21*part+20]}}, final_sums[21*part +: 21], 1'd0}))
                                  + $signed({{3{final_sums[21*part+20]}}, final_sums[21*part +: 21]});
         end
     end
@@ -236,7 +243,7 @@ function [11:0] round_estimate;
     input               three_pairs;
     reg signed [30:0] rounded;
     begin
-        rounded = (three_pairs ? {high[25], high, 4'd0} : {{2{high[25]}}, high, 3'd0}) + {{7{low[23]}}, low} + 31'sd32768;
+        rounded = ((HAS_SHORT && three_pairs) ? {high[25], high, 4'd0} : {{2{high[25]}}, high, 3'd0}) + {{7{low[23]}}, low} + 31'sd32768;
         if ($signed(rounded[30:16]) > 15'sd2047) begin
             round_estimate = 12'h7FF;
         end else if ($signed(rounded[30:16]) < -15'sd2048) begin

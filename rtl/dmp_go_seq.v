@@ -3,7 +3,9 @@
 // Command sequencer of the partition
 // ============================================================================
 
-module dmp_go_seq (
+module dmp_go_seq #(
+    parameter MF_LANES = 2
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -177,9 +179,13 @@ wire header_ok = window_use && head_valid && head_first;
 wire drop_word = window_drop && head_valid && !head_first;
 wire drop_done = window_drop && head_valid && head_first;
 
-wire slot_loss = (window_group && window_use && !word_ok) || (window_header && window_use && !header_ok);
+// A group moves one word a cycle, but a data group under one lane moves
+// only as the lane takes its words (matched filter feed, below).
+wire window_step;
 
-assign pop  = (window_group && word_ok) || (window_header && header_ok) || drop_word;
+wire slot_loss = (window_step && window_use && !word_ok) || (window_header && window_use && !header_ok);
+
+assign pop  = (window_step && word_ok) || (window_header && header_ok) || drop_word;
 assign loss = fifo_loss || header_miss || slot_loss;
 
 always @(posedge clk) begin
@@ -189,7 +195,7 @@ always @(posedge clk) begin
     end else if (launch) begin
         window_active <= 1'b1;
         window_index  <= 3'd0;
-    end else if (window_group) begin
+    end else if (window_step) begin
         window_active <= (window_index != 3'd7);
         window_index  <= window_index + 3'd1;
     end else if (window_header || drop_done) begin
@@ -256,15 +262,18 @@ assign run_break    = launch && (pending_discard || (pending_mode != MODE_DMRS))
 // ----------------------------------------------------------------------------
 // Data word staging
 // ----------------------------------------------------------------------------
-// Data words leave the FIFO at one per cycle, like every other group, and
-// wait here for the matched filter. A command 8 cycles after a data group
-// then finds its words at the head and keeps its fixed window.
+// With two lanes or more, data words leave the FIFO at one per cycle, like
+// every other group, and wait here for the matched filter. A command 8
+// cycles after a data group then finds its words at the head and keeps its
+// fixed window. One lane has no stage and takes each word from the head.
+localparam STAGE_WORDS = (MF_LANES == 1) ? 0 : 8;
+
 wire        stage_write = window_group && (window_mode == MODE_DATA);
 wire [64:0] stage_q [0:7];
 
 genvar slot;
 generate
-    for (slot = 0; slot < 8; slot = slot + 1) begin : g_stage
+    for (slot = 0; slot < STAGE_WORDS; slot = slot + 1) begin : g_stage
         reg  [64:0] word;
         wire        word_clk;
 
@@ -286,38 +295,71 @@ endgenerate
 // ----------------------------------------------------------------------------
 // Matched filter feed
 // ----------------------------------------------------------------------------
+// One lane takes each data word from the FIFO head, once every 4 cycles, so
+// its window lasts 30 cycles within the data spacing of 32. It takes the
+// first word a cycle after the window opens, as the staged feed does, to
+// keep the window's margin over the estimate read.
+//
+// The staged feed's registers are declared outside its branch, so that they
+// keep their names in the two-lane netlist.
 reg       feed_active;
 reg [2:0] feed_index;
 reg       feed_buffer;
 
-wire feed_start = stage_write && (window_index == 3'd0);
-wire feed_take  = feed_active && mf_ready;
+generate
+    if (MF_LANES == 1) begin : g_direct_feed
+        reg window_opening;
 
-always @(posedge clk) begin
-    if (!rst_n) begin
-        feed_active <= 1'b0;
-        feed_index  <= 3'd0;
-    end else if (feed_start) begin
-        feed_active <= 1'b1;
-        feed_index  <= 3'd0;
-    end else if (feed_take) begin
-        feed_active <= (feed_index != 3'd7);
-        feed_index  <= feed_index + 3'd1;
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                window_opening <= 1'b0;
+            end else begin
+                window_opening <= launch;
+            end
+        end
+
+        wire data_window = window_group && (window_mode == MODE_DATA);
+
+        assign window_step = data_window ? (mf_valid && mf_ready) : window_group;
+
+        assign mf_valid   = data_window && !window_opening;
+        assign mf_word    = head_word & {64{word_ok}};
+        assign mf_lost    = !word_ok;
+        assign mf_antenna = window_index;
+        assign mf_buf     = window_buffer;
+    end else begin : g_staged_feed
+        assign window_step = window_group;
+
+        wire feed_start = stage_write && (window_index == 3'd0);
+        wire feed_take  = feed_active && mf_ready;
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                feed_active <= 1'b0;
+                feed_index  <= 3'd0;
+            end else if (feed_start) begin
+                feed_active <= 1'b1;
+                feed_index  <= 3'd0;
+            end else if (feed_take) begin
+                feed_active <= (feed_index != 3'd7);
+                feed_index  <= feed_index + 3'd1;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (feed_start) begin
+                feed_buffer <= window_buffer;
+            end
+        end
+
+        wire [64:0] feed_entry = stage_q[feed_index];
+
+        assign mf_valid   = feed_active;
+        assign mf_word    = feed_entry[63:0];
+        assign mf_lost    = feed_entry[64];
+        assign mf_antenna = feed_index;
+        assign mf_buf     = feed_buffer;
     end
-end
-
-always @(posedge clk) begin
-    if (feed_start) begin
-        feed_buffer <= window_buffer;
-    end
-end
-
-wire [64:0] feed_entry = stage_q[feed_index];
-
-assign mf_valid   = feed_active;
-assign mf_word    = feed_entry[63:0];
-assign mf_lost    = feed_entry[64];
-assign mf_antenna = feed_index;
-assign mf_buf     = feed_buffer;
+endgenerate
 
 endmodule

@@ -4,7 +4,13 @@
 // ============================================================================
 
 module dmp_part #(
-    parameter MF_LANES = 2
+`ifdef DMP_C60
+    parameter CARRIER_PRB = 162,
+    parameter MF_LANES    = 1
+`else
+    parameter CARRIER_PRB = 273,
+    parameter MF_LANES    = 2
+`endif
 ) (
     input  wire         rx_clk,
     input  wire         rx_rst_n,
@@ -152,7 +158,9 @@ wire [2:0]  mf_in_antenna;
 wire        mf_in_buf;
 wire        mf_in_lost;
 
-dmp_go_seq u_seq (
+dmp_go_seq #(
+    .MF_LANES (MF_LANES)
+) u_seq (
     .clk             (core_clk),
     .rst_n           (core_sync_rst_n),
     .scan_en         (scan_en),
@@ -201,7 +209,9 @@ wire [79:0]  gram_data;
 wire         gram_lost;
 wire         gram_taken;
 
-dmp_dmrs_est u_dmrs (
+dmp_dmrs_est #(
+    .CARRIER_PRB (CARRIER_PRB)
+) u_dmrs (
     .clk           (core_clk),
     .rst_n         (core_sync_rst_n),
     .scan_en       (scan_en),

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module dmp_sched #(
-    parameter MF_LANES = 2
+    parameter CARRIER_PRB = 273,
+    parameter MF_LANES    = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -75,6 +76,11 @@ localparam integer GRAM_DEPTH = 2;
 localparam [5:0] DATA_GAP  = (32 + MF_LANES - 1) / MF_LANES;
 localparam [2:0] DATA_FULL = DATA_DEPTH[2:0];
 localparam [1:0] GRAM_FULL = GRAM_DEPTH[1:0];
+
+// An odd carrier ends on a bundle of one PRB and six groups
+localparam integer HALF_CARRIER = CARRIER_PRB / 2;
+localparam         HAS_SHORT    = (CARRIER_PRB % 2) == 1;
+localparam [7:0]   SHORT_BUNDLE = HALF_CARRIER[7:0];
 
 localparam [1:0] MODE_SKIP   = 2'd0;
 localparam [1:0] MODE_DMRS   = 2'd1;
@@ -305,7 +311,7 @@ reg  [1:0] gram_count;
 wire data_room = egress_open & (egress_used <= 5'd4) & (data_count != DATA_FULL);
 wire gram_room = gram_count != GRAM_FULL;
 
-wire cx_last_group = group_in_bundle == ((cx_bundle == 8'd136) ? 4'd5 : 4'd11);
+wire cx_last_group = group_in_bundle == ((HAS_SHORT && (cx_bundle == SHORT_BUNDLE)) ? 4'd5 : 4'd11);
 wire cx_is_dmrs    = cx_hit & cx_dmrs;
 wire cx_is_data    = cx_hit & ~cx_dmrs;
 
@@ -413,8 +419,8 @@ end
 // ----------------------------------------------------------------------------
 // Symbol map and bundle lookup
 // ----------------------------------------------------------------------------
-// The lookup of bundle b + 1 runs while bundle b is sent. Bundle 137 finds
-// nothing left and ends the symbol.
+// The lookup of bundle b + 1 runs while bundle b is sent. The bundle past
+// the carrier's last finds nothing left and ends the symbol.
 always @(posedge clk) begin
     if (match_pending) begin
         match     <= match_now;

@@ -3,11 +3,18 @@
 // Offshore-DMP top level
 // ============================================================================
 
-// MF_LANES must equal dmp_part's own default, because the hardened partition
-// is instantiated without a parameter override and the scheduler's data
-// command spacing follows from it.
+// CARRIER_PRB and MF_LANES must equal dmp_part's own defaults, because the
+// hardened partition is instantiated without a parameter override and the
+// scheduler's data command spacing follows from the lanes. DMP_C60 sets the
+// defaults of both levels for 60 MHz carriers.
 module dmp_top #(
-    parameter MF_LANES = 2
+`ifdef DMP_C60
+    parameter CARRIER_PRB = 162,
+    parameter MF_LANES    = 1
+`else
+    parameter CARRIER_PRB = 273,
+    parameter MF_LANES    = 2
+`endif
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -542,7 +549,9 @@ wire        cur_valid;
 wire [4:0]  cur_slot;
 wire [3:0]  cur_symbol;
 
-dmp_desc_in u_desc_in (
+dmp_desc_in #(
+    .CARRIER_PRB (CARRIER_PRB)
+) u_desc_in (
     .clk          (core_clk),
     .rst_n        (core_rst_n_sync),
     .scan_en      (scan_en),
@@ -598,7 +607,8 @@ wire [4:0]  entries_in_use;
 wire [3:0]  aligned;
 
 dmp_sched #(
-    .MF_LANES (MF_LANES)
+    .CARRIER_PRB (CARRIER_PRB),
+    .MF_LANES    (MF_LANES)
 ) u_sched (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),

@@ -203,6 +203,33 @@ module latency_top_tb;
   end
 
   // ==========================================================================
+  // Lane count and carrier
+  // ==========================================================================
+  // The top spaces data commands for its own MF_LANES. Partitions built with
+  // another count still give the same sums, so the run would pass and show
+  // the latency of lanes that the partitions do not have.
+  int part_lanes [4];
+  int part_carrier [4];
+
+  initial begin
+    part_lanes[0]   = dut.u_part0.MF_LANES;
+    part_lanes[1]   = dut.u_part1.MF_LANES;
+    part_lanes[2]   = dut.u_part2.MF_LANES;
+    part_lanes[3]   = dut.u_part3.MF_LANES;
+    part_carrier[0] = dut.u_part0.CARRIER_PRB;
+    part_carrier[1] = dut.u_part1.CARRIER_PRB;
+    part_carrier[2] = dut.u_part2.CARRIER_PRB;
+    part_carrier[3] = dut.u_part3.CARRIER_PRB;
+    for (int part = 0; part < 4; part++) begin
+      if (part_lanes[part] != dut.MF_LANES || part_carrier[part] != dut.CARRIER_PRB) begin
+        $display("FAIL latency: partition %0d has MF_LANES %0d and CARRIER_PRB %0d, the top %0d and %0d",
+                 part, part_lanes[part], part_carrier[part], dut.MF_LANES, dut.CARRIER_PRB);
+        $fatal(1);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Run and verdict
   // ==========================================================================
   initial begin
@@ -243,8 +270,8 @@ module latency_top_tb;
                worst, LIMIT_CYCLES, typical, best, measured);
       $fatal(1);
     end
-    $display("PASS latency: worst %0d core cycles (limit %0d), typical %0d, best %0d, over %0d REs",
-             worst, LIMIT_CYCLES, typical, best, measured);
+    $display("PASS latency: worst %0d core cycles (limit %0d), typical %0d, best %0d, over %0d REs, MF_LANES %0d, CARRIER_PRB %0d",
+             worst, LIMIT_CYCLES, typical, best, measured, dut.MF_LANES, dut.CARRIER_PRB);
     $finish;
   end
 

@@ -7,12 +7,19 @@
 
 module tb_dmp_part;
 
-parameter MF_LANES = 2;
+parameter MF_LANES    = 2;
+parameter CARRIER_PRB = 273;
 
 localparam int DATA_GAP   = (32 + MF_LANES - 1) / MF_LANES;
+
+// The carrier's last bundle, of one PRB and six DMRS groups in an odd
+// carrier (bundle 136 of 273 PRBs)
+localparam int LAST_BUNDLE = (CARRIER_PRB - 1) / 2;
+localparam bit LAST_SHORT  = (CARRIER_PRB % 2) == 1;
+localparam int LAST_GROUPS = LAST_SHORT ? 6 : 12;
 localparam int PART_ID    = 2;
 localparam int SYMBOLS    = 15;
-localparam int MAX_GROUPS = 80;
+localparam int MAX_GROUPS = 88;
 localparam int WATCHDOG   = 400000;
 
 localparam logic [1:0] SKIP   = 2'd0;
@@ -92,7 +99,8 @@ wire          ring_out_valid;
 wire  [7:0]   scan_out;
 
 dmp_part #(
-    .MF_LANES (MF_LANES)
+    .CARRIER_PRB (CARRIER_PRB),
+    .MF_LANES    (MF_LANES)
 ) dut (
     .rx_clk         (rx_clk),
     .rx_rst_n       (rx_rst_n),
@@ -360,8 +368,9 @@ endtask
 task automatic model_dmrs(input int bundle, input logic [1:0] pilot, input bit lost);
     longint pilot_i = pilot[0] ? -1 : 1;
     longint pilot_q = pilot[1] ? -1 : 1;
-    int     total   = (bundle == 136) ? 6 : 12;
-    longint ratio   = (bundle == 136) ? 341 : 171;
+    bit     one_prb = LAST_SHORT && (bundle == LAST_BUNDLE);
+    int     total   = one_prb ? 6 : 12;
+    longint ratio   = one_prb ? 341 : 171;
     logic [383:0] estimate;
 
     if (!(run_active && run_bundle == bundle)) begin
@@ -425,7 +434,10 @@ task automatic send(input logic [1:0] mode, input logic [7:0] bundle, input logi
         if (cycle - last_command < 8 + ((extra_gap > 0) ? extra_gap : 0)) begin
             continue;
         end
-        if (mode == DATA && cycle - last_data < DATA_GAP) begin
+        // One lane takes a data group's words from the FIFO head over 30
+        // cycles, so there every command after a data group waits the data
+        // spacing, as the scheduler's commands do.
+        if ((mode == DATA || MF_LANES == 1) && cycle - last_data < DATA_GAP) begin
             continue;
         end
         if (wait_ready && !smp_ready) begin
@@ -513,7 +525,7 @@ task automatic start_symbol(input int symbol);
 endtask
 
 task automatic dmrs_bundle(input int bundle);
-    for (int group = 0; group < ((bundle == 136) ? 6 : 12); group++) begin
+    for (int group = 0; group < ((bundle == LAST_BUNDLE) ? LAST_GROUPS : 12); group++) begin
         dmrs_group(bundle);
     end
 endtask
@@ -703,7 +715,7 @@ end
 
 // The cycle in which antenna 7's word of a data group leaves the FIFO
 always @(posedge core_clk) begin
-    if (core_rst_n && dut.u_seq.stage_write && dut.u_seq.window_index == 3'd7) begin
+    if (core_rst_n && dut.u_seq.window_step && dut.u_seq.window_mode == DATA && dut.u_seq.window_index == 3'd7) begin
         last_word_cycle.push_back(cycle);
     end
 end
@@ -845,9 +857,9 @@ initial begin
 
     // Streams, back to back. Symbol 8 is cut after 5 groups, so the sixth
     // group commanded for it holds the header of symbol 9.
-    make_symbol(0, 40, 1'b0);
+    make_symbol(0, 34 + LAST_GROUPS, 1'b0);
     make_symbol(1, 48, 1'b0);
-    make_symbol(2, 76, 1'b1);
+    make_symbol(2, 64 + 2 * LAST_GROUPS, 1'b1);
     make_symbol(3, 40, 1'b0);
     make_symbol(13, 12, 1'b0);
     make_symbol(14, 20, 1'b0);
@@ -858,14 +870,14 @@ initial begin
     make_symbol(8, 5, 1'b0);
     make_symbol(9, 20, 1'b0);
 
-    // Symbol 0: a DMRS bundle cut after 5 groups, then bundles 0, 1 and 136
+    // Symbol 0: a DMRS bundle cut after 5 groups, then bundles 0, 1 and the last
     start_symbol(0);
     for (int group = 0; group < 5; group++) begin
         dmrs_group(20);
     end
     dmrs_bundle(0);
     dmrs_bundle(1);
-    dmrs_bundle(136);
+    dmrs_bundle(LAST_BUNDLE);
     discard();
 
     // Symbol 1: data with a skipped bundle between
@@ -875,13 +887,13 @@ initial begin
         skip_group(2);
     end
     data_bundle(1, 12);
-    data_bundle(136, 6);
+    data_bundle(LAST_BUNDLE, 6);
     discard();
 
     // Symbol 2: DMRS on extreme samples (every group of the first bundle,
     // half of the others), each bundle followed by a data
     // group at 17 to 20 cycles, where the estimate write meets the read.
-    // Then the short bundle twice, with a data group whose partial sums
+    // Then the last bundle twice, with a data group whose partial sums
     // leave just as the Gram terms are due. Bundle 20 is cut at the end.
     start_symbol(2);
     for (int pair = 0; pair < 4; pair++) begin
@@ -893,7 +905,7 @@ initial begin
         data_group(pair % 2, CLEAN, 1'b1, 9 + pair);
     end
     for (int pair = 0; pair < 2; pair++) begin
-        dmrs_bundle(136);
+        dmrs_bundle(LAST_BUNDLE);
         data_group(0, CLEAN, 1'b1, gram_latency_min - data_latency - 8 - pair);
     end
     for (int group = 0; group < 5; group++) begin
@@ -941,9 +953,12 @@ initial begin
 
     check_count(1, 1, "the overflow");
 
-    // Symbol 6: rx reset alone in mid-symbol
+    // Symbol 6: rx reset alone in mid-symbol. One lane still takes the
+    // fourth group's words from the FIFO when the reset comes, so there
+    // that group is lost as well.
     start_symbol(6);
-    data_bundle(0, 4);
+    data_bundle(0, 3);
+    data_group(0, (MF_LANES == 1) ? MUST_LOST : CLEAN, 1'b1, 0);
     wait_cycles(20);
     rx_rst_n = 1'b0;
     data_group(0, MUST_LOST, 1'b0, 0);
@@ -958,7 +973,7 @@ initial begin
     // Symbol 7: recovery
     start_symbol(7);
     data_bundle(1, 12);
-    data_bundle(136, 6);
+    data_bundle(LAST_BUNDLE, 6);
     discard();
 
     check_count(1, 2, "the rx reset");
@@ -988,7 +1003,7 @@ initial begin
     make_symbol(10, 20, 1'b0);
     make_symbol(11, 20, 1'b0);
     start_symbol(10);
-    data_bundle(136, 3);
+    data_bundle(LAST_BUNDLE, 3);
     wait_cycles(data_latency + 10);
     core_rst_n = 1'b0;
     wait_cycles(24);
@@ -1016,7 +1031,7 @@ initial begin
     lag = 18 + 7 + 2;
     data_bundle(0, 12);
     data_bundle(1, 12);
-    data_bundle(136, 6);
+    data_bundle(LAST_BUNDLE, 6);
     lag = 0;
     discard();
     check_count(0, 0, "8 rx_clk cycles of start skew");
@@ -1030,8 +1045,8 @@ initial begin
                        data_expect.size(), gram_expect.size(), write_expect.size()));
     end
 
-    $display("RESULT MF_LANES=%0d data_results=%0d lost=%0d gram_results=%0d estimate_reads=%0d",
-             MF_LANES, data_results, lost_results, gram_results, read_count);
+    $display("RESULT MF_LANES=%0d CARRIER_PRB=%0d data_results=%0d lost=%0d gram_results=%0d estimate_reads=%0d",
+             MF_LANES, CARRIER_PRB, data_results, lost_results, gram_results, read_count);
     $display("RESULT data_latency=%0d gram_latency=%0d..%0d (sched_go cycle to ps_valid cycle)",
              data_latency, gram_latency_min, gram_latency_max);
     $display("RESULT last antenna word out of the FIFO to the second ps_valid: %0d cycles", word_to_sum);

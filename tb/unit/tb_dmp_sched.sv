@@ -6,9 +6,19 @@
 
 module tb_dmp_sched;
 
-localparam integer MF_LANES     = 2;
+parameter  integer MF_LANES     = 2;
+parameter  integer CARRIER_PRB  = 273;
 localparam integer DATA_GAP     = (32 + MF_LANES - 1) / MF_LANES;
-localparam integer SYMBOL_WORDS = 1 + 1638 * 8;
+localparam integer GROUPS       = 6 * CARRIER_PRB;
+localparam integer SYMBOL_WORDS = 1 + GROUPS * 8;
+
+// The last bundle has one PRB in an odd carrier (bundle 136 of 273). Two
+// descriptors are placed from the carrier's end: one that passes it and one
+// that ends on its last two bundles.
+localparam integer LAST_BUNDLE  = (CARRIER_PRB - 1) / 2;
+localparam bit     LAST_SHORT   = (CARRIER_PRB % 2) == 1;
+localparam integer PAST_FIRST   = 2 * ((CARRIER_PRB - 2) / 2);
+localparam integer END_FIRST    = 2 * (LAST_BUNDLE - 1);
 localparam integer REPORT_DELAY = 3;
 localparam integer RESULT_DELAY = 30;
 localparam integer TIMEOUT      = 400000;
@@ -87,7 +97,9 @@ wire [4:0]  entries_in_use;
 wire [3:0]  aligned;
 wire [8:0]  pkt_prb;
 
-dmp_desc_in u_desc_in (
+dmp_desc_in #(
+    .CARRIER_PRB (CARRIER_PRB)
+) u_desc_in (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
@@ -116,7 +128,8 @@ dmp_desc_in u_desc_in (
 );
 
 dmp_sched #(
-    .MF_LANES (MF_LANES)
+    .CARRIER_PRB (CARRIER_PRB),
+    .MF_LANES    (MF_LANES)
 ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -254,8 +267,8 @@ endfunction
 // The commands of one symbol after its header, ending with discard-to-header
 function automatic void symbol_commands(input int slot, input int symbol, ref command_t list[$]);
     list.delete();
-    for (int k = 0; k < 1638; k++) begin
-        int       bundle = (k >= 1632) ? 136 : k / 12;
+    for (int k = 0; k < GROUPS; k++) begin
+        int       bundle = k / 12;
         int       prb    = k / 6;
         int       owner  = -1;
         bit       left   = 0;
@@ -449,7 +462,7 @@ int  headers_seen  = 0;
 bit  stop_armed    = 0;
 int  stops_seen    = 0;
 bit  symbol_open   = 0;
-int  dmrs_groups [0:136];
+int  dmrs_groups [0:LAST_BUNDLE];
 
 reg        go_q     = 1'b0;
 reg [1:0]  mode_q   = 2'd0;
@@ -474,7 +487,7 @@ always @(posedge clk) begin
 end
 
 function automatic int groups_in_bundle(input int bundle);
-    return (bundle == 136) ? 6 : 12;
+    return (LAST_SHORT && bundle == LAST_BUNDLE) ? 6 : 12;
 endfunction
 
 always @(posedge clk) begin
@@ -515,7 +528,7 @@ always @(posedge clk) begin
             command_count = 0;
             stop_armed    = 0;
             symbol_open   = 1;
-            for (int b = 0; b <= 136; b++) begin
+            for (int b = 0; b <= LAST_BUNDLE; b++) begin
                 dmrs_groups[b] = 0;
             end
             symbol_commands(plan_slot[symbol_index], plan_symbol[symbol_index], expected);
@@ -836,7 +849,7 @@ initial begin
     // Rule breakers
     descriptor(1, 1, 2, 0, 1, 2, 0, 1, 1, 10, 16, REJECT);
     descriptor(2, 0, 3, 0, 1, 2, 0, 1, 1, 10, 16, REJECT);
-    descriptor(3, 270, 4, 0, 1, 2, 0, 1, 1, 10, 16, REJECT);
+    descriptor(3, PAST_FIRST, 4, 0, 1, 2, 0, 1, 1, 10, 16, REJECT);
     descriptor(4, 0, 0, 0, 1, 2, 0, 1, 1, 10, 16, REJECT);
     descriptor(5, 0, 2, 0, 1, 20, 0, 1, 1, 10, 16, REJECT);
     descriptor(6, 0, 2, 0, 1, 2, 0, 0, 1, 10, 16, REJECT);
@@ -845,7 +858,7 @@ initial begin
     // Allocations, slot 2 before slot 1
     descriptor(10, 0, 10, 1, 2, 2, 0, 4, 31'h1234567, 100, 20, ENTER);
     descriptor(11, 10, 10, 0, 1, 2, 2, 4, 31'h7ABCDEF, 200, 16, ENTER);
-    descriptor(12, 270, 3, 3, 2, 2, 0, 2, 31'h0000001, 300, 40, ENTER);
+    descriptor(12, END_FIRST, CARRIER_PRB - END_FIRST, 3, 2, 2, 0, 2, 31'h0000001, 300, 40, ENTER);
     descriptor(13, 4, 4, 2, 1, 1, 0, 3, 31'h5555555, 400, 16, ENTER);
     descriptor(14, 8, 4, 0, 1, 2, 3, 1, 31'h0000002, 500, 16, REJECT);
     descriptor(15, 0, 6, 1, 1, 2, 4, 2, 31'h3030303, 600, 24, ENTER);
