@@ -24,7 +24,26 @@ LIB_DIR   := $(PLATFORM)/lib/NLDM
 # does. With SLVT it closed no better, and its abstract then obstructs the
 # SLVT implant layers too, which the block's does not.
 GRADE ?=
-grade_name = $(1)$(if $(GRADE),_$(GRADE))
+
+# DERIVATIVE=c60 builds the derivative for 60 MHz carriers, levels
+# dmp_part_c60 and dmp_top_c60, in folders of their own: the same modules,
+# synthesized from rtl/ under the design define DMP_C60 (one matched-filter
+# lane, a 162-PRB carrier) at the block's clock, on outlines of their own and
+# with pins placed afresh. Its top has no metal-only change, so its final
+# layout is the routed one.
+DERIVATIVE ?=
+DERIVATIVE_DEFINES := $(if $(filter c60,$(DERIVATIVE)),DMP_C60)
+DERIVATIVE_LANES   := $(if $(filter c60,$(DERIVATIVE)),1)
+ifneq ($(filter-out c60,$(DERIVATIVE)),)
+$(error DERIVATIVE=$(DERIVATIVE) is not a derivative of this design, which has c60 alone)
+endif
+ifneq ($(GRADE),)
+ifneq ($(DERIVATIVE),)
+$(error GRADE and DERIVATIVE name levels of their own, so only one may be set)
+endif
+endif
+
+grade_name = $(1)$(if $(GRADE)$(DERIVATIVE),_$(GRADE)$(DERIVATIVE))
 PART_NAME := $(call grade_name,dmp_part)
 TOP_NAME  := $(call grade_name,dmp_top)
 GRADE_LABEL := $(if $(filter 1250,$(GRADE)),1.25 GHz,$(GRADE))
@@ -86,7 +105,31 @@ LOAD     := flow/load.tcl flow/settings.tcl
 # ----------------------------------------------------------------------------
 # Partition: synthesis
 # ----------------------------------------------------------------------------
-ifndef GRADE
+ifdef DERIVATIVE
+# The derivative's parameters come from its design define alone, as the
+# partition stands in the top with no override.
+$(PART)/synth.stamp: private STAMP_SETTINGS = DEFINES=$(DERIVATIVE_DEFINES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(PART)/synth.stamp: $(RTL) $(PART_FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(PART)/synth.v: SYN_TOP = dmp_part
+$(PART)/synth.v: SYN_OUT = $(PART)
+$(PART)/synth.v: SYN_RTL = $(RTL)
+$(PART)/synth.v: SYN_DEFINES = $(DERIVATIVE_DEFINES)
+$(PART)/synth.v: SYN_SDC = $(PART_FUNC_SDC)
+$(PART)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
+$(PART)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
+$(PART)/synth.v: $(PART)/synth.stamp
+	$(run_synthesis)
+
+# Matched-filter lanes, counted on the lane registers that synthesis kept
+SYN_LANES = awk -F'\t' '$$1 ~ /^u_mf\.g_lane\[[0-9]+\]\./ { split($$1, name, "]"); lanes[name[1]] = 1 } \
+            END { count = 0; for (lane in lanes) count++; print "lanes", count; exit count != $(DERIVATIVE_LANES) }'
+
+part-synth: $(PART)/synth.v
+	@grep -E '^(cells|registers|area|worst)' $(PART)/synth_results.rpt
+	@$(SYN_LANES) $(PART)/synth_registers.txt || { echo "part-synth: $(DERIVATIVE_LANES) lane expected"; exit 1; }
+else ifndef GRADE
 $(BLOCK_PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(BLOCK_PART)/synth.stamp: $(BASE_RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -110,15 +153,25 @@ $(BLOCK_PART)/synth.v: FORCE
 	$(MAKE) --no-print-directory GRADE= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
 endif
 
-# The grade places the block's netlist as synthesized.
-PART_NETLIST := $(BLOCK_PART)/synth.v
+# The grade places the block's netlist as synthesized, the derivative its own.
+PART_NETLIST := $(if $(DERIVATIVE),$(PART),$(BLOCK_PART))/synth.v
 
 # ----------------------------------------------------------------------------
 # Partition: floorplan to placement
 # ----------------------------------------------------------------------------
+ifdef DERIVATIVE
+# Frozen core of the derivative's partition, width and height in um. Its
+# scan netlist at the freeze holds 3,776.7 um2 (3,324.1 of cells and 452.6
+# of scan growth), which at 58% needs 6,511.6 um2 of core. At the core aspect
+# of 0.62 that is 236 rows (63.72 um) by 1,892 sites (102.17 um), 58.01%,
+# and a die of 104.33 x 65.88 um. Each figure sits just below its whole row
+# or site, which the floorplan rounds up.
+PART_CORE ?= 102.16 63.71
+else
 # Frozen partition core, width and height in um (58% of the scan netlist's
 # cell area at the freeze)
 PART_CORE ?= 111.45 69.11
+endif
 
 PART_ENV = $(FLOW_ENV) FLOW_VTS='$(PART_VTS)' FLOW_LEVEL=dmp_part FLOW_CONFIG=$(PART_NAME) FLOW_BUILD=$(PART) FLOW_NETLIST=$(PART_NETLIST) \
            $(if $(PART_CORE),FLOW_CORE_SIZE='$(PART_CORE)')
@@ -239,7 +292,27 @@ part-views: $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib
 # ----------------------------------------------------------------------------
 # Top: synthesis
 # ----------------------------------------------------------------------------
-ifndef GRADE
+ifdef DERIVATIVE
+$(TOP)/synth.stamp: private STAMP_SETTINGS = DEFINES=$(DERIVATIVE_DEFINES) VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(TOP)/synth.stamp: $(RTL) $(TOP_FUNC_SDC) $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(TOP)/synth.v: SYN_TOP = dmp_top
+$(TOP)/synth.v: SYN_OUT = $(TOP)
+$(TOP)/synth.v: SYN_RTL = $(RTL)
+$(TOP)/synth.v: SYN_DEFINES = $(DERIVATIVE_DEFINES)
+$(TOP)/synth.v: SYN_BLACKBOXES = dmp_part
+$(TOP)/synth.v: SYN_SDC = $(TOP_FUNC_SDC)
+$(TOP)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(PART)/dmp_part_SS.lib
+$(TOP)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(run_synthesis)
+
+top-synth: $(TOP)/synth.v
+	@grep -E '^(cells|registers|area|worst)' $(TOP)/synth_results.rpt
+
+TOP_NETLIST := $(TOP)/synth.v
+else ifndef GRADE
 $(TOP)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(TOP)/synth.stamp: $(BASE_RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -281,7 +354,7 @@ TOP_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib
 # layout by make pin-record (flow/dmp_top_pins.tcl).
 TOP_PIN_RECORD := $(if $(GRADE),flow/dmp_top_pins.tcl)
 
-ifndef GRADE
+ifeq ($(GRADE)$(DERIVATIVE),)
 .PHONY: pin-record
 pin-record: $(TOP)/placed.def scripts/pin_record.py
 	python3 scripts/pin_record.py $(TOP)/placed.def --out flow/dmp_top_pins.tcl
@@ -394,7 +467,7 @@ $(TOP_PICTURE): $(TOP)/final.def flow/top_image.tcl
 
 top-image: $(TOP_PICTURE)
 
-ifndef GRADE
+ifeq ($(GRADE)$(DERIVATIVE),)
 # ----------------------------------------------------------------------------
 # Top: functional change of release 1.1
 # ----------------------------------------------------------------------------
@@ -524,7 +597,8 @@ $(CI)/checks_%.txt: $(PART)/scan_stitch.odb flow/ci_checks.tcl constraints/$(PAR
 # the RTL, then the stitched and placed netlist against the synthesized one.
 $(CI)/%.ok: EQ_TOP = dmp_part
 $(CI)/%.ok: EQ_RTL = $(RTL)
-$(CI)/%.ok: EQ_PARAMETERS = MF_LANES=$(MF_LANES)
+$(CI)/%.ok: EQ_PARAMETERS = $(if $(DERIVATIVE),,MF_LANES=$(MF_LANES))
+$(CI)/%.ok: EQ_DEFINES = $(DERIVATIVE_DEFINES)
 $(CI)/%.ok: EQ_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
 $(CI)/%.ok: EQ_CLOCKS = core_clk rx_clk ring_clk
 $(CI)/%.ok: EQ_RESETS = core_rst_n rx_rst_n ring_rst_n
@@ -532,7 +606,7 @@ $(CI)/%.ok: EQ_RESETS = core_rst_n rx_rst_n ring_rst_n
 $(CI)/rtl.ok: $(PART_NETLIST)
 	rm -rf $(CI)/rtl && mkdir -p $(CI)/rtl/in
 	cp $(PART_NETLIST) $(CI)/rtl/in/netlist.v
-	cp -r $(BLOCK_PART)/stages $(CI)/rtl/in/stages
+	cp -r $(dir $(PART_NETLIST))stages $(CI)/rtl/in/stages
 	$(call run_equivalence,$$(realpath $(CI)/rtl),rtl)
 	@$(call equivalence_verdict,$(CI)/rtl) > $@
 
@@ -550,7 +624,7 @@ ci-flow: $(CI)/layout.ok
 # Sign-off, early constraint and tap checks
 # ----------------------------------------------------------------------------
 PART_DESIGN ?= designs/$(PART_NAME).json
-TOP_DESIGN  ?= $(if $(GRADE),designs/$(TOP_NAME).json,design.json)
+TOP_DESIGN  ?= $(if $(GRADE)$(DERIVATIVE),designs/$(TOP_NAME).json,design.json)
 
 early: $(PART)/placed.odb $(TOP)/placed.odb part-views
 	signoff run signoff/$(PART_NAME).toml -D design=$(PART_DESIGN) -j $(THREADS) \
@@ -575,12 +649,28 @@ check-floorplan-demo: $(PART)/placed.odb
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
+ifdef DERIVATIVE
+# The derivative's pictures, placed and routed, are named after its levels.
+PART_PLACED_PICTURE := doc/images/$(PART_NAME)_placed.png
+TOP_PLACED_PICTURE  := doc/images/$(TOP_NAME)_placed.png
+
+$(PART_PLACED_PICTURE): $(PART)/placed.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=dmp_part FLOW_BUILD=$(PART) FLOW_PLATFORM=$(PLATFORM) FLOW_PICTURE=$@ \
+		openroad -exit -no_init flow/image.tcl > $(PART)/image.log 2>&1
+
+$(TOP_PLACED_PICTURE): $(TOP)/placed.odb $(PART)/dmp_part.lef flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=dmp_top FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PICTURE=$@ \
+		FLOW_PARTITION_LEF=$(PART)/dmp_part.lef openroad -exit -no_init flow/image.tcl > $(TOP)/image.log 2>&1
+
+images: $(PART_PLACED_PICTURE) $(TOP_PLACED_PICTURE) $(PART_PICTURE) $(TOP_PICTURE)
+else
 images: $(PART)/placed.odb $(TOP)/placed.odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=dmp_part FLOW_BUILD=$(PART) FLOW_PLATFORM=$(PLATFORM) \
 		openroad -exit -no_init flow/image.tcl > $(PART)/image.log 2>&1
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=dmp_top FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) \
 		FLOW_PARTITION_LEF=$(PART)/dmp_part.lef openroad -exit -no_init flow/image.tcl > $(TOP)/image.log 2>&1
+endif
 
 FORCE:
 
@@ -600,7 +690,7 @@ ci:
         check-flat-timing check-flat-timing-demo signoff signoff-run
 
 CHECKS       := $(BUILD)/$(call grade_name,checks)
-CHECK_STAGES := placed clock_tree global_route final $(if $(GRADE),,eco)
+CHECK_STAGES := placed clock_tree global_route final $(if $(GRADE)$(DERIVATIVE),,eco)
 latest_stage  = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 PART_STAGE   ?= $(or $(call latest_stage,$(PART)),placed)
 TOP_STAGE    ?= $(or $(call latest_stage,$(TOP)),placed)
@@ -675,13 +765,16 @@ check-scan-demo: $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 # Hold-fix area, SLVT share, spare cells and utilization
 # ----------------------------------------------------------------------------
-# Spares are held to the record that the placement wrote, spares.txt.
+# Spares are held to the record that the placement wrote, spares.txt. The
+# derivative's partition is also held to its lane count.
+CELL_LANES = $(if $(DERIVATIVE),CHECK_LANES=$(DERIVATIVE_LANES) )
+
 check-cells: $(PART)/scan_swap.odb
 	@status=0; \
 	CHECK_LEVEL=dmp_part CHECK_STAGE=scan_swap CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
-		$(RUN_CHECK) $(CHECKS)/cells/dmp_part_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
+		$(CELL_LANES)$(RUN_CHECK) $(CHECKS)/cells/dmp_part_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) \
-		$(RUN_CHECK) $(CHECKS)/cells/dmp_part.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
+		$(CELL_LANES)$(RUN_CHECK) $(CHECKS)/cells/dmp_part.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	CHECK_LEVEL=dmp_top CHECK_STAGE=$(TOP_STAGE) CHECK_BUILD=$(TOP) \
 		CHECK_SPARES_USED=$(if $(filter eco,$(TOP_STAGE)),$(TOP)/eco_spares.txt) \
 		$(RUN_CHECK) $(CHECKS)/cells/dmp_top.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
@@ -703,6 +796,12 @@ check-cells-demo:
 	@mkdir -p $(CHECKS)/cells && echo 'u_eq.u_icg_beat.u_icg ICGx2_ASAP7_75t_R c00' > $(CHECKS)/cells/demo_not_spare.txt
 	$(call expect_failure,CHECK_LEVEL=dmp_top CHECK_STAGE=$(TOP_STAGE) CHECK_BUILD=$(TOP) CHECK_SPARES_USED=$(CHECKS)/cells/demo_not_spare.txt \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_used.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo used spares)
+
+# The partition held to the other lane count
+.PHONY: check-cells-lanes-demo
+check-cells-lanes-demo: $(PART)/scan_swap.odb
+	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=scan_swap CHECK_BUILD=$(PART) CHECK_LANES=$(if $(DERIVATIVE),2,1) \
+		$(RUN_CHECK) $(CHECKS)/cells/demo_lanes.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-lanes-demo)
 
 # ----------------------------------------------------------------------------
 # Hold-fix cells by endpoint class
@@ -810,7 +909,7 @@ check-flat-timing-demo: $(PART_EXPORT).v $(TOP_EXPORT).v
 	$(call expect_failure,$(FLAT_ENV) FLAT_PART_SPEF=$(CHECKS)/flat/missing.spef FLAT_MODE=func \
 		$(RUN_CHECK) $(CHECKS)/flat/demo.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl,check-flat-timing-demo)
 
-ifndef GRADE
+ifeq ($(GRADE)$(DERIVATIVE),)
 # ----------------------------------------------------------------------------
 # Nets of the 1.0 top that carry the terms of release 1.1
 # ----------------------------------------------------------------------------
@@ -861,8 +960,8 @@ VIEW_MODES   := func shift
 PART_RUN     ?= unnamed
 TOP_RUN      ?= unnamed
 
-# The top is handed off as changed by the release's metal-only patch.
-TOP_FINAL ?= $(if $(GRADE),final,eco)
+# The block's top is handed off as changed by the release's metal-only patch.
+TOP_FINAL ?= $(if $(GRADE)$(DERIVATIVE),final,eco)
 
 view_mode   = $(basename $(1))
 view_corner = $(patsubst .%,%,$(suffix $(1)))
@@ -1065,7 +1164,7 @@ signoff:
 	rm -rf $(PART) $(TOP) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory signoff-run
 
-ifndef GRADE
+ifeq ($(GRADE)$(DERIVATIVE),)
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gds $(TOP)/eco.spef \
              $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
 	@status=0; \

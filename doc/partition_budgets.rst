@@ -80,3 +80,60 @@ every port (shift)           core_clk    2.0 ns   as at the top, of the 5 ns per
 part_id is tied at the top and registered on entry, so it takes the schedule
 budget like any other input. Every minimum delay is 0, so the partition's hold repair covers its own side alone, and the
 flat hold report of the boundary paths shows the rest.
+
+4 Derivative for 60 MHz carriers
+================================
+
+The derivative (``dmp_part_c60`` in ``dmp_top_c60``) keeps the block's ports,
+clocks and interfaces, so its partition budgets are split as in section 1. Its
+top is smaller, and the budgets are set again from the derivative's top
+floorplan, which is derived from the partition's frozen outline by the block's
+rules: partitions 6 um below the north edge with 10 um channels, 18 um strips
+at the west and east edges, and each partition's three estimate macros 8 um
+below it.
+
+The two floorplans are compared in the following table.
+
+==============================================  ===================  ===================
+Quantity                                        Block                Derivative
+==============================================  ===================  ===================
+Partition die                                   113.62 x 71.28 um    104.33 x 65.88 um
+Top die                                         520.45 x 259.74 um   483.30 x 241.38 um
+Middle of the die to an outer partition's       185.4 um             171.5 um
+centre
+Estimate macro row under a partition            70.16 um             70.16 um
+est_* pin stretch, macro gap                    86 um, 8 um          86 um, 8 um
+North strip, channels                           6 um, 10 um          6 um, 10 um
+==============================================  ===================  ===================
+
+The partitions' core_clk interfaces run to ``dmp_sched`` and ``dmp_psum``,
+which are placed near the middle of the die, so their longest wires reach the
+outer partitions, 13.9 um closer in the derivative. Buffered boundary wires
+at SS cost about 1.5 ps/um on the placed top of run RL5 (65 to 70 um between
+repeaters), so those paths are about 20 ps shorter. Their budgets drop by
+that much, and the top keeps the margin that it had in the block. The
+estimate macros, their gap and the est_* pin stretch are unchanged, and so are
+the est_* and est_rdata budgets. The ingress pins still face the north edge
+across a 6 um strip, and the ring still crosses a 10 um channel, so those
+budgets stay as in section 3.
+
+The derivative's budgets are given in the following table, with the figures
+measured as in section 2 on its first placed top (run DT1) and placed
+partition (run DP1). Times are in ps. Outputs are counted without the setup
+uncertainty, and every figure is an estimate, because the macros have typical
+views only and the clocks are still ideal.
+
+=============================  =====  ======  ==========  ============  ============  ===========
+Ports                          Dir    Block   Derivative  Top, placed   Part, placed  Part keeps
+=============================  =====  ======  ==========  ============  ============  ===========
+sched_*, part_id               in     600     580         487           91            282
+est_rdata                      in     700     700         578           52            162
+smp_*                          out    450     430         332           207           432
+ps_*                           out    350     330         266           214           532
+est_addr, est_ce, est_we,      out    350     350         310           229           512
+est_wdata
+=============================  =====  ======  ==========  ============  ============  ===========
+
+Every figure lies within its share. The top of run DT1 met setup at SS by
+34.2 ps at placement, with the partition's routed views of run DP1, so no
+boundary path needs more than the split gives it.

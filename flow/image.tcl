@@ -31,4 +31,5 @@ gui::set_display_controls "Misc/Instances/*" visible true
 # About 1200 pixels across, whatever the level's size
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[$die dx] / 1000.0 / 1200.0}]
-save_image -resolution $resolution doc/images/${level}_placed.png
+set picture [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) : "doc/images/${level}_placed.png"}]
+save_image -resolution $resolution $picture

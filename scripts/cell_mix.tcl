@@ -177,6 +177,22 @@ verdict [expr {$slvt_share <= $slvt_limit}] [format "slvt_share %s: %d of %d cel
     $label $slvt_cells $cells $slvt_share $slvt_limit]
 
 # ----------------------------------------------------------------------------
+# Matched-filter lanes
+# ----------------------------------------------------------------------------
+# Counted on the cells of the lane instances, which keep their generate names
+if {[info exists ::env(CHECK_LANES)]} {
+    set lanes [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_mf\.g_lane\[([0-9]+)\]\.} [string map {\\ {}} [$inst getName]] -> lane]} {
+            dict incr lanes $lane
+        }
+    }
+    set found [lsort -integer [dict keys $lanes]]
+    verdict [expr {[llength $found] == $::env(CHECK_LANES)}] [format "lanes %s: %d matched-filter lanes (u_mf.g_lane %s), %d expected" \
+        $label [llength $found] [join $found ,] $::env(CHECK_LANES)]
+}
+
+# ----------------------------------------------------------------------------
 # Spares against the placement's record
 # ----------------------------------------------------------------------------
 # The placement ties spare inputs to the cluster's own nets (spare_c<n>_one
