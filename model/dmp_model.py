@@ -11,15 +11,11 @@ import numpy as np
 # ----------------------------------------------------------------------------
 # Carrier and format constants
 # ----------------------------------------------------------------------------
-PRBS             = 273
-GROUPS           = 1638
-BUNDLES          = 137
 PARTITIONS       = 4
 PART_ANTENNAS    = 8
 ANTENNAS         = 32
 SYMBOLS_PER_SLOT = 14
 SLOTS            = 20
-SYMBOL_WORDS     = 1 + GROUPS * PART_ANTENNAS
 TABLE_ENTRIES    = 16
 HEADER_TAG       = 0xA5
 
@@ -35,6 +31,29 @@ LLR_K            = (256, 572, 1173, 2360)
 LLR_A1           = (0, 8192, 16384, 32768)
 ESTIMATE_R       = {6: 171, 3: 341}
 GOLD_NC          = 1600
+
+
+# ----------------------------------------------------------------------------
+# Carrier width
+# ----------------------------------------------------------------------------
+class Carrier(namedtuple("Carrier", "prbs")):
+    __slots__ = ()
+
+    @property
+    def groups(self):
+        return 6 * self.prbs
+
+    @property
+    def bundles(self):
+        return (self.prbs + 1) // 2
+
+    @property
+    def symbol_words(self):
+        return 1 + self.groups * PART_ANTENNAS
+
+
+BLOCK            = Carrier(273)
+DERIVATIVE       = Carrier(162)
 
 
 def bitlen(value):
@@ -350,15 +369,17 @@ def parse_descriptors(beats):
     return descriptors
 
 
-def descriptor_fault(desc):
+def descriptor_fault(desc, carrier=BLOCK):
+    # An odd count is allowed only up to the end of a carrier with an odd
+    # PRB count, so a 162-PRB carrier rejects every odd count.
     end = desc.first_prb + desc.num_prb
     if desc.first_prb % 2:
         return "odd first PRB"
     if desc.num_prb == 0:
         return "no PRB"
-    if end > PRBS:
-        return "past PRB 272"
-    if desc.num_prb % 2 and end != PRBS:
+    if end > carrier.prbs:
+        return "past PRB %d" % (carrier.prbs - 1)
+    if desc.num_prb % 2 and end != carrier.prbs:
         return "odd PRB count"
     if desc.slot >= SLOTS:
         return "slot out of range"
@@ -388,7 +409,8 @@ class Entry:
 
 
 class AllocationTable:
-    def __init__(self):
+    def __init__(self, carrier=BLOCK):
+        self.carrier = carrier
         self.entries = []
         self.current = None
         self.reject_count = 0
@@ -397,7 +419,7 @@ class AllocationTable:
     def offer(self, desc):
         if len(self.entries) >= TABLE_ENTRIES:
             return "full"
-        if descriptor_fault(desc) or any(overlaps(desc, entry.desc) for entry in self.entries):
+        if descriptor_fault(desc, self.carrier) or any(overlaps(desc, entry.desc) for entry in self.entries):
             self.reject_count += 1
             return "rejected"
         if (self.current is not None and desc.slot == self.current[0]
@@ -561,15 +583,16 @@ def word_fields(data):
     return fields
 
 
-def split_streams(streams):
+def split_streams(streams, carrier=BLOCK):
     # Each stream is a (first, data) pair of arrays, and samples are
     # [group, re, antenna]
+    size = carrier.symbol_words
     starts = []
     for first, data in streams:
         heads = np.flatnonzero(np.asarray(first))
-        expected = np.arange(len(heads)) * SYMBOL_WORDS
-        if len(heads) * SYMBOL_WORDS != len(data) or np.any(heads != expected):
-            raise ValueError("stream is not whole symbols of 13,105 words")
+        expected = np.arange(len(heads)) * size
+        if len(heads) * size != len(data) or np.any(heads != expected):
+            raise ValueError("stream is not whole symbols of %d words" % size)
         starts.append(heads)
     if len({len(heads) for heads in starts}) != 1:
         raise ValueError("streams hold different symbol counts")
@@ -578,10 +601,10 @@ def split_streams(streams):
         labels = set()
         words = []
         for first, data in streams:
-            header = int(data[index * SYMBOL_WORDS])
+            header = int(data[index * size])
             labels.add((header & 0x1F, header >> 8 & 0xF))
-            body = data[index * SYMBOL_WORDS + 1:(index + 1) * SYMBOL_WORDS]
-            words.append(np.asarray(body).reshape(GROUPS, PART_ANTENNAS))
+            body = data[index * size + 1:(index + 1) * size]
+            words.append(np.asarray(body).reshape(carrier.groups, PART_ANTENNAS))
         if len(labels) != 1:
             raise ValueError("streams disagree on symbol %d" % index)
         slot, symbol = labels.pop()
@@ -592,10 +615,10 @@ def split_streams(streams):
 # ----------------------------------------------------------------------------
 # Datapath per allocation
 # ----------------------------------------------------------------------------
-def estimate_allocation(desc, y_i, y_q, estimates, weights):
+def estimate_allocation(desc, y_i, y_q, estimates, weights, carrier=BLOCK):
     c0, c1 = pilot_bits(desc.c_init, desc.group_count)
     for bundle in desc.bundles():
-        groups = np.arange(12 * bundle, min(12 * bundle + 12, GROUPS))
+        groups = np.arange(12 * bundle, min(12 * bundle + 12, carrier.groups))
         index = groups - desc.first_group
         h_i = np.zeros((ANTENNAS, 2), dtype=np.int64)
         h_q = np.zeros((ANTENNAS, 2), dtype=np.int64)
@@ -673,8 +696,8 @@ class Egress:
         self.late_count = 0
 
 
-def run(streams, descriptor_beats, pkt_prb=64):
-    table = AllocationTable()
+def run(streams, descriptor_beats, pkt_prb=64, carrier=BLOCK):
+    table = AllocationTable(carrier)
     waiting = deque(parse_descriptors(descriptor_beats))
     estimates = {}
     weights = {}
@@ -685,14 +708,14 @@ def run(streams, descriptor_beats, pkt_prb=64):
             waiting.popleft()
 
     offer_waiting()
-    for slot, symbol, y_i, y_q in split_streams(streams):
+    for slot, symbol, y_i, y_q in split_streams(streams, carrier):
         table.start_symbol(slot, symbol)
         offer_waiting()
         before = len(egress.beats)
         for entry in table.live(slot, symbol):
             desc = entry.desc
             if symbol == desc.dmrs_symbol:
-                estimate_allocation(desc, y_i, y_q, estimates, weights)
+                estimate_allocation(desc, y_i, y_q, estimates, weights, carrier)
                 continue
             u_r, u_i, cm, ce = allocation_equalized(desc, y_i, y_q, estimates, weights)
             llrs = re_llrs(u_r, u_i, desc.modulation, cm, ce)

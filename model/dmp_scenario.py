@@ -74,7 +74,7 @@ def qam_map(bits, modulation):
 # ----------------------------------------------------------------------------
 # Channel
 # ----------------------------------------------------------------------------
-def make_channel(rng, layers, varying, level=1.0):
+def make_channel(rng, layers, varying, level=1.0, carrier=model.BLOCK):
     # Held constant within a bundle, so the bundle average is unbiased
     taps = len(TAP_POWERS) if varying else 1
     powers = np.array(TAP_POWERS[:taps]) / sum(TAP_POWERS[:taps])
@@ -82,23 +82,24 @@ def make_channel(rng, layers, varying, level=1.0):
     gains = (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / np.sqrt(2)
     gains *= np.sqrt(powers)[:, None, None]
     delays = np.array(TAP_DELAYS_NS[:taps]) * 1e-9
-    phase = np.exp(-2j * np.pi * BUNDLE_HZ * np.outer(np.arange(model.BUNDLES), delays))
+    phase = np.exp(-2j * np.pi * BUNDLE_HZ * np.outer(np.arange(carrier.bundles), delays))
     return level * CHANNEL_RMS * np.einsum("bt,tal->bal", phase, gains)
 
 
 # ----------------------------------------------------------------------------
 # Resource grid
 # ----------------------------------------------------------------------------
-def build_scenario(rng, symbols, users, descriptors, header_filler=False, noiseless=False):
-    grid = np.zeros((len(symbols), model.GROUPS, 2, model.ANTENNAS), dtype=complex)
+def build_scenario(rng, symbols, users, descriptors, header_filler=False, noiseless=False,
+                   carrier=model.BLOCK):
+    grid = np.zeros((len(symbols), carrier.groups, 2, model.ANTENNAS), dtype=complex)
     floor = noise_power(FLOOR_SNR_DB)
-    power = np.full((len(symbols), model.GROUPS), 0.0 if noiseless else floor)
+    power = np.full((len(symbols), carrier.groups), 0.0 if noiseless else floor)
     transmitted = {}
 
     for user in users:
         desc = user.desc
         layers = desc.layers
-        channel = make_channel(rng, layers, user.varying, user.level)
+        channel = make_channel(rng, layers, user.varying, user.level, carrier)
         groups = np.arange(desc.first_group, desc.first_group + desc.group_count)
         gains = channel[groups // 12]
         c0, c1 = model.pilot_bits(desc.c_init, desc.group_count)
@@ -133,7 +134,7 @@ def build_scenario(rng, symbols, users, descriptors, header_filler=False, noisel
     samples_i = np.clip(samples_i, -32768, 32767).astype(np.int64)
     samples_q = np.clip(samples_q, -32768, 32767).astype(np.int64)
 
-    streams = encode_streams(rng, symbols, samples_i, samples_q, header_filler)
+    streams = encode_streams(rng, symbols, samples_i, samples_q, header_filler, carrier)
     beats = [beat for desc in descriptors for beat in model.encode_descriptor(desc)]
     return Scenario(symbols, descriptors, beats, streams, transmitted, clipped)
 
@@ -141,7 +142,7 @@ def build_scenario(rng, symbols, users, descriptors, header_filler=False, noisel
 # ----------------------------------------------------------------------------
 # Ingress words
 # ----------------------------------------------------------------------------
-def encode_streams(rng, symbols, samples_i, samples_q, header_filler):
+def encode_streams(rng, symbols, samples_i, samples_q, header_filler, carrier=model.BLOCK):
     # Filler in the ignored header bits checks that they are ignored
     ignored = 0xFFFFFFFFFFFFF0E0
     streams = []
@@ -159,10 +160,10 @@ def encode_streams(rng, symbols, samples_i, samples_q, header_filler):
                 samples_i[index, :, 1, antennas],
                 samples_q[index, :, 1, antennas],
             ]
-            words = np.zeros((model.GROUPS, model.PART_ANTENNAS), dtype=np.uint64)
+            words = np.zeros((carrier.groups, model.PART_ANTENNAS), dtype=np.uint64)
             for position, field in enumerate(fields):
                 words |= (field & 0xFFFF).astype(np.uint64) << np.uint64(16 * position)
-            first = np.zeros(model.SYMBOL_WORDS, dtype=np.uint8)
+            first = np.zeros(carrier.symbol_words, dtype=np.uint8)
             first[0] = 1
             firsts.append(first)
             datas.append(np.concatenate([np.array([header], dtype=np.uint64), words.reshape(-1)]))

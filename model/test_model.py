@@ -68,6 +68,18 @@ def test_descriptors():
     assert model.descriptor_fault(descriptor(dmrs_symbol=3, num_symbols=12))
     assert model.descriptor_fault(descriptor(dmrs_symbol=2, num_symbols=12)) is None
 
+    # 162-PRB carrier: bound at PRB 161, and no odd count at all
+    narrow = model.DERIVATIVE
+    assert model.descriptor_fault(descriptor(first_prb=0, num_prb=162), narrow) is None
+    assert model.descriptor_fault(descriptor(first_prb=140, num_prb=22), narrow) is None
+    assert model.descriptor_fault(descriptor(first_prb=156, num_prb=8), narrow) == "past PRB 161"
+    assert model.descriptor_fault(descriptor(first_prb=156, num_prb=8)) is None
+    assert model.descriptor_fault(descriptor(first_prb=162, num_prb=2), narrow) == "past PRB 161"
+    assert model.descriptor_fault(descriptor(first_prb=130, num_prb=7), narrow) == "odd PRB count"
+    assert model.descriptor_fault(descriptor(first_prb=160, num_prb=1), narrow) == "odd PRB count"
+    assert model.descriptor_fault(descriptor(first_prb=272, num_prb=1), narrow) == "past PRB 161"
+    assert model.descriptor_fault(descriptor(first_prb=161, num_prb=1), narrow) == "odd first PRB"
+
 
 def test_table():
     table = model.AllocationTable()
@@ -94,6 +106,12 @@ def test_table():
         table.offer(descriptor(slot=9, first_prb=prb, num_prb=2))
     assert len(table.entries) == model.TABLE_ENTRIES
     assert table.offer(descriptor(slot=9, first_prb=100, num_prb=2)) == "full"
+
+    narrow = model.AllocationTable(model.DERIVATIVE)
+    assert narrow.offer(descriptor(slot=5, first_prb=156, num_prb=8)) == "rejected"
+    assert narrow.offer(descriptor(slot=5, first_prb=130, num_prb=7)) == "rejected"
+    assert narrow.offer(descriptor(slot=5, first_prb=152, num_prb=10)) == "accepted"
+    assert (narrow.reject_count, len(narrow.entries)) == (2, 1)
 
 
 def test_commands():
@@ -275,14 +293,14 @@ def test_noiseless():
 # ----------------------------------------------------------------------------
 # Vector path against a scalar one
 # ----------------------------------------------------------------------------
-def scalar_llrs(desc, pilot_grid, data_grid):
+def scalar_llrs(desc, pilot_grid, data_grid, carrier):
     # Sample grids are [group, re, antenna] of (I, Q) integer pairs
     c0, c1 = model.pilot_bits(desc.c_init, desc.group_count)
     nv = desc.noise_var or 1
     estimates = {}
     weights = {}
     for bundle in desc.bundles():
-        groups = range(12 * bundle, min(12 * bundle + 12, model.GROUPS))
+        groups = range(12 * bundle, min(12 * bundle + 12, carrier.groups))
         pairs = len(groups) // 2
         h = {}
         gram = [0, 0, 0, 0]
@@ -364,14 +382,8 @@ def scalar_llrs(desc, pilot_grid, data_grid):
     return equalized, llrs
 
 
-def test_scalar_path():
-    rng = np.random.default_rng(23)
-    # ue id, first PRB, PRBs, modulation, two layers, N_ID, SNR dB
-    table = [
-        (1,  20,  4, 2, 1, 41, 10.0),
-        (2, 266,  7, 3, 0, 42, 16.0),
-        (3,  60,  2, 0, 1, 43, -9.0),
-    ]
+def check_scalar_path(carrier, seed, table):
+    rng = np.random.default_rng(seed)
     users = []
     for ue_id, first_prb, num_prb, modulation, two_layers, n_id, snr_db in table:
         desc = descriptor(
@@ -382,18 +394,49 @@ def test_scalar_path():
             has_gain=1, llr_gain=int(rng.integers(1, 256)))
         users.append(scenario.User(desc, snr_db))
     descriptors = [item.desc for item in users]
-    built = scenario.build_scenario(rng, [(2, 0), (2, 1)], users, descriptors)
-    egress = model.run(built.streams, built.descriptor_beats)
+    built = scenario.build_scenario(rng, [(2, 0), (2, 1)], users, descriptors, carrier=carrier)
+    egress = model.run(built.streams, built.descriptor_beats, carrier=carrier)
+    assert len(built.streams[0][1]) == 2 * carrier.symbol_words
+    assert egress.reject_count == 0
 
     grids = []
-    for _, _, y_i, y_q in model.split_streams(built.streams):
+    for _, _, y_i, y_q in model.split_streams(built.streams, carrier):
         grids.append([[list(zip(y_i[group, re].tolist(), y_q[group, re].tolist()))
-                       for re in range(2)] for group in range(model.GROUPS)])
+                       for re in range(2)] for group in range(carrier.groups)])
     for desc in descriptors:
-        equalized, llrs = scalar_llrs(desc, grids[0], grids[1])
+        equalized, llrs = scalar_llrs(desc, grids[0], grids[1], carrier)
         u_r, u_i = egress.equalized[(2, 1, desc.first_prb)]
         assert equalized == np.stack([u_r, u_i], axis=-1).reshape(-1, 2).tolist(), desc.ue_id
         assert llrs == egress.llrs[(2, 1, desc.first_prb)].reshape(-1).tolist(), desc.ue_id
+
+
+def test_scalar_path():
+    # ue id, first PRB, PRBs, modulation, two layers, N_ID, SNR dB
+    check_scalar_path(model.BLOCK, 23, [
+        (1,  20,  4, 2, 1, 41, 10.0),
+        (2, 266,  7, 3, 0, 42, 16.0),
+        (3,  60,  2, 0, 1, 43, -9.0),
+    ])
+
+
+def test_derivative_path():
+    # The last bundle of a 162-PRB carrier is a whole one, 160 and 161
+    check_scalar_path(model.DERIVATIVE, 29, [
+        (1,  20,  4, 2, 1, 51, 10.0),
+        (2, 154,  8, 3, 0, 52, 16.0),
+        (3,  60,  2, 0, 1, 53, -9.0),
+    ])
+
+    # A stream of the other carrier's symbol length is refused
+    rng = np.random.default_rng(31)
+    desc = descriptor(first_prb=0, num_prb=2)
+    built = scenario.build_scenario(rng, [(0, 0), (0, 1)], [scenario.User(desc, 10.0)], [desc])
+    try:
+        model.run(built.streams, built.descriptor_beats, carrier=model.DERIVATIVE)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a 273-PRB stream was taken as a 162-PRB one")
 
 
 # ----------------------------------------------------------------------------
@@ -411,6 +454,7 @@ TESTS = [
     test_header_flag,
     test_noiseless,
     test_scalar_path,
+    test_derivative_path,
 ]
 
 

@@ -11,9 +11,28 @@ module dmp_top_tb;
   // Constants
   // ==========================================================================
 
-  localparam int WORDS_PER_SYMBOL = 13105;
+  // carrier, pacing and cases of the level
+`ifdef DMP_C60
+  localparam int    CARRIER_PRB      = 162;
+  localparam int    RX_PACE          = 2;
+  localparam string CASES_FOLDER     = "tests/cases_c60/";
+  localparam real   THROUGHPUT_FLOOR = 54.5;
+  localparam int    OVERFLOW_SKEW    = 48;
+  localparam int    SHORT_RESET_WORD = 6800;
+  localparam int    OVERLAP_PRB      = 110;
+`else
+  localparam int    CARRIER_PRB      = 273;
+  localparam int    RX_PACE          = 1;
+  localparam string CASES_FOLDER     = "tests/cases/";
+  localparam real   THROUGHPUT_FLOOR = 92.0;
+  localparam int    OVERFLOW_SKEW    = 16;
+  localparam int    SHORT_RESET_WORD = 8000;
+  localparam int    OVERLAP_PRB      = 180;
+`endif
+
   localparam int WORDS_PER_GROUP  = 8;
-  localparam int GROUPS           = 1638;
+  localparam int GROUPS           = 6 * CARRIER_PRB;
+  localparam int WORDS_PER_SYMBOL = 1 + WORDS_PER_GROUP * GROUPS;
   localparam int MAX_SYMBOLS      = 16;
   localparam int MAX_WORDS        = MAX_SYMBOLS * WORDS_PER_SYMBOL;
   localparam int MAX_BEATS        = 65536;
@@ -27,7 +46,6 @@ module dmp_top_tb;
   localparam real FH_PERIOD_NS     = 2.56;
   localparam real RING_PERIOD_NS   = 10.0;
   localparam real RESET_MIN_NS     = 20.0;
-  localparam real THROUGHPUT_FLOOR = 92.0;
 
   localparam int RING_TIMEOUT_CYCLES  = 400;
   localparam int DESC_TIMEOUT_CYCLES  = 4000;
@@ -384,7 +402,7 @@ module dmp_top_tb;
   task automatic load_case(string name, bit single_prb);
     string folder;
     string expect_file;
-    folder = {"tests/cases/", name, "/"};
+    folder = {CASES_FOLDER, name, "/"};
     expect_file = single_prb ? "expect_pkt1.hex" : "expect.hex";
     case_name = name;
     require_file({folder, "counts.hex"});
@@ -514,8 +532,8 @@ module dmp_top_tb;
     dmrs_symbol = int'(beat0[37:34]);
     num_symbols = int'(beat0[41:38]);
     if (first_prb % 2 == 1) return 1'b1;
-    if (num_prb % 2 == 1 && first_prb + num_prb != 273) return 1'b1;
-    if (first_prb + num_prb > 273 || num_prb == 0) return 1'b1;
+    if (num_prb % 2 == 1 && first_prb + num_prb != CARRIER_PRB) return 1'b1;
+    if (first_prb + num_prb > CARRIER_PRB || num_prb == 0) return 1'b1;
     if (slot > 19 || num_symbols == 0 || dmrs_symbol + num_symbols > 14) return 1'b1;
     for (int entry = 0; entry < table_slot.size(); entry++) begin
       if (table_slot[entry] == slot &&
@@ -647,9 +665,12 @@ module dmp_top_tb;
     return 1 + int'(hash[41:40]);
   endfunction
 
+  // At an RX_PACE of 2 every word, header included, is followed by at least
+  // one idle cycle, as a 60 MHz carrier's FFT cluster sends them.
   for (genvar g = 0; g < 4; g++) begin : sample_stream
     bit running    = 1'b0;
     int cycle      = 0;
+    int next_cycle = 0;
     int symbol     = 0;
     int word       = 0;
     int base       = 0;
@@ -668,6 +689,7 @@ module dmp_top_tb;
         running    = 1'b1;
         stream_start_time[g] = $realtime;
         cycle      = 0;
+        next_cycle = 0;
         symbol     = 0;
         word       = 0;
         base       = 0;
@@ -680,7 +702,7 @@ module dmp_top_tb;
           stream_done[g] = stream_request;
         end else if (word == 0) begin
           send = (cycle >= base + gap_before[symbol] + skew[g][symbol]);
-        end else begin
+        end else if (cycle >= next_cycle) begin
           if (pause_left < 0) pause_left = pause_before(stream_pass, symbol, word);
           if (pause_left > 0) pause_left--;
           else send = 1'b1;
@@ -697,10 +719,11 @@ module dmp_top_tb;
             value[4:0] = shifted_slot(value[4:0], stream_offset + 1);
           end
           pause_left = -1;
+          next_cycle = cycle + RX_PACE;
           word++;
           stream_position[g]++;
           if (word == WORDS_PER_SYMBOL || symbol >= stream_symbols) begin
-            base   = cycle - skew[g][symbol] + 1 + max_skew[symbol];
+            base   = cycle - skew[g][symbol] + RX_PACE + max_skew[symbol];
             word   = 0;
             symbol++;
           end
@@ -1594,7 +1617,7 @@ module dmp_top_tb;
     $display("workload: %0d REs with LLRs in %0.3f us", exact_elements, span_us);
     $display("FIGURE mre_per_s %0.2f", figure);
     if (figure < THROUGHPUT_FLOOR)
-      fail($sformatf("throughput %0.2f M RE/s is below the floor of %0.0f", figure, THROUGHPUT_FLOOR));
+      fail($sformatf("throughput %0.2f M RE/s is below the floor of %0.1f", figure, THROUGHPUT_FLOOR));
     expect_clean_counters();
   endtask
 
@@ -1604,7 +1627,7 @@ module dmp_top_tb;
     logic [63:0] beat0;
     beat0 = '0;
     beat0[7:0]   = 8'hE0 + 8'(slot);
-    beat0[25:17] = 9'd273;
+    beat0[25:17] = 9'(CARRIER_PRB);
     beat0[33:29] = 5'(slot);
     beat0[41:38] = 4'd14;
     if (descriptor_rejected(beat0)) fail($sformatf("filler descriptor for slot %0d would be rejected", slot));
@@ -1647,7 +1670,7 @@ module dmp_top_tb;
     end_desc_burst();
     expected_late++;
 
-    beat0 = refused_beat(8'h9A, 180, 4, 9, 2);
+    beat0 = refused_beat(8'h9A, OVERLAP_PRB, 4, 9, 2);
     if (!descriptor_rejected(beat0)) fail("descriptor 9A does not overlap in the bench's table");
     send_desc_beat(beat0);
     send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h7654321});
@@ -1744,16 +1767,16 @@ module dmp_top_tb;
     expect_clean_counters();
   endtask
 
-  task automatic test_skew16();
+  task automatic test_overflow_skew();
     int early;
     int target;
     load_case("short", 1'b0);
     watchdog_us = 250.0;
     early  = random_range(0, 3);
     target = 1;
-    for (int n = 0; n < 4; n++) set_skew(n, target, n == early ? 0 : 16);
+    for (int n = 0; n < 4; n++) set_skew(n, target, n == early ? 0 : OVERFLOW_SKEW);
     mark(0, target, LOSSY, 1'b1);
-    $display("skew: partition %0d starts symbol %0d 16 rx_clk cycles early", early, target);
+    $display("skew: partition %0d starts symbol %0d %0d rx_clk cycles early", early, target, OVERFLOW_SKEW);
     power_up(1'b0);
     ring_smoke(1'b0);
     send_pass_descriptors(0);
@@ -1815,10 +1838,12 @@ module dmp_top_tb;
   // last DMRS command at the ingress rate, 18 or 19 cycles later, just as the
   // estimate before them is written. The first group of the last data bundle
   // comes one rx_clk cycle late, so that its command meets the write itself.
+  // At the derivative's pacing a group ends 16 rx_clk cycles after the one
+  // before it, so no read there can meet a write, and no group is delayed.
   task automatic test_corners();
     load_case("corners", 1'b0);
     watchdog_us = 200.0;
-    group_pause[1][12 * 15] = 1'b1;
+    if (RX_PACE == 1) group_pause[1][12 * 15] = 1'b1;
     power_up(1'b0);
     ring_smoke(1'b0);
     send_pass_descriptors(0);
@@ -2031,9 +2056,9 @@ module dmp_top_tb;
     wait_word(0, 2, 6000);
     ring_read(0, REG_STATUS, status);
     if (status[4:1] != 4'hF) fail($sformatf("STATUS aligned bits %b in symbol 2, expected 1111", status[4:1]));
-    wait_word(0, 2, 8000);
+    wait_word(0, 2, SHORT_RESET_WORD);
     mark(0, 2, LOSSY, 1'b1);
-    mark_loss(0, 2, 7999 / WORDS_PER_GROUP - RESET_LOSS_GROUPS, 1'b0);
+    mark_loss(0, 2, (SHORT_RESET_WORD - 1) / WORDS_PER_GROUP - RESET_LOSS_GROUPS, 1'b0);
     #(random_fraction() * RX_PERIOD_NS);
     pulse_reset(RESET_RX0 << 1, RESET_MIN_NS);
     finish_pass();
@@ -2304,8 +2329,9 @@ module dmp_top_tb;
 
   // Each test runs in its own process, which keeps the code that the
   // simulator generates for any one process small.
-  bit test_started  = 1'b0;
-  bit test_finished = 1'b0;
+  bit    test_started  = 1'b0;
+  bit    test_finished = 1'b0;
+  string overflow_test = $sformatf("skew%0d", OVERFLOW_SKEW);
 
   initial begin : run_workload
     wait (test_started);
@@ -2331,10 +2357,10 @@ module dmp_top_tb;
     end
   end
 
-  initial begin : run_skew16
+  initial begin : run_overflow_skew
     wait (test_started);
-    if (test_name == "skew16") begin
-      test_skew16();
+    if (test_name == overflow_test) begin
+      test_overflow_skew();
       test_finished = 1'b1;
     end
   end
@@ -2408,7 +2434,7 @@ module dmp_top_tb;
     clear_stream_plan();
     clear_scoreboard();
     $display("test %s, seed %0d, core_clk %0.4f ns, release %s", test_name, seed, core_period_ns, release_name);
-    if (!(test_name inside {"workload", "mixed", "skew8", "skew16", "stall", "pkt1", "corners", "drop",
+    if (!(test_name inside {"workload", "mixed", "skew8", overflow_test, "stall", "pkt1", "corners", "drop",
                             "reset_core", "reset_rx", "reset_fh_ring", "reset_sweep"})) begin
       $display("ERROR: unknown test %s", test_name);
       $display("BENCH FAIL");

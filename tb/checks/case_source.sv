@@ -21,6 +21,12 @@ module case_source #(
     output logic         done
 );
 
+`ifdef DMP_C60
+  localparam int RX_PACE = 2;
+`else
+  localparam int RX_PACE = 1;
+`endif
+
   logic [31:0] counts      [0:5];
   logic [63:0] desc_memory [0:MAX_DESC_BEATS-1];
   logic [64:0] rx_memory   [4][0:MAX_WORDS-1];
@@ -80,6 +86,7 @@ module case_source #(
   // ==========================================================================
   // Sample streams at the peak rate
   // ==========================================================================
+  // A 60 MHz carrier's FFT cluster leaves an idle cycle after every word.
   for (genvar stream = 0; stream < 4; stream++) begin : g_stream
     initial begin
       rx_data[64*stream +: 64] = '0;
@@ -92,6 +99,10 @@ module case_source #(
         rx_data[64*stream +: 64] = rx_memory[stream][word][63:0];
         rx_first[stream]         = rx_memory[stream][word][64];
         rx_valid[stream]         = 1'b1;
+        for (int idle = 1; idle < RX_PACE; idle++) begin
+          @(negedge rx_clk[stream]);
+          rx_valid[stream] = 1'b0;
+        end
       end
       @(negedge rx_clk[stream]);
       rx_valid[stream]    = 1'b0;
