@@ -5,10 +5,11 @@
 # ============================================================================
 
 # Every step runs even after a failure, so one run shows every miss. A step
-# passes on exit status 0 only. The steps run in three lanes side by side:
-# the sign-off command's source checks of each level, and the benches and
-# layout steps. No lane reads what another writes: the source checks read
-# only the RTL, the benches and design.json, and each writes its own folder.
+# passes on exit status 0 only. The steps run in four lanes side by side:
+# the sign-off command's source checks of each level, those of the
+# derivative's two levels, and the benches and layout steps. No lane reads
+# what another writes: the source checks read only the RTL, the benches and
+# the design files, and each writes its own folder.
 # The results are printed in a fixed order once every lane has ended.
 
 THREADS=${THREADS:-4}
@@ -22,6 +23,10 @@ mkdir -p "$LOG"
 CORES=$(nproc 2> /dev/null || echo 4)
 LANE_CORES=$(( (CORES - THREADS) * 3 / 4 ))
 [ "$LANE_CORES" -ge 1 ] || LANE_CORES=1
+
+# The derivative's lane runs no coverage or mutants, so half a lane serves it
+C60_CORES=$(( LANE_CORES / 2 ))
+[ "$C60_CORES" -ge 1 ] || C60_CORES=1
 
 STEPS=""
 
@@ -52,6 +57,14 @@ lane_signoff_top() {
         -j "$LANE_CORES" --out build/ci/signoff_top
 }
 
+# Source checks of the 60 MHz-carrier derivative, partition then top
+lane_signoff_c60() {
+    step signoff_part_c60 signoff run signoff/dmp_part_c60.toml --only design,bench \
+        -j "$C60_CORES" --out build/ci/signoff_part_c60
+    step signoff_top_c60 signoff run signoff/dmp_top_c60.toml --only design,bench \
+        -j "$C60_CORES" --out build/ci/signoff_top_c60
+}
+
 # Specification, model and unit benches, then the layout steps. The top is
 # placed on views of the placed partition, so that CI routes nothing.
 lane_layout() {
@@ -61,6 +74,7 @@ lane_layout() {
     step unit_fifo_ring  sh tb/unit/run_unit.sh
     step unit_mf         sh tools/unit_P1.sh
     step unit_part       sh tools/unit_P2.sh
+    step unit_part_c60   env MF_LANES=1 CARRIER_PRB=162 sh tools/unit_P2.sh
     step unit_top_math   sh tools/unit_T.sh
     step unit_top_ctrl   sh tools/unit_C.sh
     step unit_vectors    sh tools/unit_v.sh
@@ -73,17 +87,20 @@ lane_layout() {
     step early           make THREADS="$THREADS" early
 }
 
-STEPS="lock model cases unit_fifo_ring unit_mf unit_part unit_top_math unit_top_ctrl unit_vectors"
-STEPS="$STEPS signoff_part signoff_top flow floorplan floorplan_demo early"
+STEPS="lock model cases unit_fifo_ring unit_mf unit_part unit_part_c60 unit_top_math unit_top_ctrl unit_vectors"
+STEPS="$STEPS signoff_part signoff_top signoff_part_c60 signoff_top_c60 flow floorplan floorplan_demo early"
 
-echo "three lanes: layout at $THREADS threads, each sign-off lane at $LANE_CORES cores"
+echo "four lanes: layout at $THREADS threads, each sign-off lane at $LANE_CORES cores, the derivative's at $C60_CORES"
 lane_signoff_part &
 part_lane=$!
 lane_signoff_top &
 top_lane=$!
+lane_signoff_c60 &
+c60_lane=$!
 lane_layout
 wait "$part_lane"
 wait "$top_lane"
+wait "$c60_lane"
 
 # ----------------------------------------------------------------------------
 # Results in a fixed order
