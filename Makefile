@@ -850,7 +850,7 @@ check-xprop-demo:
 # The derivative's run compiles the RTL with its define and takes its own
 # short case.
 LATENCY_CHECKS := $(CHECKS)/latency$(if $(DERIVATIVE),_$(DERIVATIVE))
-LATENCY_CASE   := $(abspath tests/cases$(if $(DERIVATIVE),_$(DERIVATIVE))/short)
+LATENCY_CASE   := $(abspath tests/cases/$(if $(DERIVATIVE),$(DERIVATIVE)/)short)
 LATENCY_DEFINE := $(if $(filter c60,$(DERIVATIVE)),+define+DMP_C60)
 latency_list    = $(call bench_list,$(1),$(2))$(if $(LATENCY_DEFINE), && echo $(LATENCY_DEFINE) >> $(1)/files.f)
 

@@ -89,7 +89,7 @@
       "DMP_C60"
     ],
     "data": [
-      "tests/cases_c60"
+      "tests/cases/c60"
     ],
     "seconds": 120,
     "instance": "dut.u_part0",

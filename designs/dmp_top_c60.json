@@ -127,7 +127,7 @@
       "DMP_C60"
     ],
     "data": [
-      "tests/cases_c60"
+      "tests/cases/c60"
     ],
     "seconds": 120,
     "plusargs": [

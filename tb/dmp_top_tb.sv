@@ -15,7 +15,7 @@ module dmp_top_tb;
 `ifdef DMP_C60
   localparam int    CARRIER_PRB      = 162;
   localparam int    RX_PACE          = 2;
-  localparam string CASES_FOLDER     = "tests/cases_c60/";
+  localparam string CASES_FOLDER     = "tests/cases/c60/";
   localparam real   THROUGHPUT_FLOOR = 54.5;
   localparam int    OVERFLOW_SKEW    = 48;
   localparam int    SHORT_RESET_WORD = 6800;

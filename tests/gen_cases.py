@@ -20,7 +20,7 @@ from dmp_model import Descriptor
 from dmp_scenario import User
 
 CASES_DIR = os.path.join(HERE, "cases")
-CASES_C60_DIR = os.path.join(HERE, "cases_c60")
+CASES_C60_DIR = os.path.join(HERE, "cases", "c60")
 
 
 # ----------------------------------------------------------------------------
