@@ -966,86 +966,105 @@ TOP_FINAL ?= $(if $(GRADE)$(DERIVATIVE),final,eco)
 view_mode   = $(basename $(1))
 view_corner = $(patsubst .%,%,$(suffix $(1)))
 
-PART_VIEW_ENV = $(PART_ENV) VIEWS_OUT=$(VIEWS)
-TOP_VIEW_ENV  = $(TOP_ENV) VIEWS_OUT=$(VIEWS) FLOW_FROM_STAGE=$(TOP_FINAL) FLOW_PARTITION_LEF=$(VIEWS)/dmp_part.lef \
-                $(foreach corner,$(VIEW_CORNERS),FLOW_PARTITION_LIB_$(corner)=$(VIEWS)/dmp_part_$(corner).lib)
-PART_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmp_part_$(corner).lib)
+# The derivative keeps the block's module names, so its views are named after
+# its levels (dmp_part_c60.lef) and state the level in a comment at their top,
+# the GDS in its library name. A grade's views keep the block's file names,
+# because they replace the block's in place.
+PART_VIEW_NAME := $(if $(DERIVATIVE),$(PART_NAME),dmp_part)
+TOP_VIEW_NAME  := $(if $(DERIVATIVE),$(TOP_NAME),dmp_top)
+VIEW_LABEL     := $(if $(filter c60,$(DERIVATIVE)),60 MHz-carrier)
+VIEW_NOTE      := $(if $(VIEW_LABEL),$(VIEW_LABEL) derivative. Its cells keep the block's names and must not be loaded with the block's views.)
+view_label      = $(if $(DERIVATIVE),python3 scripts/view_label.py --level $(1) --note "$(VIEW_NOTE)" $(2))
+view_copy       = $(if $(DERIVATIVE),$(call view_label,$(1),--out $(3) $(2)),cp $(2) $(3))
+
+PART_VIEW_ENV = $(PART_ENV) VIEWS_OUT=$(VIEWS)$(if $(DERIVATIVE), VIEWS_NAME=$(PART_VIEW_NAME))
+TOP_VIEW_ENV  = $(TOP_ENV) VIEWS_OUT=$(VIEWS)$(if $(DERIVATIVE), VIEWS_NAME=$(TOP_VIEW_NAME)) FLOW_FROM_STAGE=$(TOP_FINAL) \
+                FLOW_PARTITION_LEF=$(VIEWS)/$(PART_VIEW_NAME).lef \
+                $(foreach corner,$(VIEW_CORNERS),FLOW_PARTITION_LIB_$(corner)=$(VIEWS)/$(PART_VIEW_NAME)_$(corner).lib)
+PART_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(PART_VIEW_NAME)_$(corner).lib)
 
 # Layout, netlist and parasitics as the routed run wrote them
-$(VIEWS)/dmp_part.gds: $(PART)/final.gds
-	@mkdir -p $(@D) && cp $< $@
-$(VIEWS)/dmp_top.gds: $(TOP)/$(TOP_FINAL).gds
-	@mkdir -p $(@D) && cp $< $@
-$(VIEWS)/dmp_part.v: $(PART)/final.v
-	@mkdir -p $(@D) && cp $< $@
-$(VIEWS)/dmp_top.v: $(TOP)/$(TOP_FINAL).v
-	@mkdir -p $(@D) && cp $< $@
+$(VIEWS)/$(PART_VIEW_NAME).gds: $(PART)/final.gds
+	@mkdir -p $(@D) && $(call view_copy,$(PART_VIEW_NAME),$<,$@)
+$(VIEWS)/$(TOP_VIEW_NAME).gds: $(TOP)/$(TOP_FINAL).gds
+	@mkdir -p $(@D) && $(call view_copy,$(TOP_VIEW_NAME),$<,$@)
+$(VIEWS)/$(PART_VIEW_NAME).v: $(PART)/final.v
+	@mkdir -p $(@D) && $(call view_copy,$(PART_VIEW_NAME),$<,$@)
+$(VIEWS)/$(TOP_VIEW_NAME).v: $(TOP)/$(TOP_FINAL).v
+	@mkdir -p $(@D) && $(call view_copy,$(TOP_VIEW_NAME),$<,$@)
 
 # The platform has one set of extraction rules, so each corner gets the same
 # extracted parasitics.
-$(VIEWS)/dmp_part_%.spef: $(PART)/final.spef
-	@mkdir -p $(@D) && cp $< $@
-$(VIEWS)/dmp_top_%.spef: $(TOP)/$(TOP_FINAL).spef
-	@mkdir -p $(@D) && cp $< $@
+$(VIEWS)/$(PART_VIEW_NAME)_%.spef: $(PART)/final.spef
+	@mkdir -p $(@D) && $(call view_copy,$(PART_VIEW_NAME),$<,$@)
+$(VIEWS)/$(TOP_VIEW_NAME)_%.spef: $(TOP)/$(TOP_FINAL).spef
+	@mkdir -p $(@D) && $(call view_copy,$(TOP_VIEW_NAME),$<,$@)
 
 # Abstracts and timing views, one session a corner
-$(VIEWS)/dmp_part_%.lib: $(PART)/final.odb $(PART)/final.spef flow/block_views.tcl $(PART_FUNC_SDC)
+$(VIEWS)/$(PART_VIEW_NAME)_%.lib: $(PART)/final.odb $(PART)/final.spef flow/block_views.tcl $(PART_FUNC_SDC)
 	@mkdir -p $(VIEWS)/logs
-	$(PART_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_part_views_$*.log)
-$(VIEWS)/dmp_part.lef: $(VIEWS)/dmp_part_SS.lib
+	$(PART_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/$(PART_VIEW_NAME)_views_$*.log)
+	$(call view_label,$(PART_VIEW_NAME),$@ $(if $(filter SS,$*),$(VIEWS)/$(PART_VIEW_NAME).lef))
+$(VIEWS)/$(PART_VIEW_NAME).lef: $(VIEWS)/$(PART_VIEW_NAME)_SS.lib
 
-$(VIEWS)/dmp_top_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/dmp_part.lef $(VIEWS)/dmp_part_%.lib \
-                        flow/block_views.tcl $(TOP_FUNC_SDC)
+$(VIEWS)/$(TOP_VIEW_NAME)_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/$(PART_VIEW_NAME).lef \
+                                 $(VIEWS)/$(PART_VIEW_NAME)_%.lib flow/block_views.tcl $(TOP_FUNC_SDC)
 	@mkdir -p $(VIEWS)/logs
-	$(TOP_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/dmp_top_views_$*.log)
-$(VIEWS)/dmp_top.lef: $(VIEWS)/dmp_top_SS.lib
+	$(TOP_VIEW_ENV) FLOW_CORNER=$* $(call run_stage,flow/block_views.tcl,$(VIEWS)/logs/$(TOP_VIEW_NAME)_views_$*.log)
+	$(call view_label,$(TOP_VIEW_NAME),$@ $(if $(filter SS,$*),$(VIEWS)/$(TOP_VIEW_NAME).lef))
+$(VIEWS)/$(TOP_VIEW_NAME).lef: $(VIEWS)/$(TOP_VIEW_NAME)_SS.lib
 
 # Standalone constraints, one file a mode and corner (dmp_part.func.SS.sdc)
-$(VIEWS)/dmp_part.%.sdc: $(PART)/final.odb $(PART)/final.spef scripts/handoff_sdc.tcl \
-                         $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
+$(VIEWS)/$(PART_VIEW_NAME).%.sdc: $(PART)/final.odb $(PART)/final.spef scripts/handoff_sdc.tcl \
+                                  $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
 	$(PART_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
-		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/dmp_part.$*.sdc.log)
-$(VIEWS)/dmp_top.%.sdc: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/dmp_part.lef $(PART_VIEW_LIBS) \
-                        scripts/handoff_sdc.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/$(PART_VIEW_NAME).$*.sdc.log)
+	$(call view_label,$(PART_VIEW_NAME),$@)
+$(VIEWS)/$(TOP_VIEW_NAME).%.sdc: $(TOP)/$(TOP_FINAL).odb $(TOP)/$(TOP_FINAL).spef $(VIEWS)/$(PART_VIEW_NAME).lef $(PART_VIEW_LIBS) \
+                                 scripts/handoff_sdc.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/sdc
 	$(TOP_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
-		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/dmp_top.$*.sdc.log)
+		$(call run_stage,scripts/handoff_sdc.tcl,$(VIEWS)/logs/$(TOP_VIEW_NAME).$*.sdc.log)
+	$(call view_label,$(TOP_VIEW_NAME),$@)
 
 # Each file is read back with the hand-off netlist and parasitics alone, and
 # must give the worst slacks of the project's constraints.
-$(VIEWS)/sdc/dmp_part.%.ok: $(VIEWS)/dmp_part.%.sdc $(VIEWS)/dmp_part.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmp_part_$(corner).spef) \
-                            scripts/handoff_sdc_check.tcl
+$(VIEWS)/sdc/$(PART_VIEW_NAME).%.ok: $(VIEWS)/$(PART_VIEW_NAME).%.sdc $(VIEWS)/$(PART_VIEW_NAME).v \
+                                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(PART_VIEW_NAME)_$(corner).spef) \
+                                     scripts/handoff_sdc_check.tcl
 	$(PART_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
-		$(RUN_CHECK) $(VIEWS)/logs/dmp_part.$*.check.log handoff_sdc $(PLACE_ROUTE) scripts/handoff_sdc_check.tcl > $@.new
+		$(RUN_CHECK) $(VIEWS)/logs/$(PART_VIEW_NAME).$*.check.log handoff_sdc $(PLACE_ROUTE) scripts/handoff_sdc_check.tcl > $@.new
 	@mv $@.new $@
-$(VIEWS)/sdc/dmp_top.%.ok: $(VIEWS)/dmp_top.%.sdc $(VIEWS)/dmp_top.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmp_top_$(corner).spef) \
-                           $(VIEWS)/dmp_part.lef $(PART_VIEW_LIBS) scripts/handoff_sdc_check.tcl
+$(VIEWS)/sdc/$(TOP_VIEW_NAME).%.ok: $(VIEWS)/$(TOP_VIEW_NAME).%.sdc $(VIEWS)/$(TOP_VIEW_NAME).v \
+                                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP_VIEW_NAME)_$(corner).spef) \
+                                    $(VIEWS)/$(PART_VIEW_NAME).lef $(PART_VIEW_LIBS) scripts/handoff_sdc_check.tcl
 	$(TOP_VIEW_ENV) VIEWS_MODE=$(call view_mode,$*) FLOW_CORNER=$(call view_corner,$*) \
-		$(RUN_CHECK) $(VIEWS)/logs/dmp_top.$*.check.log handoff_sdc $(PLACE_ROUTE) scripts/handoff_sdc_check.tcl > $@.new
+		$(RUN_CHECK) $(VIEWS)/logs/$(TOP_VIEW_NAME).$*.check.log handoff_sdc $(PLACE_ROUTE) scripts/handoff_sdc_check.tcl > $@.new
 	@mv $@.new $@
 
 # Flat timing of the boundary groups on the hand-off netlists and parasitics
 VIEW_FLAT_ENV = FLAT_STAGE=handoff FLAT_CONFIG=$(TOP_NAME) FLAT_PLATFORM=$(PLATFORM) FLAT_OUT=$(VIEWS)/flat \
-                FLAT_TOP_NETLIST=$(VIEWS)/dmp_top.v FLAT_PART_NETLIST=$(VIEWS)/dmp_part.v \
-                FLAT_TOP_SPEF=$(VIEWS)/dmp_top_SS.spef FLAT_PART_SPEF=$(VIEWS)/dmp_part_SS.spef FLAT_PROPAGATED=1 \
+                FLAT_TOP_NETLIST=$(VIEWS)/$(TOP_VIEW_NAME).v FLAT_PART_NETLIST=$(VIEWS)/$(PART_VIEW_NAME).v \
+                FLAT_TOP_SPEF=$(VIEWS)/$(TOP_VIEW_NAME)_SS.spef FLAT_PART_SPEF=$(VIEWS)/$(PART_VIEW_NAME)_SS.spef FLAT_PROPAGATED=1 \
                 FLAT_NOTE='propagated clocks, extracted parasitics of both levels'
 
-$(VIEWS)/flat/%_summary.txt: $(VIEWS)/dmp_top.v $(VIEWS)/dmp_part.v $(VIEWS)/dmp_top_SS.spef $(VIEWS)/dmp_part_SS.spef \
+$(VIEWS)/flat/%_summary.txt: $(VIEWS)/$(TOP_VIEW_NAME).v $(VIEWS)/$(PART_VIEW_NAME).v \
+                             $(VIEWS)/$(TOP_VIEW_NAME)_SS.spef $(VIEWS)/$(PART_VIEW_NAME)_SS.spef \
                              scripts/flat_timing.tcl constraints/$(TOP_NAME).%.sdc
 	$(VIEW_FLAT_ENV) FLAT_MODE=$* $(RUN_CHECK) $(VIEWS)/logs/flat_$*.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl
 
 # The same groups as the top sees them through the partition's views
-$(VIEWS)/view_timing/%_summary.txt: $(VIEWS)/dmp_top.v $(VIEWS)/dmp_top_SS.spef $(PART_VIEW_LIBS) \
+$(VIEWS)/view_timing/%_summary.txt: $(VIEWS)/$(TOP_VIEW_NAME).v $(VIEWS)/$(TOP_VIEW_NAME)_SS.spef $(PART_VIEW_LIBS) \
                                     scripts/view_timing.tcl constraints/$(TOP_NAME).%.sdc
-	FLOW_PLATFORM=$(PLATFORM) FLOW_CONFIG=$(TOP_NAME) VIEWS_OUT=$(VIEWS) VIEWS_MODE=$* \
+	FLOW_PLATFORM=$(PLATFORM) FLOW_CONFIG=$(TOP_NAME) VIEWS_OUT=$(VIEWS)$(if $(DERIVATIVE), VIEWS_PART=$(PART_VIEW_NAME) VIEWS_TOP=$(TOP_VIEW_NAME)) VIEWS_MODE=$* \
 		$(RUN_CHECK) $(VIEWS)/logs/view_timing_$*.log view_timing $(PLACE_ROUTE) scripts/view_timing.tcl
 
 $(VIEWS)/view_against_flat.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/flat/$(mode)_summary.txt $(VIEWS)/view_timing/$(mode)_summary.txt) \
                                 scripts/views_compare.py
 	python3 scripts/views_compare.py --views $(VIEWS) --modes $(VIEW_MODES) --out $@
 
-VIEW_FILES := $(foreach level,dmp_part dmp_top,$(VIEWS)/$(level).gds $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
+VIEW_FILES := $(foreach level,$(PART_VIEW_NAME) $(TOP_VIEW_NAME),$(VIEWS)/$(level).gds $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).lib $(VIEWS)/$(level)_$(corner).spef) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level).$(mode).$(corner).sdc \
                 $(VIEWS)/sdc/$(level).$(mode).$(corner).ok)))
@@ -1059,7 +1078,12 @@ ROUTED   := $(foreach file,final.odb final.def final.v final.gds final.spef,$(PA
 AS_BUILT := $(foreach file,$(ROUTED),-o $(file))
 
 # The hold-fix table by class comes from its own target. Every part runs
-# even after a failure, and the manifest lists what was built.
+# even after a failure, and the manifest lists what was built. A
+# derivative's views are also checked for their level names.
+VIEW_HOLD_COPY = $(if $(DERIVATIVE),cp $(CHECKS)/hold/dmp_part.txt $(VIEWS)/hold/$(PART_VIEW_NAME).txt && \
+                 cp $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/$(TOP_VIEW_NAME).txt,cp $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/)
+VIEW_MANIFEST_LEVELS = $(if $(DERIVATIVE), --derivative '$(VIEW_LABEL)' --levels $(PART_VIEW_NAME) $(TOP_VIEW_NAME))
+
 views:
 	@status=0; \
 	for file in $(ROUTED); do \
@@ -1068,10 +1092,42 @@ views:
 	$(MAKE) --no-print-directory $(AS_BUILT) $(VIEW_FILES) || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) views-timing || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) hold-classes PART_STAGE=final TOP_STAGE=$(TOP_FINAL) || status=1; \
-	mkdir -p $(VIEWS)/hold && cp $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/ || status=1; \
+	mkdir -p $(VIEWS)/hold && $(VIEW_HOLD_COPY) || status=1;$(if $(DERIVATIVE), $(VIEWS_LEVEL_CHECK) || status=1;) \
 	python3 scripts/views_manifest.py --views $(VIEWS) --part-run '$(PART_RUN)' --top-run '$(TOP_RUN)' \
-		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp $(if $(GRADE),--grade '$(GRADE_LABEL)') || status=1; \
+		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp $(if $(GRADE),--grade '$(GRADE_LABEL)')$(VIEW_MANIFEST_LEVELS) || status=1; \
 	exit $$status
+
+ifdef DERIVATIVE
+# ----------------------------------------------------------------------------
+# Level names in the derivative's views
+# ----------------------------------------------------------------------------
+.PHONY: views-level-check views-level-check-demo
+
+views_level = python3 scripts/views_level_check.py --levels $(PART_VIEW_NAME) $(TOP_VIEW_NAME) --views $(1) $(2)
+VIEWS_LEVEL_CHECK = $(RUN_CHECK) $(VIEWS)/logs/views_level.log views_level $(call views_level,$(VIEWS),$(filter-out %.ok,$(VIEW_FILES)))
+
+views-level-check:
+	@$(VIEWS_LEVEL_CHECK)
+
+# The partition's labelled netlist must pass. The same netlist under the
+# block's file name, the netlist without its header and the routed GDS with
+# its own library name must each fail.
+LEVEL_DEMO := $(CHECKS)/views_level/demo
+
+views-level-check-demo:
+	@rm -rf $(LEVEL_DEMO) && mkdir -p $(LEVEL_DEMO)/good $(LEVEL_DEMO)/name $(LEVEL_DEMO)/header $(LEVEL_DEMO)/gds
+	$(call view_label,$(PART_VIEW_NAME),--out $(LEVEL_DEMO)/good/$(PART_VIEW_NAME).v $(PART)/final.v)
+	$(RUN_CHECK) $(LEVEL_DEMO)/good.log views_level $(call views_level,$(LEVEL_DEMO)/good,$(LEVEL_DEMO)/good/$(PART_VIEW_NAME).v)
+	cp $(LEVEL_DEMO)/good/$(PART_VIEW_NAME).v $(LEVEL_DEMO)/name/dmp_part.v
+	$(call expect_failure,$(RUN_CHECK) $(LEVEL_DEMO)/name.log views_level \
+		$(call views_level,$(LEVEL_DEMO)/name,$(LEVEL_DEMO)/name/dmp_part.v),views-level-check-demo block name)
+	cp $(PART)/final.v $(LEVEL_DEMO)/header/$(PART_VIEW_NAME).v
+	$(call expect_failure,$(RUN_CHECK) $(LEVEL_DEMO)/header.log views_level \
+		$(call views_level,$(LEVEL_DEMO)/header,$(LEVEL_DEMO)/header/$(PART_VIEW_NAME).v),views-level-check-demo no header)
+	cp $(PART)/final.gds $(LEVEL_DEMO)/gds/$(PART_VIEW_NAME).gds
+	$(call expect_failure,$(RUN_CHECK) $(LEVEL_DEMO)/gds.log views_level \
+		$(call views_level,$(LEVEL_DEMO)/gds,$(LEVEL_DEMO)/gds/$(PART_VIEW_NAME).gds),views-level-check-demo GDS library name)
+endif
 
 # ----------------------------------------------------------------------------
 # Drop-in check of a speed grade

@@ -744,3 +744,41 @@ The views read the grade's boundary groups within 3.4 ps of flat timing in
 func, in the views' favour on fifo_head hold at SS (G8). A chip that times
 the grade on its views must keep 3.5 ps of margin on the hold and setup of
 these paths, where the block needs 3.0 ps.
+
+14 The 60 MHz-carrier derivative
+================================
+
+The derivative for 60 MHz carriers has the levels ``dmp_part_c60`` and
+``dmp_top_c60``, built by ``make DERIVATIVE=c60`` into folders of their own.
+Its cells and modules keep the block's names (``dmp_part``, ``dmp_top``), so
+its LEF macros, Liberty cells, netlist modules, SPEF designs and GDS
+structures carry the same names as the block's. One library can therefore
+hold the partition of the block or that of the derivative, not both, and the
+block's and the derivative's views must never be loaded together.
+
+``make DERIVATIVE=c60 views`` writes the derivative's views into
+``build/views_c60``. Every file is named after its level and states the level
+near its top in the format's own syntax, where the block's files carry the
+module name alone. The partition's files are given in the following table,
+and the top's are named alike after ``dmp_top_c60``.
+
+================  ===============================  ===================================
+View              File                             Level name inside
+================  ===============================  ===================================
+GDS               dmp_part_c60.gds                 library name (LIBNAME)
+LEF               dmp_part_c60.lef                 first line, ``#`` comment
+Liberty           dmp_part_c60_SS.lib, TT, FF      first line, ``/* */`` comment, and
+                                                   the library name (dmp_part_c60_SS)
+Netlist           dmp_part_c60.v                   first line, ``//`` comment
+SPEF              dmp_part_c60_SS.spef, TT, FF     ``//`` comment after the ``*SPEF`` line
+SDC               dmp_part_c60.func.SS.sdc, and    first lines, ``#`` comments
+                  shift, TT, FF alike
+Hold-fix report   hold/dmp_part_c60.txt            file name only
+================  ===============================  ===================================
+
+The macro, cell, module and design names inside the files, and the GDS
+structure names, are ``dmp_part`` and ``dmp_top`` as in the block. Only the
+library name of the GDS copy in the views folder is changed, so the GDS of the
+routed run keeps its own bytes. The top's views and its timing through the
+views read the partition's views by these names. ``make DERIVATIVE=c60
+views`` fails when a view lacks its level name in its file name or header.

@@ -35,8 +35,11 @@ if {$level eq "dmp_top"} {
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${level}_$lib_corner -cell_name $level $out/${level}_$lib_corner.lib
+# A derivative names its files and libraries after its level, and its cell
+# keeps the module's name.
+set view [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : $level}]
+write_timing_model -library_name ${view}_$lib_corner -cell_name $level $out/${view}_$lib_corner.lib
 
 if {$lib_corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+    write_abstract_lef -bloat_occupied_layers $out/$view.lef
 }

@@ -8,7 +8,8 @@ source flow/load.tcl
 
 set mode   $::env(VIEWS_MODE)
 set out    $::env(VIEWS_OUT)
-set name   $level.$mode.$lib_corner
+set view   [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : $level}]
+set name   $view.$mode.$lib_corner
 set digits 4
 
 set ::clock_tree_built 1
@@ -114,7 +115,7 @@ foreach line [split $text "\n"] {
 # Hand-off file
 # ----------------------------------------------------------------------------
 set handle [open $out/$name.sdc w]
-puts $handle "# $level, mode $mode, corner $lib_corner"
+puts $handle "# $view, mode $mode, corner $lib_corner"
 puts $handle "# Port delays count from the ideal clock edge and hold this corner's clock arrival."
 puts $handle "set_units -time ps -capacitance fF"
 foreach line $lines {

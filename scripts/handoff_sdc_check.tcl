@@ -7,11 +7,12 @@ set out    $::env(VIEWS_OUT)
 set mode   $::env(VIEWS_MODE)
 set level  $::env(FLOW_LEVEL)
 set corner $::env(FLOW_CORNER)
-set name   $level.$mode.$corner
+set view   [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : $level}]
+set name   $view.$mode.$corner
 set sdc    $out/$name.sdc
 set label  "handoff_sdc $name"
 
-foreach path [list $sdc $out/$level.v $out/${level}_$corner.spef $out/sdc/$name.slack] {
+foreach path [list $sdc $out/$view.v $out/${view}_$corner.spef $out/sdc/$name.slack] {
     if {![file exists $path]} {
         puts "FAIL $label: cannot run: no file $path"
         exit 1
@@ -47,9 +48,9 @@ if {[llength $faults]} {
 # ----------------------------------------------------------------------------
 # Hand-off netlist, parasitics and constraints alone
 # ----------------------------------------------------------------------------
-set from_netlist $out/$level.v
+set from_netlist $out/$view.v
 source flow/load.tcl
-read_spef $out/${level}_$corner.spef
+read_spef $out/${view}_$corner.spef
 read_sdc $sdc
 
 proc port_slack {delay} {

@@ -10,10 +10,12 @@ set platform $::env(FLOW_PLATFORM)
 set config   [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "dmp_top"}]
 set label    "view_timing $mode"
 set corners  {SS TT FF}
+set part     [expr {[info exists ::env(VIEWS_PART)] ? $::env(VIEWS_PART) : "dmp_part"}]
+set top      [expr {[info exists ::env(VIEWS_TOP)] ? $::env(VIEWS_TOP) : "dmp_top"}]
 
-set inputs [list $views/dmp_top.v $views/dmp_top_SS.spef]
+set inputs [list $views/$top.v $views/${top}_SS.spef]
 foreach corner $corners {
-    lappend inputs $views/dmp_part_$corner.lib
+    lappend inputs $views/${part}_$corner.lib
 }
 foreach path $inputs {
     if {![file exists $path]} {
@@ -39,15 +41,15 @@ foreach corner $corners {
     foreach memory {fakeram_256x128 fakeram_256x64} {
         read_liberty -corner $corner $lib_dir/$memory.lib
     }
-    read_liberty -corner $corner $views/dmp_part_$corner.lib
+    read_liberty -corner $corner $views/${part}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------
 # Top with its partitions as views
 # ----------------------------------------------------------------------------
-read_verilog $views/dmp_top.v
+read_verilog $views/$top.v
 link_design dmp_top
-read_spef $views/dmp_top_SS.spef
+read_spef $views/${top}_SS.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/$config.$mode.sdc

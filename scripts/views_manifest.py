@@ -44,14 +44,17 @@ def main():
     parser.add_argument("--part-stamp", required=True)
     parser.add_argument("--top-stamp", required=True)
     parser.add_argument("--grade", help="name of a speed grade, whose views replace the block's")
+    parser.add_argument("--derivative", help="name of a derivative, whose views keep the block's cell names")
+    parser.add_argument("--levels", nargs=2, default=["dmp_part", "dmp_top"], help="partition and top, as the files are named")
     arguments = parser.parse_args()
 
     views = pathlib.Path(arguments.views)
+    part, top = arguments.levels
     runs = {
-        "dmp_part": f"{arguments.part_run} (stamp {stamp(arguments.part_stamp)})",
-        "dmp_top": f"{arguments.top_run} (stamp {stamp(arguments.top_stamp)})",
+        part: f"{arguments.part_run} (stamp {stamp(arguments.part_stamp)})",
+        top: f"{arguments.top_run} (stamp {stamp(arguments.top_stamp)})",
     }
-    runs["both"] = f"{runs['dmp_part']}, {runs['dmp_top']}"
+    runs["both"] = f"{runs[part]}, {runs[top]}"
     revision = commit()
 
     rows = []
@@ -61,7 +64,7 @@ def main():
         relative = path.relative_to(views)
         if relative.parts[0] in ("logs", "sdc"):
             continue
-        level = next((name for name in ("dmp_part", "dmp_top") if path.name.startswith(name)), "both")
+        level = next((name for name in (part, top) if path.name.startswith(name)), "both")
         built = datetime.datetime.fromtimestamp(path.stat().st_mtime).strftime("%Y-%m-%d %H:%M")
         digest = hashlib.md5(path.read_bytes()).hexdigest()
         rows.append((str(relative), level, KINDS[path.suffix], path.stat().st_size, digest, built, revision, runs[level]))
@@ -71,7 +74,13 @@ def main():
         return 1
 
     width = max(len(row[0]) for row in rows)
-    lines = ["Offshore-DMP hand-off views" + (f", {arguments.grade} grade" if arguments.grade else ""), ""]
+    level_width = max(8, len(part), len(top))
+    title = "Offshore-DMP hand-off views"
+    if arguments.grade:
+        title += f", {arguments.grade} grade"
+    if arguments.derivative:
+        title += f", {arguments.derivative} derivative"
+    lines = [title, ""]
     if arguments.grade:
         lines += [
             "The grade replaces the 1.125 GHz block in place. The LEF of each level",
@@ -82,6 +91,16 @@ def main():
             "",
         ]
         kinds_kept = {"abstract"}
+    if arguments.derivative:
+        lines += [
+            f"The derivative's levels are {part} and {top}. Their cells",
+            "and modules keep the block's names (dmp_part, dmp_top), so every file",
+            "names its level in its file name and in a comment near its top, and",
+            "each GDS in its library name. A library holds the partition of either",
+            "the block or the derivative, so these views must not be loaded with",
+            "the block's.",
+            "",
+        ]
     lines += [
         "The extraction rules of the ASAP7 platform hold one RC set, so the SPEF",
         "of each corner is the same extraction, written once a corner.",
@@ -91,10 +110,10 @@ def main():
         "so a rebuild of the same layout gives the same file, and every view,",
         "the GDS among them, is compared with a release by its MD5 below.",
         "",
-        f"{'file':<{width}}  {'level':<8}  {'kind':<12}  {'bytes':>11}  {'md5':<32}  {'built':<16}  {'commit':<20}  run",
+        f"{'file':<{width}}  {'level':<{level_width}}  {'kind':<12}  {'bytes':>11}  {'md5':<32}  {'built':<16}  {'commit':<20}  run",
     ]
     for name, level, kind, size, digest, built, revision, run in rows:
-        line = f"{name:<{width}}  {level:<8}  {kind:<12}  {size:>11}  {digest:<32}  {built:<16}  {revision:<20}  {run}"
+        line = f"{name:<{width}}  {level:<{level_width}}  {kind:<12}  {size:>11}  {digest:<32}  {built:<16}  {revision:<20}  {run}"
         if arguments.grade and kind != "report":
             line += ", same as the block's" if kind in kinds_kept else ", swap for the block's"
         lines.append(line)
