@@ -436,10 +436,18 @@ $(TOP)/global_route.stamp: $(TOP)/clock_tree.odb flow/top_global_route.tcl flow/
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(TOP_ROUTE_ENV) $(if $(TOP_ROUTE_SETUP_MARGIN),FLOW_ROUTE_SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN)) $(call run_stage,flow/top_global_route.tcl,$(TOP)/global_route.log)
 
+# Hold margin of the repair on the top's routed wires, 2 ps unless set. The
+# derivative's top keeps 6 ps: at FF two of its paths into a weight SRAM's
+# address pins met hold by 2.4 ps on the flow's extraction and missed it by
+# 1.3 ps in sign-off (DT1), a gap of 3.7 ps on top of the 2 ps.
+TOP_ROUTED_HOLD_MARGIN ?= $(if $(DERIVATIVE),6.0)
+
+$(TOP)/final.stamp: private STAMP_SETTINGS = $(TOP_ROUTED_HOLD_MARGIN)
 $(TOP)/final.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl $(TOP_SCENES) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp
-	$(TOP_ROUTE_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(call run_stage,flow/top_detail_route.tcl,$(TOP)/detail_route.log)
+	$(TOP_ROUTE_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(if $(TOP_ROUTED_HOLD_MARGIN),FLOW_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN)) \
+		$(call run_stage,flow/top_detail_route.tcl,$(TOP)/detail_route.log)
 
 # The partition's own GDS goes in, and the SRAMs stay black boxes.
 $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds flow/top_gds.py

@@ -47,9 +47,12 @@ foreach mode $scene_modes {
 }
 set_mode func
 
+# The margin is 2 ps unless the level sets its own (FLOW_ROUTED_HOLD_MARGIN).
+set routed_hold_margin [expr {[info exists ::env(FLOW_ROUTED_HOLD_MARGIN)] ? $::env(FLOW_ROUTED_HOLD_MARGIN) : 2.0}]
+
 global_route -start_incremental
 set hold_options [expr {[info exists ::env(FLOW_HOLD_REPAIR_OPTIONS)] ? $::env(FLOW_HOLD_REPAIR_OPTIONS) : {}}]
-repair_timing -hold -hold_margin 2.0 -allow_setup_violations {*}$hold_options
+repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations {*}$hold_options
 detailed_placement
 global_route -end_incremental
 
