@@ -18,7 +18,8 @@ for none, and the test or run that covers it. Runs named ``+test=NAME`` are
 runs of the top-level testbench. Rows F1 and F2 were found in the runs after
 layout rather than in a review of the plan. Rows E1 to E5 come from the
 review of the plan for release 1.1, a metal-only functional change at the top,
-and rows S1 to S5 from that for release 1.2, the 1.25 GHz grade.
+rows S1 to S5 from that for release 1.2, the 1.25 GHz grade, and rows D1 to
+D4 from that for release 1.3, the 60 MHz-carrier derivative.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,64 @@ and rows S1 to S5 from that for release 1.2, the 1.25 GHz grade.
        integration notes say.
      - ``make dropin-check`` (LEF equal, G8, RL4 and RL6), the grade's
        hand-off SDC at 0.800 ns (RL4, RL6)
+   * - D1
+     - With one lane the sequencer still pops a data group's eight words in
+       eight cycles into its stage buffer, and the lane takes a word every 4
+       cycles, so word 7 waits 14 cycles. Both REs of the group reach the
+       packetizer at 45 and 49 cycles against the limit of 40, and no order
+       of the 32 products helps, because both need word 7.
+     - serious
+     - Under MF_LANES = 1 only, the lane reads each word from the FIFO head
+       as it takes it, and the stage buffer is left out (planned latency
+       about 28 cycles). The FIFO depth table is derived again for the longer
+       residence, and the overflow run's skew is chosen from it. The time
+       from a word's arrival to its LLRs is stated as unchanged
+       (specification 13.3 and 13.4).
+     - latency check on the derivative's RTL, the derivative's skew and
+       overflow runs
+
+       DS1: 27 cycles worst on the derivative's RTL; skew8 and skew48 pass in
+       the derivative's bench (DS1)
+   * - D2
+     - dmp_top instantiates its partitions with no override, and the
+       sign-off testbench may not override parameters. With one lane and
+       162 PRBs set at the top alone, the partitions keep two lanes, their
+       partial sums are the same, all twelve runs pass, and the latency
+       check reads 33 cycles while the partition that is built has 49.
+     - serious
+     - One design define, DMP_C60, sets the defaults of both dmp_top and
+       dmp_part. The derivative's design files, synthesis and latency check
+       set it, and without it the block elaborates as released. The latency
+       check fails when the partitions' lane count differs from the top's
+       (specification 13.1).
+     - latency check seen to fail on a mismatched build, and the block's
+       synthesized netlists with the MD5 sums of RL5
+
+       check-latency-lanes-demo fails as it must (block and derivative); RC1:
+       the block's three netlists equal RL5's
+   * - D3
+     - The partition's planned size of 42,000 cells fails the size check only
+       above 63,000, so a partition built with two lanes by mistake (24,153
+       cells) would get its own outline and pass size, utilization,
+       throughput and latency.
+     - minor
+     - The key is a planned size at twice the estimate, as for the block,
+       and the partition's cell report shows its lane count.
+     - partition's cell report at synthesis, showing one lane
+
+       DS1: the cell report gives one lane at scan_swap and final, and
+       check-cells-lanes-demo fails on two
+   * - D4
+     - Outlines are fixed at RTL freeze, and the D1 change alters the
+       partition's RTL after its first synthesis, so an outline fixed at the
+       first full pass would rest on the wrong netlist.
+     - minor
+     - The derivative's RTL is frozen after the D1 change and the first
+       synthesis of both levels. Its outlines are fixed then, recorded in
+       the specification with both dies, and join both levels' limits as
+       die-area goals.
+     - outlines in the specification (section 13.5), sign-off's goals check
+       once the goals are locked
+
+       DS1: outlines in specification 13.5 (dies 6,873.1 um2 and
+       116,659.0 um2); the goals await the locked limits

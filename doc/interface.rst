@@ -15,7 +15,8 @@ This document gives everything that is visible at the ports and registers of
 formats, the fixed-point arithmetic that the reference model and the RTL share
 bit for bit, the register map, the outcome wherever two requests meet on one
 address or resource, and the behaviour of each reset. Sizes, rates and the
-floorplan are in the block specification.
+floorplan are in the block specification. Section 11 gives where the
+60 MHz-carrier derivative differs from the block.
 
 Times are in core_clk cycles (0.889 ns) unless a unit is given. Signed values
 are two's complement. ``x >> n`` is an arithmetic shift (floor), ``bitlen(x)``
@@ -663,7 +664,58 @@ Ring access meets a core update      the ring reads the value before the
 Ring frame for a node in reset       error bit, no access
 ===================================  ==========================================
 
-11 Revisions
+11 The 60 MHz-carrier derivative
+================================
+
+The derivative of release 1.3 (levels ``dmp_part_c60`` and ``dmp_top_c60``)
+has the block's ports, registers and reset values, word formats, arithmetic
+and handshakes. It serves a carrier of CARRIER_PRB = 162 PRBs with
+MF_LANES = 1, both set by the design define DMP_C60 (block specification,
+section 13.1). The rules that differ from the block's are given below.
+
+11.1 Carrier
+------------
+
+A symbol is one header word followed by 972 groups (0 to 971). PRB p holds
+groups 6p to 6p+5, and bundle b (0 to 80) holds PRBs 2b and 2b+1 (groups 12b
+to 12b+11). No bundle holds one PRB, so the estimate of every bundle averages
+six pilot pairs (R = 171 in section 7.1). sched_bundle and est_addr carry
+bundles 0 to 80, and sched_bundle 255 keeps its meaning.
+
+11.2 Ingress pacing
+-------------------
+
+The FFT cluster of a 60 MHz carrier keeps rx_clk at 491.52 MHz and asserts
+rx_valid on at most every second cycle, so rx_valid is never high in two
+consecutive rx_clk cycles. The rule covers header and sample words alike.
+The rules of section 5.1 on start skew and pauses hold unchanged.
+
+A stream that sends faster than this can overflow its partition's FIFO. The
+overflow is then counted in OVF_COUNT, and the symbol is stopped, flagged and
+recovered as section 6.3 gives for the block.
+
+11.3 Descriptors
+----------------
+
+The descriptor rules of section 5.3 hold with 162 in place of 273. A
+descriptor whose first_prb + num_prb exceeds 162, so that it reaches past
+PRB 161, is rejected and counted in REJECT_COUNT. A descriptor with an odd
+num_prb is always rejected and counted, because an odd count could only end
+on a one-PRB bundle and the 162-PRB carrier has none. An accepted descriptor
+therefore has an even first_prb from 0 to 160 and an even num_prb from 2 to
+162. The late rule and the overlap rule are unchanged.
+
+11.4 Datapath timing
+--------------------
+
+Data commands are at least 32 cycles apart (section 6.1 with one lane). A
+data command uses its words at one word every 4 cycles (section 8.1) and
+takes each from the FIFO head as it uses it, so the words of a claimed group
+stay in the FIFO until then. The head report still counts only unclaimed
+words (section 6.2). The FIFO's depth budget and the latency are given in
+the block specification, section 13.
+
+12 Revisions
 ============
 
 The revisions of this specification are given in the following table. Each
@@ -675,4 +727,6 @@ Revision  Release  Change
 1.0       1.0      Initial revision
 1.1       1.1      Header bit 38 (flagged) added (section 5.4), ID 444D5032
                    (section 9.2)
+1.3       1.3      60 MHz-carrier derivative added (section 11), not yet
+                   released
 ========  =======  ==============================================================

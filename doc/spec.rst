@@ -28,7 +28,8 @@ registers sit on an 8-bit ring through the top and each partition.
 
 Ports, word formats, the arithmetic, the registers and every case where two
 requests meet are given in the interface specification. This document gives
-the structure, the rates, timing and sizes, and the physical plan.
+the structure, the rates, timing and sizes, and the physical plan. The
+derivative for 60 MHz carriers of release 1.3 is given in section 13.
 
 2 Structure
 ===========
@@ -522,6 +523,53 @@ partial sums of another RE added to the others' and sent as good LLRs. With
 the check the symbol is stopped, counted and flagged, and the next common
 header brings the partitions back in step.
 
+9.4 Mutants of the derivative that no run kills
+-----------------------------------------------
+
+The derivative's partition draw of run DS1 (``signoff/dmp_part_c60.toml``,
+the derivative's RTL under DMP_C60) caught 13 of its 20 control mutants,
+below the bar of 14, and 28 of its 30 others. Each mutant was built from
+DS1's mutated RTL and its top outputs were compared, cycle by cycle, with
+the unmutated design in all twelve derivative runs. Seven left every output
+unchanged in every cycle, and one moved the outputs by one cycle. The
+survivors and the reasons that no run of this testbench sees them are given
+in the following table.
+
+=======================  ===========================  =================================================
+Mutant                   Change                       Why no run sees it
+=======================  ===========================  =================================================
+partition 97             the one-lane feed takes      A data group is claimed only when its eight
+                         word 0 in the cycle its      words are in the FIFO, and the estimate buffer
+                         data window opens            is ready at least one cycle before the window
+                                                      opens, so the lane takes the same words with the
+                                                      same estimates one cycle early in all four
+                                                      partitions. Every packet carries the same beats
+                                                      one cycle earlier. No egress cycle is specified,
+                                                      and only the point where a stall or an fh reset
+                                                      cuts a packet moves, which the interface leaves
+                                                      open.
+partition 95             ring data byte 5 taken in    As partition 96 above, and also in the idle
+                         any state with byte count 5  cycle after a frame cut after its fourth byte,
+                                                      which sends nothing.
+partition 101            a partition's LOSS_COUNT     As partition 102 above. At the derivative's
+                         does not stop at 65,535      pacing an event needs about 36.6 ns, so the
+                                                      counter alone would need about 2.4 ms of
+                                                      simulated time.
+partition 91, 99, 109,   as partition 91, 99, 109,    The block's reasons hold at one lane, which
+7, 106                   7 and 107 above              does not change these paths.
+partition 3              the estimate port's read     A new read can start up to 5 cycles late, which
+                         pending flag held high       the data window hides unless an estimate write
+                         when idle                    lands in the cycle after a data command. No
+                                                      derivative run makes that happen.
+=======================  ===========================  =================================================
+
+Partition 3 may be reachable: at the derivative's pacing no run makes an
+estimate read meet a write, so the corners run's meeting of read and write
+(section 9.2) has no counterpart in the derivative, and a case that queues
+groups and places skip groups between a DMRS bundle and a data bundle might
+reach it. That case has not been built. The partition's mutant check stays
+open in the sign-off pending list with its figure.
+
 10 Targets
 ==========
 
@@ -638,3 +686,253 @@ for the partition's testbench, which runs the 1.0 top with
 ``+release=1.0``. The reference model writes the header flag in the same
 step as fh_tuser, and the committed cases are unchanged by it, because clean
 streams never flag a packet.
+
+13 The 60 MHz-carrier derivative
+================================
+
+Release 1.3 adds a derivative of the block for radio units whose carrier is
+60 MHz wide at 30 kHz subcarrier spacing (162 PRBs, 81 two-PRB bundles). It
+is the block's design with one matched-filter lane per partition and a
+162-PRB carrier, on outlines of its own, with core_clk at 1.125 GHz. Its
+levels are ``dmp_part_c60`` and ``dmp_top_c60``, built by
+``make DERIVATIVE=c60`` into folders of their own. The modules stay
+``dmp_part`` and ``dmp_top``, and the modes, clocks, ports, pin edges,
+instance names and the 15 macros are the block's. Every target of section 10
+holds, except the throughput floor, which is taken from the narrower
+carrier. The derivative's ingress pacing and descriptor rules are given in
+the interface specification, section 11. The derivative is not yet
+released, and the block and the 1.25 GHz grade stay as released.
+
+13.1 Parameters
+---------------
+
+The carrier width is the parameter CARRIER_PRB, in PRBs. It and MF_LANES
+take their defaults in dmp_top and dmp_part from one design define,
+``DMP_C60``, as given in the following table.
+
+===========  ============  ==========  ==========================================
+Parameter    Block, grade  Derivative  Used by
+===========  ============  ==========  ==========================================
+CARRIER_PRB  273           162         descriptor bounds and odd-count rule
+                                       (dmp_desc_in), short bundle
+                                       (dmp_dmrs_est), last bundle (dmp_sched)
+MF_LANES     2             1           lanes (dmp_mf), data command spacing
+                                       (dmp_sched), stage buffer (dmp_go_seq)
+===========  ============  ==========  ==========================================
+
+Only dmp_top and dmp_part test the define. Every other module takes
+CARRIER_PRB and MF_LANES as parameters passed down from its level, and the
+top instantiates its partitions with no override, so the top and its
+partitions always elaborate with the same values. The derivative's design
+files, its synthesis and its latency check set the define. Without it the
+block elaborates exactly as released, and its synthesized netlists must keep
+the MD5 sums of run RL5.
+
+Under MF_LANES = 1 only, the lane reads each word of a data group from the
+FIFO head as it takes it, and the sequencer's stage buffer (8 x 65 flops) is
+left out. Section 13.4 gives the reason. With two or three lanes the
+sequencer is unchanged.
+
+13.2 Rates
+----------
+
+The derivative's rates are derived in the following table. Rates are for one
+partition unless the table says otherwise.
+
+==============================  =======================================  ====================
+Quantity                        Derivation                               Value
+==============================  =======================================  ====================
+Air rate, whole carrier         1,944 subcarriers x 28,000 symbols/s     54.4 M RE/s
+Ingress peak                    491.52 MHz / 2 x 2 RE per word           491.5 M RE-ant/s
+Group arrival at peak           8 words / 245.76 MHz                     32.6 ns, 36.6 cycles
+Data command spacing            ceil(32 / MF_LANES) cycles               32 cycles (1 lane)
+Matched filter                  MF_LANES / 2 RE-ant per cycle            562.5 M RE-ant/s
+Ingress bound, whole block      491.5 M / 8 antennas                     61.4 M RE/s
+Workload figure                 13/14 x 61.4 M RE/s                      57.0 M RE/s
+==============================  =======================================  ====================
+
+A data command takes 32 cycles against 36.6 cycles of group arrival, so one
+lane keeps up with the derivative's ingress peak with 12% to spare, as two
+lanes do with the block's. DMRS, skip and header commands still take 8
+cycles.
+
+The derivative's workload run is the block's on the 162-PRB carrier. It
+drives one 14-symbol slot with one full-carrier, two-layer, 256QAM
+allocation, DMRS on symbol 0, at the derivative's peak pacing on all four
+ports with no gap between symbols. The workload figure in the table allows
+for the DMRS symbol, which carries no LLRs. The floor is 54.5 M RE/s, the
+carrier's air rate rounded up.
+
+13.3 Ingress FIFO depth
+-----------------------
+
+In the block the sequencer pops a data group's eight words in eight cycles
+into its stage buffer. The derivative's lane takes each word from the FIFO
+head as it uses it, one every 4 cycles, so the words of a data group stay
+longer in the FIFO. The four streams still start a symbol within 8 rx_clk
+cycles of one another. The depth budget of the 32-entry FIFO is derived
+again for this residence and the derivative's pacing in the following table.
+
+==========================================================  =====
+Term                                                        Words
+==========================================================  =====
+Start skew, 8 rx_clk cycles at one word every second cycle  4
+One group, claimed once it is complete in every partition   8
+Pointer crossing, go loop and command window to word 0      4
+Write-side view of the read pointer                         2
+Residence of a claimed group's words                        0
+Spare for back-pressure                                     14
+Total                                                       32
+==========================================================  =====
+
+A claimed group adds no words, because the lane takes a word every 4 cycles
+while a paced stream writes one every 4.6 cycles. The FIFO is therefore
+fullest just before word 0 of a group is taken, and the longer residence
+costs no depth. The partition's unit test at one lane and 162 PRBs
+(``MF_LANES=1 CARRIER_PRB=162 tools/unit_P2.sh``) measured a peak of
+16 words with 8 cycles of skew, against 24 in the block.
+
+Each further 2 rx_clk cycles of start skew adds one word, so the spare holds
+a skew of up to 36 cycles. A larger skew overflows the FIFO. The overflow is
+flagged, the symbol is stopped and the next symbol is processed in full, as
+in the block. The derivative's skew run keeps 8 cycles (skew8), and its
+overflow run takes 48 cycles (skew48) in place of the block's 16.
+
+13.4 Latency
+------------
+
+With the stage buffer, one lane would take word 7 of a data group 14 cycles
+after the sequencer popped it. Both REs of the group would then reach the
+packetizer 16 cycles later than with two lanes, at 45 and 49 cycles against
+the limit of 40. No order of the 32 products helps, because both REs need
+word 7. The lane therefore reads each word from the FIFO head as it takes it
+(section 13.1). The latency, counted as in section 5.3 from word 7 leaving
+the FIFO, is planned at about 28 cycles.
+
+The latency measured by the project's latency check on the derivative's RTL
+is given below. The check fails when the partitions' lane count differs from
+the top's.
+
+=====================================  ==========  =======  ====  =======
+Build                                  Worst       Typical  Best  REs
+=====================================  ==========  =======  ====  =======
+Derivative, DMP_C60, its short case    27 cycles   23       23    5,832
+Block, its short case (section 5.3)    33 cycles   29       \-    9,828
+=====================================  ==========  =======  ====  =======
+
+The derivative's figures are those of ``make DERIVATIVE=c60 check-latency``
+in run DS1, which paces the case's words at one every second rx_clk cycle.
+The check reads the lane count and carrier width of the top and of each
+partition before it starts, and fails if they differ
+(``make check-latency-lanes-demo`` gives the top the other lane count).
+
+The time from a word's arrival at the FIFO input to its LLRs is the same as
+with the stage buffer, because the samples now wait in the FIFO instead of
+in the stage buffer. The shorter latency comes from words that leave the
+FIFO later, not from LLRs that are ready sooner.
+
+13.5 Outlines
+-------------
+
+The derivative's RTL is frozen once the stage buffer is left out and both
+levels have been synthesized, and its outlines are fixed then. They are
+derived as the block's (sections 7 and 11.2), from the derivative's own
+netlists.
+
+The partition's core is sized from its own scan-swapped cell area at 58%
+utilization, within 1 point, at the block's core aspect of 0.62 (height over
+width). The plan puts it at about 106 x 66 um of core.
+
+The top is a rectangle of about 2:1, planned at about 497 x 249 um. The four
+partitions stand in a row along its north edge, with channels of at most
+12 um between them. Each partition's three estimate macros (16.72 um wide
+each) stand in a row south of it, and the weight macros stand beside
+dmp_mmse in the south strip. The pins are on the block's edges, with
+core_clk at the south-west corner. The top routes signals on M1 to M7 and
+the partitions on M1 to M6, and M8 and M9 carry power. The core_clk trunk of
+section 8 keeps its plan at the new sizes, so partition 3 is still the
+farthest from the clock pin.
+
+The outlines are given in the following table. Both dies, in um and um2,
+become the derivative's die-area goals in the limits of its two levels.
+
+=========================  ==========================  ==========================
+Figure                     dmp_part_c60                dmp_top_c60
+=========================  ==========================  ==========================
+Synthesized cells          19,737, one lane            28,736
+Scan-swapped cell area     3,776.7 um2 (3,324.1 of     \-
+                           cells, 452.6 of scan
+                           growth)
+Core                       102.168 x 63.72 um,         \-
+                           6,510.1 um2 (236 rows x
+                           1,892 sites), 58.0%
+Die                        104.328 x 65.88 um,         483.30 x 241.38 um,
+                           6,873.1 um2                 116,659.0 um2
+Plan                       about 106 x 66 um of core   about 497 x 249 um
+=========================  ==========================  ==========================
+
+The cells and areas are those of DS1, the first whole sign-off run, whose
+layouts equal the first full pass (DP1 and DT1). The partition came out 4%
+below the plan's 20,500 cells, so both dies are smaller than planned. The
+top's die follows from the partition's: four partitions, three 10 um
+channels and two 18 um edge strips give 483.30 um, and the height is half
+of that. The planned sizes in the limits (42,000 and 36,000 cells) stay,
+since both levels lie well below them.
+
+13.6 Targets
+------------
+
+The derivative's targets and the share that the plan allots are given in
+the following table.
+
+====================  ============================================  ====================
+Target                Limit                                         Plan
+====================  ============================================  ====================
+Core clock, func      0.889 ns, setup uncertainty 26.7 ps, hold
+                      10 ps
+Other clocks, ports   as the block, scan shift and the top's port
+                      budgets included
+Setup                 SS 0.63 V 100 C, 5% OCV, both modes, flat     within 5% of the
+                                                                    period at placement
+Hold                  SS, TT, FF, both modes, flat
+Hold-fix cell area    8% per partition, 10% at the top
+SLVT                  at most 32% of cells at each level
+Core insertion delay  at most 595 ps                                400 ps
+Core skew             80 ps per level, 100 ps flat                  40 ps, 60 ps
+Static IR drop        3% per rail                                   1% partition, 2% top
+Latency               40 core cycles                                about 28
+Throughput            54.5 M RE/s                                   57.0 on the workload
+Utilization           partition 58% within 1 point at its own
+                      outline
+Cells                 planned size in the limits, 42,000 per        about 20,500 and
+                      partition and 36,000 at the top               29,000
+====================  ============================================  ====================
+
+The partition's plan of about 20,500 cells is one lane without the stage
+buffer. At one lane with the buffer it synthesized to 21,054 cells (run P1,
+section 11.1). The partition's port budgets are set again for the smaller
+top in the partition budget note.
+
+13.7 Test
+---------
+
+The testbench runs the derivative from the same sources, with DMP_C60 set
+by the derivative's design file. Its cases (``tests/cases/c60``) are
+generated by the reference model with the carrier width as a parameter, and
+each of the twelve runs of section 9.2 has a counterpart on the 162-PRB
+carrier at the derivative's pacing. The skew and overflow runs take their
+skews from the depth table of section 13.3. A descriptor past PRB 161 and
+one with an odd PRB count are each rejected and counted. The block's twelve
+runs keep what they drive and check. At the derivative's pacing no legal
+input makes an estimate read meet a write, so its corners run has no
+counterpart of that part of the block's (section 9.4).
+
+13.8 Hand-off views
+-------------------
+
+The derivative's cells keep the block's module names, while its LEF differs
+from the block's. Its hand-off views therefore carry the level name
+(dmp_part_c60 or dmp_top_c60) in their file names and headers, so that they
+cannot be mistaken for the block's. Both partitions' cells are named
+dmp_part, so one library holds only one of the two, as the integration notes
+say in section 14.
