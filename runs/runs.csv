@@ -42,3 +42,7 @@ RL3,both,release 1.2 block (make signoff --release; top sign-off killed for memo
 RL4,both 1250,release 1.2 grade (make GRADE=1250 signoff; sign-off in runs of their own),+17.9 / +31.5 (sign-off),0,+5.4 / +5.6 (sign-off),not recorded,DRC pass (both levels),4994 / 6024,runs/RL4.rst
 RL5,both,release 1.2 block (make signoff --release on 979283a),+4.6 / +32.0 (sign-off),0,+5.0 / +3.5 (sign-off),not recorded,DRC pass (both levels),4918 / 5932,runs/RL5.rst
 RL6,both 1250,release 1.2 grade (make GRADE=1250 signoff --release on 979283a),+17.9 / +31.5 (sign-off),0,+5.4 / +5.6 (sign-off),not recorded,DRC pass (both levels),4994 / 6024,runs/RL6.rst
+DP1,dmp_part_c60,final (first pass; make DERIVATIVE=c60 at 7 threads),+12.6 (flow SS),0,+5.2 (flow FF),0,0 router violations,4159,runs/DS1.rst
+DT1,dmp_top_c60,final (first pass; make DERIVATIVE=c60 at 7 threads),+16.3 (flow SS),0,+2.4 (flow FF),0,0 router violations,5896,runs/DS1.rst
+DS1,both c60,first whole sign-off of the derivative (make DERIVATIVE=c60 signoff on 5079602),+20.1 / +19.7 (sign-off),0,+2.4 / -1.3 (sign-off),0,DRC pass (both levels),4159 / 5896,runs/DS1.rst
+RC1,both and both 1250,block and grade rebuilt on 5079602 and 49d8604 (DEF sums),not recorded,not recorded,not recorded,not recorded,not run,not recorded,runs/RC1.rst
