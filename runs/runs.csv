@@ -46,3 +46,4 @@ DP1,dmp_part_c60,final (first pass; make DERIVATIVE=c60 at 7 threads),+12.6 (flo
 DT1,dmp_top_c60,final (first pass; make DERIVATIVE=c60 at 7 threads),+16.3 (flow SS),0,+2.4 (flow FF),0,0 router violations,5896,runs/DS1.rst
 DS1,both c60,first whole sign-off of the derivative (make DERIVATIVE=c60 signoff on 5079602),+20.1 / +19.7 (sign-off),0,+2.4 / -1.3 (sign-off),0,DRC pass (both levels),4159 / 5896,runs/DS1.rst
 RC1,both and both 1250,block and grade rebuilt on 5079602 and 49d8604 (DEF sums),not recorded,not recorded,not recorded,not recorded,not run,not recorded,runs/RC1.rst
+DS2,both c60,second whole sign-off of the derivative (make DERIVATIVE=c60 signoff --record on b2c25d9),+20.1 / +19.7 (sign-off),0,+2.4 / +2.3 (sign-off),0,DRC pass (both levels),4159 / 5897,runs/DS2.rst

@@ -27,6 +27,20 @@ dmp_part_1250,setup_slack_ns,0.017856
 dmp_part_1250,synth_cells,23902
 dmp_part_1250,timed_endpoints,28610
 dmp_part_1250,wire_length_um,128436
+dmp_part_c60,bench_mre_per_s,57.03
+dmp_part_c60,cell_area_um2,4158.93
+dmp_part_c60,core_area_um2,6510.14
+dmp_part_c60,die_area_um2,6873.13
+dmp_part_c60,excepted_endpoints,368
+dmp_part_c60,exceptions,14
+dmp_part_c60,hold_slack_ns,0.002408
+dmp_part_c60,max_delays_ns,0.889
+dmp_part_c60,period_ns,0.889
+dmp_part_c60,power_mw,5.71595
+dmp_part_c60,setup_slack_ns,0.020066
+dmp_part_c60,synth_cells,19737
+dmp_part_c60,timed_endpoints,25476
+dmp_part_c60,wire_length_um,107188
 dmp_top,bench_mre_per_s,114.08
 dmp_top,cell_area_um2,5931.57
 dmp_top,core_area_um2,133502
@@ -55,3 +69,17 @@ dmp_top_1250,setup_slack_ns,0.031457
 dmp_top_1250,synth_cells,28647
 dmp_top_1250,timed_endpoints,35752
 dmp_top_1250,wire_length_um,408530
+dmp_top_c60,bench_mre_per_s,57.03
+dmp_top_c60,cell_area_um2,5897.27
+dmp_top_c60,core_area_um2,115098
+dmp_top_c60,die_area_um2,116659
+dmp_top_c60,excepted_endpoints,428
+dmp_top_c60,exceptions,19
+dmp_top_c60,hold_slack_ns,0.002296
+dmp_top_c60,max_delays_ns,5.889
+dmp_top_c60,period_ns,0.889
+dmp_top_c60,power_mw,97.3565
+dmp_top_c60,setup_slack_ns,0.019703
+dmp_top_c60,synth_cells,28717
+dmp_top_c60,timed_endpoints,35752
+dmp_top_c60,wire_length_um,398946
