@@ -13,7 +13,7 @@ DS2, second whole sign-off run of the 60 MHz-carrier derivative
 ``make DERIVATIVE=c60 signoff THREADS=8 ROUTE_THREADS=8 PART_RUN=DS2
 TOP_RUN=DS2 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit b2c25d9,
 with no build folder and with the locked limits beside the clone, from
-07:24 UTC on 2026-12-25, pinned to cores 8 to 14, and ended at 08:57 UTC
+07:25 UTC on 2026-12-25, pinned to cores 8 to 14, and ended at 08:57 UTC
 with exit status 0. Beyond DS1's commit it holds the top's 6 ps margin of
 the routed hold repair (49d8604), the derivative's view names and the
 partition's mutant row in signoff/pending.
