@@ -39,3 +39,11 @@ name = ["ring_clk"]
 modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (104.328 x 65.88 um die, 6,873.1 um2)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+min = 6870.0
+max = 6876.0

@@ -98,3 +98,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mre_per_s"
 min = 54.5
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (483.30 x 241.38 um die, 116,659.0 um2)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+min = 116630.0
+max = 116680.0
