@@ -1092,17 +1092,31 @@ VIEW_HOLD_COPY = $(if $(DERIVATIVE),cp $(CHECKS)/hold/dmp_part.txt $(VIEWS)/hold
                  cp $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/$(TOP_VIEW_NAME).txt,cp $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/)
 VIEW_MANIFEST_LEVELS = $(if $(DERIVATIVE), --derivative '$(VIEW_LABEL)' --levels $(PART_VIEW_NAME) $(TOP_VIEW_NAME))
 
-views:
+.PHONY: views-inputs views-hold views-manifest
+
+views-inputs:
 	@status=0; \
 	for file in $(ROUTED); do \
 		test -f $$file || { echo "views: cannot run: no $$file"; status=1; }; \
 	done; \
+	exit $$status
+
+views-hold:
+	mkdir -p $(VIEWS)/hold && $(VIEW_HOLD_COPY)
+
+views-manifest:
+	python3 scripts/views_manifest.py --views $(VIEWS) --part-run '$(PART_RUN)' --top-run '$(TOP_RUN)' \
+		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp $(if $(GRADE),--grade '$(GRADE_LABEL)')$(VIEW_MANIFEST_LEVELS)
+
+views:
+	@status=0; \
+	$(MAKE) --no-print-directory views-inputs || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) $(VIEW_FILES) || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) views-timing || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) hold-classes PART_STAGE=final TOP_STAGE=$(TOP_FINAL) || status=1; \
-	mkdir -p $(VIEWS)/hold && $(VIEW_HOLD_COPY) || status=1;$(if $(DERIVATIVE), $(VIEWS_LEVEL_CHECK) || status=1;) \
-	python3 scripts/views_manifest.py --views $(VIEWS) --part-run '$(PART_RUN)' --top-run '$(TOP_RUN)' \
-		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp $(if $(GRADE),--grade '$(GRADE_LABEL)')$(VIEW_MANIFEST_LEVELS) || status=1; \
+	$(MAKE) --no-print-directory views-hold || status=1; \
+	$(if $(DERIVATIVE),$(MAKE) --no-print-directory views-level-check || status=1;) \
+	$(MAKE) --no-print-directory views-manifest || status=1; \
 	exit $$status
 
 ifdef DERIVATIVE
@@ -1224,8 +1238,19 @@ signoff-top:
 	echo "signoff-top: $(TOP_NAME) holds $(SIGNOFF_LOCK) from $$(date -u +%H:%M:%S)"; \
 	signoff run signoff/$(TOP_NAME).toml -D design=$(TOP_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff:
+# A dry run (make -n) still runs every recipe line that holds $(MAKE), so
+# such lines call make alone. The runs, the deletions and the files that
+# they write stand in recipes of their own, which a dry run only prints.
+.PHONY: signoff-clean signoff-part
+
+signoff-clean:
 	rm -rf $(PART) $(TOP) $(CHECKS) $(VIEWS)
+
+signoff-part:
+	signoff run signoff/$(PART_NAME).toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff:
+	$(MAKE) --no-print-directory signoff-clean
 	$(MAKE) --no-print-directory signoff-run
 
 ifeq ($(GRADE)$(DERIVATIVE),)
@@ -1234,7 +1259,7 @@ signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gd
 	@status=0; \
 	$(MAKE) --no-print-directory base-check || status=1; \
 	$(MAKE) --no-print-directory $(CI)/rtl.ok top-eco-proof || status=1; \
-	signoff run signoff/dmp_part.toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -1242,7 +1267,7 @@ signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gd
 else
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
 	@status=0; \
-	signoff run signoff/$(PART_NAME).toml -D design=$(PART_DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
