@@ -16,16 +16,16 @@ THREADS=${THREADS:-4}
 LOG=build/ci
 mkdir -p "$LOG"
 
-# Jobs for each sign-off lane. The layout lane ends first and the source
-# checks of the partition before those of the top, so each sign-off lane
-# gets three quarters of what the layout lane leaves, and the last lane
-# running then has most of the cores.
+# Jobs for each sign-off lane. The derivative's lane and the layout lane
+# end within about ten minutes, and the mutants of the block's two levels
+# then run alone for the rest, so those two lanes get half the cores each
+# and the first minutes are oversubscribed. The derivative's lane runs no
+# coverage or mutants, so a quarter of what the layout lane leaves serves it.
 CORES=$(nproc 2> /dev/null || echo 4)
-LANE_CORES=$(( (CORES - THREADS) * 3 / 4 ))
+LANE_CORES=$(( CORES / 2 ))
 [ "$LANE_CORES" -ge 1 ] || LANE_CORES=1
 
-# The derivative's lane runs no coverage or mutants, so half a lane serves it
-C60_CORES=$(( LANE_CORES / 2 ))
+C60_CORES=$(( (CORES - THREADS) / 4 ))
 [ "$C60_CORES" -ge 1 ] || C60_CORES=1
 
 STEPS=""
