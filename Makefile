@@ -1000,6 +1000,10 @@ $(VIEWS)/$(PART_VIEW_NAME).v: $(PART)/final.v
 	@mkdir -p $(@D) && $(call view_copy,$(PART_VIEW_NAME),$<,$@)
 $(VIEWS)/$(TOP_VIEW_NAME).v: $(TOP)/$(TOP_FINAL).v
 	@mkdir -p $(@D) && $(call view_copy,$(TOP_VIEW_NAME),$<,$@)
+$(VIEWS)/$(PART_VIEW_NAME).def: $(PART)/final.def
+	@mkdir -p $(@D) && $(call view_copy,$(PART_VIEW_NAME),$<,$@)
+$(VIEWS)/$(TOP_VIEW_NAME).def: $(TOP)/$(TOP_FINAL).def
+	@mkdir -p $(@D) && $(call view_copy,$(TOP_VIEW_NAME),$<,$@)
 
 # The platform has one set of extraction rules, so each corner gets the same
 # extracted parasitics.
@@ -1072,7 +1076,7 @@ $(VIEWS)/view_against_flat.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/flat/$(mod
                                 scripts/views_compare.py
 	python3 scripts/views_compare.py --views $(VIEWS) --modes $(VIEW_MODES) --out $@
 
-VIEW_FILES := $(foreach level,$(PART_VIEW_NAME) $(TOP_VIEW_NAME),$(VIEWS)/$(level).gds $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
+VIEW_FILES := $(foreach level,$(PART_VIEW_NAME) $(TOP_VIEW_NAME),$(VIEWS)/$(level).gds $(VIEWS)/$(level).def $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).lib $(VIEWS)/$(level)_$(corner).spef) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level).$(mode).$(corner).sdc \
                 $(VIEWS)/sdc/$(level).$(mode).$(corner).ok)))

@@ -12,6 +12,7 @@ import struct
 import sys
 
 COMMENTS = {
+    ".def": ("# ", ""),
     ".lef": ("# ", ""),
     ".lib": ("/* ", " */"),
     ".v": ("// ", ""),

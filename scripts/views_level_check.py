@@ -11,6 +11,7 @@ import struct
 import sys
 
 COMMENTS = {
+    ".def": r"#",
     ".lef": r"#",
     ".lib": r"/\*",
     ".v": r"//",

@@ -13,6 +13,7 @@ import sys
 
 KINDS = {
     ".gds": "layout",
+    ".def": "routed DEF",
     ".lef": "abstract",
     ".lib": "timing view",
     ".v": "gate netlist",
