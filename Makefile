@@ -1096,7 +1096,7 @@ VIEW_HOLD_COPY = $(if $(DERIVATIVE),cp $(CHECKS)/hold/dmp_part.txt $(VIEWS)/hold
                  cp $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/$(TOP_VIEW_NAME).txt,cp $(CHECKS)/hold/dmp_part.txt $(CHECKS)/hold/dmp_top.txt $(VIEWS)/hold/)
 VIEW_MANIFEST_LEVELS = $(if $(DERIVATIVE), --derivative '$(VIEW_LABEL)' --levels $(PART_VIEW_NAME) $(TOP_VIEW_NAME))
 
-.PHONY: views-inputs views-hold views-manifest
+.PHONY: views-inputs views-fresh views-hold views-manifest
 
 views-inputs:
 	@status=0; \
@@ -1104,6 +1104,18 @@ views-inputs:
 		test -f $$file || { echo "views: cannot run: no $$file"; status=1; }; \
 	done; \
 	exit $$status
+
+# The routed products are passed as built (make -o), which also hides them
+# from the rules that copy or read them. The views are therefore cleared
+# whenever the routed products' content differs from that of the last build
+# of the views, so that none is kept from an earlier layout.
+views-fresh:
+	@mkdir -p $(VIEWS) && md5sum $(ROUTED) > $(VIEWS)/routed.md5.new; \
+	if ! cmp -s $(VIEWS)/routed.md5.new $(VIEWS)/routed.md5; then \
+		echo "views: the routed products changed, the views are built again"; \
+		find $(VIEWS) -mindepth 1 -maxdepth 1 ! -name routed.md5.new ! -name logs -exec rm -rf {} +; \
+	fi; \
+	mv $(VIEWS)/routed.md5.new $(VIEWS)/routed.md5
 
 views-hold:
 	mkdir -p $(VIEWS)/hold && $(VIEW_HOLD_COPY)
@@ -1115,7 +1127,8 @@ views-manifest:
 views:
 	@status=0; \
 	$(MAKE) --no-print-directory views-inputs || status=1; \
-	$(MAKE) --no-print-directory $(AS_BUILT) $(VIEW_FILES) || status=1; \
+	$(MAKE) --no-print-directory views-fresh || status=1; \
+	$(MAKE) --no-print-directory -k $(AS_BUILT) $(VIEW_FILES) || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) views-timing || status=1; \
 	$(MAKE) --no-print-directory $(AS_BUILT) hold-classes PART_STAGE=final TOP_STAGE=$(TOP_FINAL) || status=1; \
 	$(MAKE) --no-print-directory views-hold || status=1; \
