@@ -530,6 +530,8 @@ table.
 View                      Content
 ========================  ===================================================
 GDS                       the routed layout with the kit's cells
+DEF                       the routed design with placement, wires and pins,
+                          from release 1.3 on
 LEF                       abstract with pins, supply straps and obstructions
 Liberty                   timing model at SS, TT and FF
 Netlist                   final Verilog netlist
@@ -748,24 +750,317 @@ these paths, where the block needs 3.0 ps.
 14 The 60 MHz-carrier derivative
 ================================
 
-The derivative for 60 MHz carriers has the levels ``dmp_part_c60`` and
-``dmp_top_c60``, built by ``make DERIVATIVE=c60`` into folders of their own.
-Its cells and modules keep the block's names (``dmp_part``, ``dmp_top``), so
-its LEF macros, Liberty cells, netlist modules, SPEF designs and GDS
+The derivative for 60 MHz carriers is the block with one matched-filter lane
+per partition and a carrier of 162 PRBs, on outlines of its own, at the
+block's 1.125 GHz. Its levels are ``dmp_part_c60`` and ``dmp_top_c60``, built
+by ``make DERIVATIVE=c60`` into folders of their own. The clocks, modes,
+ports, pin edges, instance names and the 15 SRAMs are the block's, and so is
+every target but the throughput floor (block specification, section 13).
+The derivative is not yet released.
+
+The sign-off figures come from DS2, the derivative's second whole sign-off
+run (``runs/DS2.rst``). Figures marked as measured on DS2's layouts were
+taken by the command named beside them on a build whose final DEFs equal
+DS2's (MD5 f6d0c785... for the partition and 396cb11c... for the top).
+
+14.1 Outlines
+-------------
+
+The outlines were fixed at the derivative's RTL freeze and are given in the
+following table (DS2). Both origins are at the south-west corner of the die,
+and the core is inset by 1.08 um on every side, as in the block.
+
+==============  ==================  ==================  ============  ====
+Level           Die (um)            Core (um)           Die (um2)     Rows
+==============  ==================  ==================  ============  ====
+dmp_top_c60     483.30 x 241.38     481.14 x 239.22     116,659.0     886
+dmp_part_c60    104.328 x 65.88     102.168 x 63.72     6,873.1       236
+==============  ==================  ==================  ============  ====
+
+14.2 Pins
+---------
+
+The top has the block's 520 signal pins on the block's sides: 272 on the
+north edge, 78 on the east, 88 on the west and 82 on the south. Every one is
+a 0.024 x 0.084 um shape at the die edge, on M5 on the north and south edges
+and on M4 on the east and west edges. The pins by side are given in the
+following table (final DEF of DS2, and the same in the hand-off LEF).
+Positions are along the edge, from the south-west corner.
+
+=====  =====  ====  =========================================  ====================
+Side   Layer  Pins  Ports                                      Position (um)
+=====  =====  ====  =========================================  ====================
+North  M5     272   rx_clkN, rx_rst_nN, rxN_data, rxN_valid,   over partition N:
+                    rxN_first (N = 0 to 3), 68 a partition     30.1 to 92.0,
+                                                               144.4 to 206.3,
+                                                               258.7 to 320.7,
+                                                               373.1 to 435.0
+East   M4     78    fh_clk, fh_rst_n, fh_tdata, fh_tkeep,      53.4 to 71.2
+                    fh_tlast, fh_tuser, fh_tvalid, fh_tready
+West   M4     1     core_clk                                   4.0
+West   M4     1     core_rst_n                                 6.0
+West   M4     66    desc_data, desc_valid, desc_ready          2.0 to 234.3
+West   M4     9     ring_in_data, ring_in_valid                64.1 to 66.1
+West   M4     9     ring_out_data, ring_out_valid              238.6 to 239.3
+West   M4     2     ring_rst_n, ring_clk                       164.4, 179.0
+South  M5     82    scan_in, scan_out, scan_en, test_mode      2.0 to 481.3
+=====  =====  ====  =========================================  ====================
+
+The top's DEF has no supply pins. Its LEF carries VDD and VSS as the shapes
+of its grid, and the chip reaches them through bumps on the M9 straps
+(section 14.6).
+
+The partition's 486 signal pins are given by side in the following table
+(final DEF of DS2, and the same in its hand-off LEF).
+
+=====  =====  ====  ============================================  ==============
+Side   Layer  Pins  Ports                                         Position (um)
+=====  =====  ====  ============================================  ==============
+North  M5     68    rx_clk, rx_rst_n, rx_data, rx_valid,          12.1 to 74.0
+                    rx_first
+South  M5     1     core_clk                                      52.188
+South  M5     268   est_addr, est_ce, est_we, est_wdata,          9.2 to 95.1
+                    est_rdata
+South  M5     129   sched_*, smp_*, ps_*, part_id, core_rst_n,    2.0 to 102.3
+                    test_mode, scan_en, scan_in, scan_out
+West   M4     11    ring_clk, ring_rst_n, ring_in_data,           40.6 to 47.9
+                    ring_in_valid
+East   M4     9     ring_out_data, ring_out_valid                 42.5 to 46.2
+Core   M6     24    VDD, VSS                                      12 straps each
+=====  =====  ====  ============================================  ==============
+
+The supply pins are the partition's 12 VDD and 12 VSS straps on M6, each
+0.288 um wide and 102.17 um long, where the block's partition has 13 of each.
+The partition's LEF obstructs M1 to M6 over its outline, so the top routes
+over it on M7 only, as in the block (section 2.5).
+
+14.3 Hard objects inside the top
+--------------------------------
+
+The partitions and SRAMs are fixed at the lower-left corners and
+orientations of the following table (final DEF of DS2). FN in the DEF is a
+mirror about the y axis (MY). Each object carries a 2 um placement halo.
+
+==================  ================  ============  ====================  ======
+Instance            Cell              Size (um)     Lower left (um)       Orient
+==================  ================  ============  ====================  ======
+u_part0             dmp_part          104.328 x     18.000, 169.536       N
+                                      65.88
+u_part1             dmp_part          as u_part0    132.336, 169.536      N
+u_part2             dmp_part          as u_part0    246.672, 169.536      N
+u_part3             dmp_part          as u_part0    361.008, 169.536      N
+u_est_mem0_0.u_mem  fakeram_256x128   16.72 x 84    35.084, 77.520        FN
+u_est_mem0_1.u_mem  fakeram_256x128   16.72 x 84    61.804, 77.520        N
+u_est_mem0_2.u_mem  fakeram_256x128   16.72 x 84    88.524, 77.520        N
+u_est_mem1_0.u_mem  fakeram_256x128   16.72 x 84    149.412, 77.520       FN
+u_est_mem1_1.u_mem  fakeram_256x128   16.72 x 84    176.132, 77.520       N
+u_est_mem1_2.u_mem  fakeram_256x128   16.72 x 84    202.852, 77.520       N
+u_est_mem2_0.u_mem  fakeram_256x128   16.72 x 84    263.740, 77.520       FN
+u_est_mem2_1.u_mem  fakeram_256x128   16.72 x 84    290.460, 77.520       N
+u_est_mem2_2.u_mem  fakeram_256x128   16.72 x 84    317.180, 77.520       N
+u_est_mem3_0.u_mem  fakeram_256x128   16.72 x 84    378.068, 77.520       FN
+u_est_mem3_1.u_mem  fakeram_256x128   16.72 x 84    404.788, 77.520       N
+u_est_mem3_2.u_mem  fakeram_256x128   16.72 x 84    431.508, 77.520       N
+u_wgt_mem0.u_mem    fakeram_256x64    16.72 x 42    161.490, 10.032       FN
+u_wgt_mem1.u_mem    fakeram_256x64    16.72 x 42    188.210, 10.032       N
+u_wgt_mem2.u_mem    fakeram_256x64    16.72 x 42    214.930, 10.032       N
+==================  ================  ============  ====================  ======
+
+The partitions stand 5.96 um below the north edge, with 10.0 um channels
+between them and strips of 18.0 um at the west edge and 17.96 um at the east.
+Each partition's three estimate macros stand 10 um apart in a row centred
+under it, 8.0 um below it. The weight macros stand in the south strip and
+end 10 um west of the die's middle.
+
+14.4 Port budgets
+-----------------
+
+The top's budgets are the block's in both modes (section 5), counted from the
+mean clock arrival at each port's registers (section 14.5). Its constraints
+(``constraints/dmp_top_c60.func.sdc`` and ``.shift.sdc``) differ from the
+block's only in that every core_clk bound is derived from the 889 ps period.
+
+The partition's budgets are set again for the smaller top, as derived in
+section 4 of the partition budget note. The budgets of mode func are given in
+the following table, in ps of maximum delay. Every minimum delay is 0.
+
+=============================  ====  ========  =====  ==========
+Ports                          Dir   Clock     Block  Derivative
+=============================  ====  ========  =====  ==========
+rx_data, rx_valid, rx_first    in    rx_clk    850    850
+sched_*, part_id               in    core_clk  600    580
+est_rdata                      in    core_clk  700    700
+scan_in                        in    core_clk  500    500
+smp_*                          out   core_clk  450    430
+ps_*                           out   core_clk  350    330
+est_addr, est_ce, est_we,      out   core_clk  350    350
+est_wdata
+scan_out                       out   core_clk  500    500
+ring_in_*                      in    ring_clk  5,000  5,000
+ring_out_*                     out   ring_clk  5,000  5,000
+=============================  ====  ========  =====  ==========
+
+In mode shift every port of the partition has 2.0 ns of the 5 ns period in
+each direction, as in the block, and its reset inputs are held for removal
+from 50 ps before the partition's own mean arrival. The budgets stand in
+``constraints/dmp_part_c60.func.sdc`` and ``.shift.sdc`` and are judged by
+the partition's sign-off configuration.
+
+14.5 Clocks
+-----------
+
+The arrival of core_clk at each group of sinks is given in the following
+table, measured on DS2's layouts by ``make DERIVATIVE=c60 part-clocks
+top-clocks``. Times are in ps and, as in section 4.2, are the midpoint of
+early and late arrival, so they leave out the derates. A partition's
+registers are its pin arrival plus the latency of its timing view.
+
+==========================  ===============  ===============  ===============
+Sinks                       SS               TT               FF
+==========================  ===============  ===============  ===============
+Partition core_clk pins     248.1 to 251.0   206.3 to 209.0   185.2 to 187.7
+Partition registers         395.1 to 422.0   318.9 to 339.1   276.7 to 294.0
+Top registers               389.9 to 418.0   299.2 to 326.4   246.6 to 278.5
+SRAM clock pins             409.3 to 436.7   318.4 to 338.8   268.4 to 286.3
+Flat insertion, late        466.2            361.3            306.7
+==========================  ===============  ===============  ===============
+
+The flat insertion delay is the latest late arrival, with the 5% derate, at
+any flip-flop or SRAM clock pin, counted from the core_clk pin at the
+south-west corner. It is 466.2 ps at SS against 595 ps. The clock trees are
+DS1's, because the later hold repair does not touch them, and these figures
+equal DS1's.
+
+A flat session on the hand-off netlists and parasitics of both levels
+(measured on DS2's layouts) places the latest late arrival at SS and TT at
+the clock pin of ``u_wgt_mem1.u_mem``, 466.2 and 361.3 ps, as the report
+gives. At FF it is 309.4 ps, at a register of ``u_part3``, which is 2.7 ps
+later than the report's figure through the timing view. The session puts the
+partitions' 15,844 registers within 15.3, 12.1 and 11.5 ps of one another at
+SS, TT and FF, and the whole flat spread at 46.8, 39.6 and 41.7 ps.
+
+The partition's timing view models core_clk from its pin to its registers by
+its clock tree path arcs. Their values at zero input slew are given in the
+following table, in ps, with the partition's own clock report beside them
+(3,961 sinks, counted from the pin with the BUFx4 driver of its
+constraints). Both were measured on DS2's layouts, the views by ``make
+DERIVATIVE=c60 views``.
+
+==============================  =====  =====  =====
+Latency                         SS     TT     FF
+==============================  =====  =====  =====
+View, minimum clock tree path   140.9  107.2  87.3
+View, maximum clock tree path   164.9  124.8  102.2
+Own report, latest sink         215.8  155.7  122.5
+==============================  =====  =====  =====
+
+Port budgets count from the mean clock arrival at the registers of each
+port's clock (section 4.4). The mean arrival of each clock at the top's own
+registers, with the SRAMs for core_clk, is given in the following table (ps,
+measured on DS2's layouts by ``make DERIVATIVE=c60 top-clocks``).
+
+==========  =====  =====  =====
+Clock       SS     TT     FF
+==========  =====  =====  =====
+core_clk    401.9  308.2  255.6
+fh_clk      148.1  104.1  79.7
+ring_clk    395.4  295.7  239.4
+==========  =====  =====  =====
+
+The spread of core_clk arrival is given in the following table, in ps,
+against 80 ps per level and 100 ps flat (measured on DS2's layouts by the
+same commands).
+
+=============================  =====  =====  =====  =====
+Spread                         SS     TT     FF     Limit
+=============================  =====  =====  =====  =====
+Partition, 3,961 sinks         15.4   11.7   10.4   80
+Top registers and SRAMs        46.8   39.6   39.7   80
+Partition pins                 2.9    2.6    2.5
+Flat                           46.8   39.9   47.5   100
+=============================  =====  =====  =====  =====
+
+14.6 Power and IR drop
+----------------------
+
+The power and static IR drop of the derivative are given in the following
+table (DS2). The power is that of the workload run. The drop is the worst
+rail of each level, against its share of the specification's 3%.
+
+============  ==========  ================  =====
+Level         Power       IR drop, worst    Share
+============  ==========  ================  =====
+dmp_part_c60  5.72 mW     0.32%             1%
+dmp_top_c60   97.36 mW    1.07%             2%
+============  ==========  ================  =====
+
+The top's figure counts each partition at the 5.716 mW of the partition's
+own run, and each fakeram_256x128 at 1.6 mW and fakeram_256x64 at 0.9 mW, as
+the limits give them, so the top's power and drop are estimates (section 8).
+The worst drops of the two levels add to 1.39% against 3%. The partition is
+fed over its 12 M6 pin shapes of each rail. The top is fed at 72 bump sites
+of each rail, where its M9 and M8 straps cross, as given in the following
+table. The chip's bumps must stand at these sites, or at a denser set, for
+the top's figure to hold.
+
+=====  =====  =========================  =========================
+Rail   Sites  x (um)                     y (um)
+=====  =====  =========================  =========================
+VDD    72     16.08 + 40i, i = 0 to 11   16.08 + 40j, j = 0 to 5
+VSS    72     26.08 + 40i, i = 0 to 11   26.08 + 40j, j = 0 to 5
+=====  =====  =========================  =========================
+
+14.7 Differences from the block
+-------------------------------
+
+The figures in which the derivative differs from the block are given in the
+following table.
+
+==============================  ======================  ======================
+Figure                          Block                   Derivative
+==============================  ======================  ======================
+Carrier                         273 PRBs                162 PRBs
+Matched-filter lanes            2 a partition           1 a partition
+Throughput, workload            114.08 M RE/s (RL1),    57.03 M RE/s (DS2),
+                                floor 92                floor 54.5
+Latency, worst                  33 cycles (RL1)         27 cycles (DS2)
+Synthesized cells, partition    23,902 (R6)             19,737 (DS2)
+Synthesized cells, top          28,727 (T12)            28,717 (DS2)
+Partition die                   113.616 x 71.28 um      104.328 x 65.88 um
+Top die                         520.452 x 259.74 um     483.30 x 241.38 um
+Partition supply straps         13 a rail               12 a rail
+Bump sites, VDD and VSS         91 and 78               72 and 72
+Power, workload, top            109.27 mW (RL1)         97.36 mW (DS2)
+Flat insertion at SS            458 ps (T12)            466 ps (DS2's
+                                                        layouts)
+==============================  ======================  ======================
+
+The latency counts from a resource element's last word at a partition's FIFO
+output. The derivative's lane takes its words from the FIFO head, so the
+time from a word's arrival at the FIFO input to its LLRs is the same as with
+the block's stage buffer (block specification, section 13.4).
+
+14.8 Hand-off views
+-------------------
+
+The derivative's cells and modules keep the block's names (``dmp_part``,
+``dmp_top``), so its LEF macros, Liberty cells, netlist modules, SPEF designs and GDS
 structures carry the same names as the block's. One library can therefore
 hold the partition of the block or that of the derivative, not both, and the
 block's and the derivative's views must never be loaded together.
 
 ``make DERIVATIVE=c60 views`` writes the derivative's views into
-``build/views_c60``. Every file is named after its level and states the level
-near its top in the format's own syntax, where the block's files carry the
-module name alone. The partition's files are given in the following table,
-and the top's are named alike after ``dmp_top_c60``.
+``build/views_c60``, the set of section 10.1 with a manifest of their MD5
+sums. Every file is named after its level and states the level near its top
+in the format's own syntax, where the block's files carry the module name
+alone. The partition's files are given in the following table, and the top's
+are named alike after ``dmp_top_c60``.
 
 ================  ===============================  ===================================
 View              File                             Level name inside
 ================  ===============================  ===================================
 GDS               dmp_part_c60.gds                 library name (LIBNAME)
+DEF               dmp_part_c60.def                 first line, ``#`` comment
 LEF               dmp_part_c60.lef                 first line, ``#`` comment
 Liberty           dmp_part_c60_SS.lib, TT, FF      first line, ``/* */`` comment, and
                                                    the library name (dmp_part_c60_SS)
@@ -779,6 +1074,45 @@ Hold-fix report   hold/dmp_part_c60.txt            file name only
 The macro, cell, module and design names inside the files, and the GDS
 structure names, are ``dmp_part`` and ``dmp_top`` as in the block. Only the
 library name of the GDS copy in the views folder is changed, so the GDS of the
-routed run keeps its own bytes. The top's views and its timing through the
-views read the partition's views by these names. ``make DERIVATIVE=c60
-views`` fails when a view lacks its level name in its file name or header.
+routed run keeps its own bytes. The GDS files carry zero dates. The top's
+views and its timing through the views read the partition's views by these
+names. ``make DERIVATIVE=c60 views`` fails when a view lacks its level name
+in its file name or header.
+
+The hold-fix cells of each level are given in the following table, as a
+share of the standard-cell area without the spares (DS2, and the same in the
+views' hold-fix reports measured on DS2's layouts).
+
+============  ======  ==========  ===========  ======  =====
+Level         Cells   Area (um2)  Cell area    Share   Limit
+============  ======  ==========  ===========  ======  =====
+dmp_part_c60  1,530   127.1       4,105.4 um2  3.10%   8%
+dmp_top_c60   3,699   258.7       5,830.4 um2  4.44%   10%
+============  ======  ==========  ===========  ======  =====
+
+In the partition the input ports take 1.86% and the scan and lockup links
+0.75%. At the top the scan and lockup links in shift take 2.38%, the rx
+ports into the partitions 1.06%, the weight macro inputs 0.55% and the
+estimate macro inputs 0.24%. The partition buses, the ring and the output
+ports of the top need no hold cell.
+
+The timing of the top on the partition's views was compared, group by group
+of boundary paths, with flat timing of both layouts, measured on DS2's
+layouts by ``make DERIVATIVE=c60 views``. The views read hold up to 2.5 ps
+better than flat timing (fifo_head at SS) and setup up to 2.0 ps better
+(estimate_read at SS), in both modes. A chip that times the derivative on its
+views must therefore keep 2.5 ps of margin on the hold and 2.0 ps on the
+setup of these paths. No boundary path has negative flat slack. Flat timing
+with extracted wires at both levels is given in the following table, and it
+passes in both modes.
+
+======  =======================  ===================
+Mode    Setup                    Hold
+======  =======================  ===================
+func    +12.6 ps at SS           +6.0 ps at FF
+shift   +1,973.8 ps at SS        +6.0 ps at FF
+======  =======================  ===================
+
+Each standalone SDC file, read back with the hand-off netlist and
+parasitics alone, gave the worst slacks of the project's constraints at its
+mode and corner, for both levels.
