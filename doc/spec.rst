@@ -528,47 +528,76 @@ header brings the partitions back in step.
 
 The derivative's partition draw of run DS1 (``signoff/dmp_part_c60.toml``,
 the derivative's RTL under DMP_C60) caught 13 of its 20 control mutants,
-below the bar of 14, and 28 of its 30 others. Each mutant was built from
-DS1's mutated RTL and its top outputs were compared, cycle by cycle, with
-the unmutated design in all twelve derivative runs. Seven left every output
-unchanged in every cycle, and one moved the outputs by one cycle. The
-survivors and the reasons that no run of this testbench sees them are given
-in the following table.
+below the bar of 14, and 28 of its 30 others. Run HM1 repeated the draw on
+the same tests with the same counts and survivors. Each mutant was built
+from DS1's mutated RTL and its top outputs were compared, cycle by cycle,
+with the unmutated design in all twelve derivative runs. Seven left every
+output unchanged in every cycle, and one moved the outputs by one cycle.
+The survivors, the draw that each belongs to and the reasons that no run of
+this testbench sees them are given in the following table.
 
-=======================  ===========================  =================================================
-Mutant                   Change                       Why no run sees it
-=======================  ===========================  =================================================
-partition 97             the one-lane feed takes      A data group is claimed only when its eight
-                         word 0 in the cycle its      words are in the FIFO, and the estimate buffer
-                         data window opens            is ready at least one cycle before the window
-                                                      opens, so the lane takes the same words with the
-                                                      same estimates one cycle early in all four
-                                                      partitions. Every packet carries the same beats
-                                                      one cycle earlier. No egress cycle is specified,
-                                                      and only the point where a stall or an fh reset
-                                                      cuts a packet moves, which the interface leaves
-                                                      open.
-partition 95             ring data byte 5 taken in    As partition 96 above, and also in the idle
-                         any state with byte count 5  cycle after a frame cut after its fourth byte,
-                                                      which sends nothing.
-partition 101            a partition's LOSS_COUNT     As partition 102 above. At the derivative's
-                         does not stop at 65,535      pacing an event needs about 36.6 ns, so the
-                                                      counter alone would need about 2.4 ms of
-                                                      simulated time.
-partition 91, 99, 109,   as partition 91, 99, 109,    The block's reasons hold at one lane, which
-7, 106                   7 and 107 above              does not change these paths.
-partition 3              the estimate port's read     A new read can start up to 5 cycles late, which
-                         pending flag held high       the data window hides unless an estimate write
-                         when idle                    lands in the cycle after a data command. No
-                                                      derivative run makes that happen.
-=======================  ===========================  =================================================
+=======================  =======  ===========================  =================================================
+Mutant                   Draw     Change                       Why no run sees it
+=======================  =======  ===========================  =================================================
+partition 97             control  the one-lane feed takes      A data group is claimed only when its eight
+                                  word 0 in the cycle its      words are in the FIFO, and the estimate buffer
+                                  data window opens            is ready at least one cycle before the window
+                                                               opens, so the lane takes the same words with the
+                                                               same estimates one cycle early in all four
+                                                               partitions. Every packet carries the same beats
+                                                               one cycle earlier. No egress cycle is specified,
+                                                               and only the point where a stall or an fh reset
+                                                               cuts a packet moves, which the interface leaves
+                                                               open.
+partition 95             control  ring data byte 5 taken in    As partition 96 above, and also in the idle
+                                  any state with byte count 5  cycle after a frame cut after its fourth byte,
+                                                               which sends nothing.
+partition 101            control  a partition's LOSS_COUNT     As partition 102 above. At the derivative's
+                                  does not stop at 65,535      pacing an event needs about 36.6 ns, so the
+                                                               counter alone would need about 2.4 ms of
+                                                               simulated time.
+partition 91, 99, 109,   control  as partition 91, 99, 109     The block's reasons hold at one lane, which
+106                               and 107 above                does not change these paths.
+partition 7              all      as partition 7 above         As partition 7 above.
+partition 3              all      the estimate port's read     The port reads its last bundle again whenever
+                                  pending flag held high       it is idle, so a new read can start up to 5
+                                  when idle                    cycles late. The data window hides that unless
+                                                               an estimate write takes the port in the cycles
+                                                               right after the data command, and at the
+                                                               derivative's pacing every write lands at least
+                                                               17 cycles before the next data command.
+=======================  =======  ===========================  =================================================
 
-Partition 3 may be reachable: at the derivative's pacing no run makes an
-estimate read meet a write, so the corners run's meeting of read and write
-(section 9.2) has no counterpart in the derivative, and a case that queues
-groups and places skip groups between a DMRS bundle and a data bundle might
-reach it. That case has not been built. The partition's mutant check stays
-open in the sign-off pending list with its figure.
+Partitions 3 and 7 belong to the draw of 30, so a test that caught either
+would not raise the control count. Partition 3 cannot be reached by a legal
+input. The write of a DMRS bundle reaches the estimate port 19 cycles after
+the command of its last group. Each stream sends the last word of a group
+at least 16 rx_clk cycles (36.6 core cycles) after that of the group before
+it (interface specification, section 11.2), so the next group is claimed at
+least that long after the last DMRS group, and a data command then follows
+the DMRS command by 36 cycles at the least. A queue in the FIFO cannot shorten this. A data group
+can wait for egress room, but the groups queued behind it are taken at the
+8-cycle spacing of DMRS and skip groups within a few groups, long before
+the last group of a DMRS bundle. That last group waits only for room in the
+Gram queue, which holds two bundles and never held more than one in the
+twelve runs. The corners run already meets the bound. It brings a data
+command 36 cycles after a DMRS command, and over the twelve runs no
+estimate write lands within 458 cycles after a data command. These figures
+were taken by probing the estimate port of partition 0 and the scheduler's
+Gram queue in the twelve runs at HM1's commit.
+
+The mutant fails the corners run only when the stimulus breaks the pacing
+rule. With the first group of bundle 15 in symbol 1 sent at one word per
+rx_clk cycle, as the block's streams send, the data command comes 18 cycles
+after the DMRS command, the write lands in the next cycle and the run
+reports a wrong beat for UE 0x38. With seven of those words at that rate
+the data command comes 20 cycles after the DMRS command, the write lands
+the cycle before it, and the run passes. No test was added for partition 3.
+
+Of the seven control survivors, partition 101 needs 2.4 ms of simulated
+time, and the other six change no outcome that the interface specification
+fixes at any legal input, so the control count stays at 13 of 20. The partition's mutant check stays open in the sign-off pending list
+with its figure.
 
 10 Targets
 ==========
