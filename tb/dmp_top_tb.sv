@@ -20,6 +20,8 @@ module dmp_top_tb;
   localparam int    OVERFLOW_SKEW    = 48;
   localparam int    SHORT_RESET_WORD = 6800;
   localparam int    OVERLAP_PRB      = 110;
+  localparam int    QUEUE_HOLD_WORD  = 1305;
+  localparam real   QUEUE_HOLD_NS    = 230.0;
 `else
   localparam int    CARRIER_PRB      = 273;
   localparam int    RX_PACE          = 1;
@@ -28,6 +30,8 @@ module dmp_top_tb;
   localparam int    OVERFLOW_SKEW    = 16;
   localparam int    SHORT_RESET_WORD = 8000;
   localparam int    OVERLAP_PRB      = 180;
+  localparam int    QUEUE_HOLD_WORD  = 0;
+  localparam real   QUEUE_HOLD_NS    = 0.0;
 `endif
 
   localparam int WORDS_PER_GROUP  = 8;
@@ -840,6 +844,7 @@ module dmp_top_tb;
   int          tready_mode      = 0;
   bit          tready_hold      = 1'b0;
   int          tready_gap       = 0;
+  int          held_edges       = 0;
 
   function automatic string beat_text(logic [73:0] beat);
     return $sformatf("tuser %b tlast %b tkeep %h tdata %h", beat[73], beat[72], beat[71:64], beat[63:0]);
@@ -1105,6 +1110,7 @@ module dmp_top_tb;
       if (fh_tvalid && fh_tuser && !fh_tlast) fail($sformatf("fh_tuser without fh_tlast: %s", beat_text(beat)));
       held_pending = fh_tvalid && !fh_tready;
       held_beat    = beat;
+      if (tready_hold && fh_tvalid) held_edges++;
       track_close();
 
       if (fh_tvalid && fh_tready) begin
@@ -1840,6 +1846,10 @@ module dmp_top_tb;
   // comes one rx_clk cycle late, so that its command meets the write itself.
   // At the derivative's pacing a group ends 16 rx_clk cycles after the one
   // before it, so no read there can meet a write, and no group is delayed.
+  // The MAC there holds fh_tready low for 230 ns from word 1,305 of symbol 1,
+  // in the last data group of bundle 13. Three DMRS groups of bundle 14 queue
+  // behind it and then issue 8 cycles apart, with every ingress FIFO at 29 of
+  // its 32 words, and no word may be lost. 20 ns more overflows the FIFOs.
   task automatic test_corners();
     load_case("corners", 1'b0);
     watchdog_us = 200.0;
@@ -1848,7 +1858,17 @@ module dmp_top_tb;
     ring_smoke(1'b0);
     send_pass_descriptors(0);
     expect_entries(TABLE_ENTRIES);
-    run_pass(0, case_symbols);
+    start_pass(0, case_symbols);
+    if (QUEUE_HOLD_WORD > 0) begin
+      wait_word(0, 1, QUEUE_HOLD_WORD);
+      held_edges  = 0;
+      tready_hold = 1'b1;
+      #(QUEUE_HOLD_NS);
+      tready_hold = 1'b0;
+      if (held_edges < int'(QUEUE_HOLD_NS / FH_PERIOD_NS) * 3 / 4)
+        fail($sformatf("the MAC hold from word %0d met a beat on %0d fh_clk edges only", QUEUE_HOLD_WORD, held_edges));
+    end
+    finish_pass();
     wait_drained(50.0);
     expect_clean_counters();
   endtask

@@ -269,8 +269,10 @@ def corners_c60_case():
             "RMS at 6 dB SNR, which takes the unbiased determinant from 24 to 38 "
             "bits and clips some samples. At the derivative's pacing a group "
             "ends 16 rx_clk cycles after the one before it, so no data command "
-            "comes near the estimate write of the DMRS bundle before it, and the "
-            "testbench delays no group."
+            "comes near the estimate write of the DMRS bundle before it. The "
+            "testbench delays no group, and holds fh_tready low for 230 ns from "
+            "word 1,305 of symbol 1, so that three DMRS groups of bundle 14 queue "
+            "behind the last data group of bundle 13, which waits for egress room."
         ),
     )
     return case
