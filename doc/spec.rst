@@ -575,16 +575,27 @@ the command of its last group. Each stream sends the last word of a group
 at least 16 rx_clk cycles (36.6 core cycles) after that of the group before
 it (interface specification, section 11.2), so the next group is claimed at
 least that long after the last DMRS group, and a data command then follows
-the DMRS command by 36 cycles at the least. A queue in the FIFO cannot shorten this. A data group
-can wait for egress room, but the groups queued behind it are taken at the
-8-cycle spacing of DMRS and skip groups within a few groups, long before
-the last group of a DMRS bundle. That last group waits only for room in the
-Gram queue, which holds two bundles and never held more than one in the
-twelve runs. The corners run already meets the bound. It brings a data
-command 36 cycles after a DMRS command, and over the twelve runs no
-estimate write lands within 458 cycles after a data command. These figures
-were taken by probing the estimate port of partition 0 and the scheduler's
-Gram queue in the twelve runs at HM1's commit.
+the DMRS command by 36 cycles at the least. The corners run brings a data
+command 36 cycles after a DMRS command, and over the twelve runs no estimate
+write lands within 458 cycles after a data command. These figures were taken
+by probing the estimate port of partition 0 and the scheduler in the twelve
+runs at HM1's commit.
+
+A queue in the FIFO cannot shorten this, as the derivative's corners run
+shows. The MAC holds fh_tready low for 230 ns from word 1,305 of symbol 1,
+in the last data group of bundle 13, which waits for egress room. Groups 0
+to 2 of DMRS bundle 14 queue behind it and issue 8 cycles apart once the
+hold ends, with every ingress FIFO at 29 of its 32 words, and a hold 20 ns
+longer overflows the FIFOs. Groups 3 to 11 of the bundle still arrive at the
+pacing, so the command of its last group, the estimate write and the next
+data command come in exactly the cycles that they take without the hold
+(probe at HM1's commit). A bundle has 12 groups and the FIFO holds four, so
+the last group of a DMRS bundle can never wait behind a data group, and the
+Gram queue of two bundles never holds it, because two last DMRS groups are
+at least 12 commands apart. The hold stays in the corners run, which checks
+that no word is lost and that the held beat stood for at least three
+quarters of the hold, and mutant run HM2 gives the same counts and
+survivors as HM1.
 
 The mutant fails the corners run only when the stimulus breaks the pacing
 rule. With the first group of bundle 15 in symbol 1 sent at one word per
@@ -592,12 +603,18 @@ rx_clk cycle, as the block's streams send, the data command comes 18 cycles
 after the DMRS command, the write lands in the next cycle and the run
 reports a wrong beat for UE 0x38. With seven of those words at that rate
 the data command comes 20 cycles after the DMRS command, the write lands
-the cycle before it, and the run passes. No test was added for partition 3.
+the cycle before it, and the run passes. The egress hold of the corners run
+is the test added for partition 3.
 
 Of the seven control survivors, partition 101 needs 2.4 ms of simulated
 time, and the other six change no outcome that the interface specification
-fixes at any legal input, so the control count stays at 13 of 20. The partition's mutant check stays open in the sign-off pending list
-with its figure.
+fixes at any legal input. Ten further seeds (21 to 30) of seven runs
+(reset_rx, reset_sweep, drop, skew48, reset_fh_ring, stall and mixed) were
+run against partitions 91, 95, 97, 99, 106 and 109, and all 420 runs passed.
+After these three attempts, the read-meets-write case, the queue behind an
+egress hold and the seed search, the control count stays at 13 of 20, and
+the partition's mutant check stays open in the sign-off pending list with
+its figure.
 
 10 Targets
 ==========
@@ -954,7 +971,10 @@ skews from the depth table of section 13.3. A descriptor past PRB 161 and
 one with an odd PRB count are each rejected and counted. The block's twelve
 runs keep what they drive and check. At the derivative's pacing no legal
 input makes an estimate read meet a write, so its corners run has no
-counterpart of that part of the block's (section 9.4).
+counterpart of that part of the block's (section 9.4). It holds the egress
+instead, for 230 ns in the last data group of bundle 13 of symbol 1, so that
+three DMRS groups queue behind it with every ingress FIFO at 29 of 32
+words, and it checks that no word is lost.
 
 13.8 Hand-off views
 -------------------
