@@ -106,6 +106,11 @@ derivative's top; on DT1's database the repair then added 30 cells, and
 +2.3 ps, setup +19.7 ps). The block and the grade keep 2 ps, and their
 DEFs were shown unchanged (RC1).
 
+The SRAM's typical-only view was later found not to be the cause. Run HG1
+rebuilt this layout and traced the 3.7 ps to extraction alone: sign-off's
+extraction finds more coupling on the clock trunk to the SRAMs, and the
+flow's session on sign-off's parasitics reads the same -1.3 ps.
+
 **Partition mutants.** Each survivor was built from DS1's mutated RTL and
 compared with the unmutated design cycle by cycle in all twelve derivative
 runs. Seven changed no output of dmp_top, and one moved the outputs by a
