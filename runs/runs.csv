@@ -47,3 +47,7 @@ DT1,dmp_top_c60,final (first pass; make DERIVATIVE=c60 at 7 threads),+16.3 (flow
 DS1,both c60,first whole sign-off of the derivative (make DERIVATIVE=c60 signoff on 5079602),+20.1 / +19.7 (sign-off),0,+2.4 / -1.3 (sign-off),0,DRC pass (both levels),4159 / 5896,runs/DS1.rst
 RC1,both and both 1250,block and grade rebuilt on 5079602 and 49d8604 (DEF sums),not recorded,not recorded,not recorded,not recorded,not run,not recorded,runs/RC1.rst
 DS2,both c60,second whole sign-off of the derivative (make DERIVATIVE=c60 signoff --record on b2c25d9),+20.1 / +19.7 (sign-off),0,+2.4 / +2.3 (sign-off),0,DRC pass (both levels),4159 / 5897,runs/DS2.rst
+HG1,dmp_top_c60,final (DS1's top rebuilt with a 2 ps routed hold margin on d437358; --only slack runs on DS1's and DS2's layouts),+19.7 (sign-off SS),0,-1.3 (DS1) / +2.3 (DS2) (sign-off FF),0,not run,5896,runs/HG1.rst
+HM1,dmp_part_c60,source checks (--only design bench coverage mutants on b13fb62),not run,not run,not run,not run,not run,not recorded,runs/RL7.rst
+HM2,dmp_part_c60,source checks (--only design bench coverage mutants with the corners run's egress hold),not run,not run,not run,not run,not run,not recorded,runs/RL7.rst
+RC2,both and both 1250,block and grade rebuilt on 64f1e5a (netlist and DEF sums),not recorded,not recorded,not recorded,not recorded,not run,not recorded,runs/RC2.rst
