@@ -316,4 +316,4 @@ D4 from that for release 1.3, the 60 MHz-carrier derivative.
        once the goals are locked
 
        DS1: outlines in specification 13.5 (dies 6,873.1 um2 and
-       116,659.0 um2); the goals await the locked limits
+       116,659.0 um2); RL7: the locked goals pass at both levels

@@ -756,12 +756,14 @@ block's 1.125 GHz. Its levels are ``dmp_part_c60`` and ``dmp_top_c60``, built
 by ``make DERIVATIVE=c60`` into folders of their own. The clocks, modes,
 ports, pin edges, instance names and the 15 SRAMs are the block's, and so is
 every target but the throughput floor (block specification, section 13).
-The derivative is not yet released.
+The derivative is released in 1.3 (run RL7) but not signed off, since its
+partition catches 13 of 20 control mutants against 14.
 
 The sign-off figures come from DS2, the derivative's second whole sign-off
-run (``runs/DS2.rst``). Figures marked as measured on DS2's layouts were
-taken by the command named beside them on a build whose final DEFs equal
-DS2's (MD5 f6d0c785... for the partition and 396cb11c... for the top).
+run (``runs/DS2.rst``), and RL7 gave the same figures on the same layouts.
+Figures marked as measured on DS2's layouts were taken by the command named
+beside them on a build whose final DEFs equal DS2's and RL7's (MD5
+f6d0c785... for the partition and 396cb11c... for the top).
 
 14.1 Outlines
 -------------
@@ -1051,7 +1053,8 @@ block's and the derivative's views must never be loaded together.
 
 ``make DERIVATIVE=c60 views`` writes the derivative's views into
 ``build/views_c60``, the set of section 10.1 with a manifest of their MD5
-sums. Every file is named after its level and states the level near its top
+sums. RL7's manifest is the release's reference, and its main sums are
+given in ``runs/RL7.rst``. Every file is named after its level and states the level near its top
 in the format's own syntax, where the block's files carry the module name
 alone. The partition's files are given in the following table, and the top's
 are named alike after ``dmp_top_c60``.

@@ -900,7 +900,7 @@ section 8 keeps its plan at the new sizes, so partition 3 is still the
 farthest from the clock pin.
 
 The outlines are given in the following table. Both dies, in um and um2,
-become the derivative's die-area goals in the limits of its two levels.
+are the derivative's die-area goals in the limits of its two levels.
 
 =========================  ==========================  ==========================
 Figure                     dmp_part_c60                dmp_top_c60

@@ -51,3 +51,4 @@ HG1,dmp_top_c60,final (DS1's top rebuilt with a 2 ps routed hold margin on d4373
 HM1,dmp_part_c60,source checks (--only design bench coverage mutants on b13fb62),not run,not run,not run,not run,not run,not recorded,runs/RL7.rst
 HM2,dmp_part_c60,source checks (--only design bench coverage mutants with the corners run's egress hold),not run,not run,not run,not run,not run,not recorded,runs/RL7.rst
 RC2,both and both 1250,block and grade rebuilt on 64f1e5a (netlist and DEF sums),not recorded,not recorded,not recorded,not recorded,not run,not recorded,runs/RC2.rst
+RL7,both c60,release 1.3 derivative (make DERIVATIVE=c60 signoff --release on 64f1e5a),+20.1 / +19.7 (sign-off),0,+2.4 / +2.3 (sign-off),0,DRC pass (both levels; 36 of 77 and 245 of 1225 windows),4159 / 5897,runs/RL7.rst
