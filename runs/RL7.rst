@@ -3,9 +3,9 @@
 .. Release run of 1.3, the 60 MHz-carrier derivative
 .. ============================================================================
 
-===================================================
+======================================================
 RL7, release run of 1.3: the 60 MHz-carrier derivative
-===================================================
+======================================================
 
 1 Run
 =====
