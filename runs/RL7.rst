@@ -251,25 +251,29 @@ manifest, and changed 14 lines of the listing.
 9 CI
 ====
 
-CI (``.ci/run``, which calls ``make ci``) ran twice on the release commit,
-each time in a fresh clone with an empty HOME, and passed 18 of 18 steps
-both times, the derivative's design and bench checks of both levels and its
-partition unit bench among them. The times are given in the following
-table.
+CI (``.ci/run``, which calls ``make ci``) ran three times on the release
+commit, each time in a fresh clone with an empty HOME, and passed 18 of 18
+steps every time, the derivative's design and bench checks of both levels
+and its partition unit bench among them. CI9 ran the release commit with
+the lane split of 41d8453, to judge commit 543b6c7, which gives the block's
+two sign-off lanes half the cores each. The times are given in the
+following table.
 
-=====  ===============  ==========================================  =========
-Run    Cores            Beside                                      Time
-=====  ===============  ==========================================  =========
-CI7    7 (0 to 6)       RL7's sign-off on cores 7 to 14             28 min 39 s
-CI8    8 (0 to 7)       the clock reports for 3 minutes             25 min 48 s
-=====  ===============  ==========================================  =========
+=====  ===========  ==================  ==========================================  ===========
+Run    Cores        Lane split          Beside                                      Time
+=====  ===========  ==================  ==========================================  ===========
+CI7    7 (0 to 6)   half each, 3 jobs   RL7's sign-off on cores 7 to 14             28 min 39 s
+CI8    8 (0 to 7)   half each, 4 jobs   the clock reports for 3 minutes             25 min 48 s
+CI9    8 (0 to 7)   three quarters of   nothing                                     27 min 10 s
+                    the rest, 3 jobs
+=====  ===========  ==================  ==========================================  ===========
 
 The block's top-level lane sets the time: its bench, coverage and mutants
-took 1,546 s in CI8. Commit 543b6c7 gave the block's two sign-off lanes
-half the cores each (4 on 8 cores, against 3 before), but the first
-minutes are then oversubscribed and the benches ran slower (318 s against
-192 s at a9e1b02), so the change gained nothing. CI8 is over the 20-minute
-aim and at the 25-minute bound on 8 cores.
+took 1,546 s in CI8. The split of 543b6c7 saves about 1.5 minutes against
+the former one on the same commit and share, and stays. CI8 is over the
+20-minute aim and at the 25-minute bound on 8 cores. The earlier figure of
+24 min 13 s (a9e1b02, beside DS2) was taken before this release's
+changes, and its conditions were not repeated.
 
 10 Not run
 ==========
