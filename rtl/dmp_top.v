@@ -210,8 +210,42 @@ dmp_part u_part0 (
     .scan_out       (scan_out[7:0])
 );
 
+`ifdef DMP_LP
+// Estimate macro clocks
+// The macro view charges clock energy on each edge whether ce is set or
+// not, so each macro is clocked through a gate enabled by its ce.
+wire est_clk0_0;
+wire est_clk0_1;
+wire est_clk0_2;
+
+dmp_icg u_est_gate0_0 (
+    .clk     (core_clk),
+    .en      (est_ce_0[0]),
+    .test_en (scan_en),
+    .gclk    (est_clk0_0)
+);
+
+dmp_icg u_est_gate0_1 (
+    .clk     (core_clk),
+    .en      (est_ce_0[1]),
+    .test_en (scan_en),
+    .gclk    (est_clk0_1)
+);
+
+dmp_icg u_est_gate0_2 (
+    .clk     (core_clk),
+    .en      (est_ce_0[2]),
+    .test_en (scan_en),
+    .gclk    (est_clk0_2)
+);
+
+`endif
 dmp_sram_256x128 u_est_mem0_0 (
+`ifdef DMP_LP
+    .clk   (est_clk0_0),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_0[0]),
     .we    (est_we_0),
     .addr  (est_addr_0),
@@ -220,7 +254,11 @@ dmp_sram_256x128 u_est_mem0_0 (
 );
 
 dmp_sram_256x128 u_est_mem0_1 (
+`ifdef DMP_LP
+    .clk   (est_clk0_1),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_0[1]),
     .we    (est_we_0),
     .addr  (est_addr_0),
@@ -229,7 +267,11 @@ dmp_sram_256x128 u_est_mem0_1 (
 );
 
 dmp_sram_256x128 u_est_mem0_2 (
+`ifdef DMP_LP
+    .clk   (est_clk0_2),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_0[2]),
     .we    (est_we_0),
     .addr  (est_addr_0),
@@ -302,8 +344,40 @@ dmp_part u_part1 (
     .scan_out       (scan_out[15:8])
 );
 
+`ifdef DMP_LP
+// Estimate macro clocks
+wire est_clk1_0;
+wire est_clk1_1;
+wire est_clk1_2;
+
+dmp_icg u_est_gate1_0 (
+    .clk     (core_clk),
+    .en      (est_ce_1[0]),
+    .test_en (scan_en),
+    .gclk    (est_clk1_0)
+);
+
+dmp_icg u_est_gate1_1 (
+    .clk     (core_clk),
+    .en      (est_ce_1[1]),
+    .test_en (scan_en),
+    .gclk    (est_clk1_1)
+);
+
+dmp_icg u_est_gate1_2 (
+    .clk     (core_clk),
+    .en      (est_ce_1[2]),
+    .test_en (scan_en),
+    .gclk    (est_clk1_2)
+);
+
+`endif
 dmp_sram_256x128 u_est_mem1_0 (
+`ifdef DMP_LP
+    .clk   (est_clk1_0),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_1[0]),
     .we    (est_we_1),
     .addr  (est_addr_1),
@@ -312,7 +386,11 @@ dmp_sram_256x128 u_est_mem1_0 (
 );
 
 dmp_sram_256x128 u_est_mem1_1 (
+`ifdef DMP_LP
+    .clk   (est_clk1_1),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_1[1]),
     .we    (est_we_1),
     .addr  (est_addr_1),
@@ -321,7 +399,11 @@ dmp_sram_256x128 u_est_mem1_1 (
 );
 
 dmp_sram_256x128 u_est_mem1_2 (
+`ifdef DMP_LP
+    .clk   (est_clk1_2),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_1[2]),
     .we    (est_we_1),
     .addr  (est_addr_1),
@@ -394,8 +476,40 @@ dmp_part u_part2 (
     .scan_out       (scan_out[23:16])
 );
 
+`ifdef DMP_LP
+// Estimate macro clocks
+wire est_clk2_0;
+wire est_clk2_1;
+wire est_clk2_2;
+
+dmp_icg u_est_gate2_0 (
+    .clk     (core_clk),
+    .en      (est_ce_2[0]),
+    .test_en (scan_en),
+    .gclk    (est_clk2_0)
+);
+
+dmp_icg u_est_gate2_1 (
+    .clk     (core_clk),
+    .en      (est_ce_2[1]),
+    .test_en (scan_en),
+    .gclk    (est_clk2_1)
+);
+
+dmp_icg u_est_gate2_2 (
+    .clk     (core_clk),
+    .en      (est_ce_2[2]),
+    .test_en (scan_en),
+    .gclk    (est_clk2_2)
+);
+
+`endif
 dmp_sram_256x128 u_est_mem2_0 (
+`ifdef DMP_LP
+    .clk   (est_clk2_0),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_2[0]),
     .we    (est_we_2),
     .addr  (est_addr_2),
@@ -404,7 +518,11 @@ dmp_sram_256x128 u_est_mem2_0 (
 );
 
 dmp_sram_256x128 u_est_mem2_1 (
+`ifdef DMP_LP
+    .clk   (est_clk2_1),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_2[1]),
     .we    (est_we_2),
     .addr  (est_addr_2),
@@ -413,7 +531,11 @@ dmp_sram_256x128 u_est_mem2_1 (
 );
 
 dmp_sram_256x128 u_est_mem2_2 (
+`ifdef DMP_LP
+    .clk   (est_clk2_2),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_2[2]),
     .we    (est_we_2),
     .addr  (est_addr_2),
@@ -486,8 +608,40 @@ dmp_part u_part3 (
     .scan_out       (scan_out[31:24])
 );
 
+`ifdef DMP_LP
+// Estimate macro clocks
+wire est_clk3_0;
+wire est_clk3_1;
+wire est_clk3_2;
+
+dmp_icg u_est_gate3_0 (
+    .clk     (core_clk),
+    .en      (est_ce_3[0]),
+    .test_en (scan_en),
+    .gclk    (est_clk3_0)
+);
+
+dmp_icg u_est_gate3_1 (
+    .clk     (core_clk),
+    .en      (est_ce_3[1]),
+    .test_en (scan_en),
+    .gclk    (est_clk3_1)
+);
+
+dmp_icg u_est_gate3_2 (
+    .clk     (core_clk),
+    .en      (est_ce_3[2]),
+    .test_en (scan_en),
+    .gclk    (est_clk3_2)
+);
+
+`endif
 dmp_sram_256x128 u_est_mem3_0 (
+`ifdef DMP_LP
+    .clk   (est_clk3_0),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_3[0]),
     .we    (est_we_3),
     .addr  (est_addr_3),
@@ -496,7 +650,11 @@ dmp_sram_256x128 u_est_mem3_0 (
 );
 
 dmp_sram_256x128 u_est_mem3_1 (
+`ifdef DMP_LP
+    .clk   (est_clk3_1),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_3[1]),
     .we    (est_we_3),
     .addr  (est_addr_3),
@@ -505,7 +663,11 @@ dmp_sram_256x128 u_est_mem3_1 (
 );
 
 dmp_sram_256x128 u_est_mem3_2 (
+`ifdef DMP_LP
+    .clk   (est_clk3_2),
+`else
     .clk   (core_clk),
+`endif
     .ce    (est_ce_3[2]),
     .we    (est_we_3),
     .addr  (est_addr_3),
@@ -750,8 +912,40 @@ dmp_mmse u_mmse (
     .wr_ack        (weight_wr_ack)
 );
 
+`ifdef DMP_LP
+// Weight macro clocks
+wire wgt_clk0;
+wire wgt_clk1;
+wire wgt_clk2;
+
+dmp_icg u_wgt_gate0 (
+    .clk     (core_clk),
+    .en      (weight_ce),
+    .test_en (scan_en),
+    .gclk    (wgt_clk0)
+);
+
+dmp_icg u_wgt_gate1 (
+    .clk     (core_clk),
+    .en      (weight_ce),
+    .test_en (scan_en),
+    .gclk    (wgt_clk1)
+);
+
+dmp_icg u_wgt_gate2 (
+    .clk     (core_clk),
+    .en      (weight_ce),
+    .test_en (scan_en),
+    .gclk    (wgt_clk2)
+);
+
+`endif
 dmp_sram_256x64 u_wgt_mem0 (
+`ifdef DMP_LP
+    .clk   (wgt_clk0),
+`else
     .clk   (core_clk),
+`endif
     .ce    (weight_ce),
     .we    (weight_we),
     .addr  (weight_addr),
@@ -760,7 +954,11 @@ dmp_sram_256x64 u_wgt_mem0 (
 );
 
 dmp_sram_256x64 u_wgt_mem1 (
+`ifdef DMP_LP
+    .clk   (wgt_clk1),
+`else
     .clk   (core_clk),
+`endif
     .ce    (weight_ce),
     .we    (weight_we),
     .addr  (weight_addr),
@@ -769,7 +967,11 @@ dmp_sram_256x64 u_wgt_mem1 (
 );
 
 dmp_sram_256x64 u_wgt_mem2 (
+`ifdef DMP_LP
+    .clk   (wgt_clk2),
+`else
     .clk   (core_clk),
+`endif
     .ce    (weight_ce),
     .we    (weight_we),
     .addr  (weight_addr),
