@@ -37,13 +37,23 @@ DERIVATIVE_LANES   := $(if $(filter c60,$(DERIVATIVE)),1)
 ifneq ($(filter-out c60,$(DERIVATIVE)),)
 $(error DERIVATIVE=$(DERIVATIVE) is not a derivative of this design, which has c60 alone)
 endif
-ifneq ($(GRADE),)
-ifneq ($(DERIVATIVE),)
-$(error GRADE and DERIVATIVE name levels of their own, so only one may be set)
-endif
-endif
 
-grade_name = $(1)$(if $(GRADE)$(DERIVATIVE),_$(GRADE)$(DERIVATIVE))
+# REVISION=lp builds the low-power revision of the block, levels dmp_part_lp
+# and dmp_top_lp, in folders of their own. It is a drop-in replacement: the
+# block's partition netlist on the block's outline, and a top synthesized
+# from rtl/ under the design define DMP_LP, which gives each macro's clock a
+# gate of its own, placed on the block's floorplan with the block's pins.
+REVISION ?=
+REVISION_DEFINES := $(if $(filter lp,$(REVISION)),DMP_LP)
+ifneq ($(filter-out lp,$(REVISION)),)
+$(error REVISION=$(REVISION) is not a revision of this design, which has lp alone)
+endif
+ifneq ($(words $(GRADE) $(DERIVATIVE) $(REVISION)),$(words $(GRADE)$(DERIVATIVE)$(REVISION)))
+$(error GRADE, DERIVATIVE and REVISION name levels of their own, so only one may be set)
+endif
+DESIGN_DEFINES := $(strip $(DERIVATIVE_DEFINES) $(REVISION_DEFINES))
+
+grade_name = $(1)$(if $(GRADE)$(DERIVATIVE)$(REVISION),_$(GRADE)$(DERIVATIVE)$(REVISION))
 PART_NAME := $(call grade_name,dmp_part)
 TOP_NAME  := $(call grade_name,dmp_top)
 GRADE_LABEL := $(if $(filter 1250,$(GRADE)),1.25 GHz,$(GRADE))
@@ -129,7 +139,7 @@ SYN_LANES = awk -F'\t' '$$1 ~ /^u_mf\.g_lane\[[0-9]+\]\./ { split($$1, name, "]"
 part-synth: $(PART)/synth.v
 	@grep -E '^(cells|registers|area|worst)' $(PART)/synth_results.rpt
 	@$(SYN_LANES) $(PART)/synth_registers.txt || { echo "part-synth: $(DERIVATIVE_LANES) lane expected"; exit 1; }
-else ifndef GRADE
+else ifeq ($(GRADE)$(REVISION),)
 $(BLOCK_PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(BLOCK_PART)/synth.stamp: $(BASE_RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -147,13 +157,15 @@ $(BLOCK_PART)/synth.v: $(BLOCK_PART)/synth.stamp
 part-synth: $(BLOCK_PART)/synth.v
 	@grep -E '^(cells|registers|area|worst)' $(BLOCK_PART)/synth_results.rpt
 else
-# The grade places the block's netlist, synthesized as the block's release
-# runs synthesize it.
+# The grade and the revision place the block's netlist, synthesized as the
+# block's release runs synthesize it. The revision's partition has no change
+# of its own.
 $(BLOCK_PART)/synth.v: FORCE
-	$(MAKE) --no-print-directory GRADE= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
+	$(MAKE) --no-print-directory GRADE= REVISION= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
 endif
 
-# The grade places the block's netlist as synthesized, the derivative its own.
+# The grade and the revision place the block's netlist as synthesized, the
+# derivative its own.
 PART_NETLIST := $(if $(DERIVATIVE),$(PART),$(BLOCK_PART))/synth.v
 
 # ----------------------------------------------------------------------------
@@ -292,15 +304,15 @@ part-views: $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib
 # ----------------------------------------------------------------------------
 # Top: synthesis
 # ----------------------------------------------------------------------------
-ifdef DERIVATIVE
-$(TOP)/synth.stamp: private STAMP_SETTINGS = DEFINES=$(DERIVATIVE_DEFINES) VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+ifneq ($(DERIVATIVE)$(REVISION),)
+$(TOP)/synth.stamp: private STAMP_SETTINGS = DEFINES=$(DESIGN_DEFINES) VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(TOP)/synth.stamp: $(RTL) $(TOP_FUNC_SDC) $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(TOP)/synth.v: SYN_TOP = dmp_top
 $(TOP)/synth.v: SYN_OUT = $(TOP)
 $(TOP)/synth.v: SYN_RTL = $(RTL)
-$(TOP)/synth.v: SYN_DEFINES = $(DERIVATIVE_DEFINES)
+$(TOP)/synth.v: SYN_DEFINES = $(DESIGN_DEFINES)
 $(TOP)/synth.v: SYN_BLACKBOXES = dmp_part
 $(TOP)/synth.v: SYN_SDC = $(TOP_FUNC_SDC)
 $(TOP)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(PART)/dmp_part_SS.lib
@@ -337,7 +349,7 @@ else
 # those of its release runs, so that its partition, and with it that netlist,
 # come out as released.
 $(BLOCK_TOP)/eco_synth/synth.v: FORCE
-	$(MAKE) --no-print-directory GRADE= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
+	$(MAKE) --no-print-directory GRADE= REVISION= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
 
 TOP_NETLIST := $(BLOCK_TOP)/eco_synth/synth.v
 endif
@@ -350,11 +362,11 @@ TOP_ENV = $(FLOW_ENV) FLOW_VTS='$(TOP_VTS)' FLOW_LEVEL=dmp_top FLOW_CONFIG=$(TOP
           $(if $(TOP_PIN_RECORD),FLOW_PIN_RECORD=$(TOP_PIN_RECORD))
 TOP_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib
 
-# A grade's top takes the released block's pins, recorded from its placed
-# layout by make pin-record (flow/dmp_top_pins.tcl).
-TOP_PIN_RECORD := $(if $(GRADE),flow/dmp_top_pins.tcl)
+# A grade's or the revision's top takes the released block's pins, recorded
+# from its placed layout by make pin-record (flow/dmp_top_pins.tcl).
+TOP_PIN_RECORD := $(if $(GRADE)$(REVISION),flow/dmp_top_pins.tcl)
 
-ifeq ($(GRADE)$(DERIVATIVE),)
+ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
 .PHONY: pin-record
 pin-record: $(TOP)/placed.def scripts/pin_record.py
 	python3 scripts/pin_record.py $(TOP)/placed.def --out flow/dmp_top_pins.tcl
@@ -475,7 +487,7 @@ $(TOP_PICTURE): $(TOP)/final.def flow/top_image.tcl
 
 top-image: $(TOP_PICTURE)
 
-ifeq ($(GRADE)$(DERIVATIVE),)
+ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
 # ----------------------------------------------------------------------------
 # Top: functional change of release 1.1
 # ----------------------------------------------------------------------------
@@ -606,7 +618,7 @@ $(CI)/checks_%.txt: $(PART)/scan_stitch.odb flow/ci_checks.tcl constraints/$(PAR
 $(CI)/%.ok: EQ_TOP = dmp_part
 $(CI)/%.ok: EQ_RTL = $(RTL)
 $(CI)/%.ok: EQ_PARAMETERS = $(if $(DERIVATIVE),,MF_LANES=$(MF_LANES))
-$(CI)/%.ok: EQ_DEFINES = $(DERIVATIVE_DEFINES)
+$(CI)/%.ok: EQ_DEFINES = $(DESIGN_DEFINES)
 $(CI)/%.ok: EQ_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
 $(CI)/%.ok: EQ_CLOCKS = core_clk rx_clk ring_clk
 $(CI)/%.ok: EQ_RESETS = core_rst_n rx_rst_n ring_rst_n
@@ -632,7 +644,7 @@ ci-flow: $(CI)/layout.ok
 # Sign-off, early constraint and tap checks
 # ----------------------------------------------------------------------------
 PART_DESIGN ?= designs/$(PART_NAME).json
-TOP_DESIGN  ?= $(if $(GRADE)$(DERIVATIVE),designs/$(TOP_NAME).json,design.json)
+TOP_DESIGN  ?= $(if $(GRADE)$(DERIVATIVE)$(REVISION),designs/$(TOP_NAME).json,design.json)
 
 early: $(PART)/placed.odb $(TOP)/placed.odb part-views
 	signoff run signoff/$(PART_NAME).toml -D design=$(PART_DESIGN) -j $(THREADS) \
@@ -698,7 +710,7 @@ ci:
         check-flat-timing check-flat-timing-demo signoff signoff-run
 
 CHECKS       := $(BUILD)/$(call grade_name,checks)
-CHECK_STAGES := placed clock_tree global_route final $(if $(GRADE)$(DERIVATIVE),,eco)
+CHECK_STAGES := placed clock_tree global_route final $(if $(GRADE)$(DERIVATIVE)$(REVISION),,eco)
 latest_stage  = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 PART_STAGE   ?= $(or $(call latest_stage,$(PART)),placed)
 TOP_STAGE    ?= $(or $(call latest_stage,$(TOP)),placed)
@@ -836,7 +848,7 @@ XPROP_BENCH   := tb/checks/case_source.sv tb/checks/xprop_top_tb.sv
 LATENCY_BENCH := tb/checks/case_source.sv tb/checks/latency_top_tb.sv
 
 check-xprop:
-	@$(call bench_list,$(CHECKS)/xprop/rtl,$(RTL) $(RTL_MODELS) $(XPROP_BENCH))
+	@$(call design_list,$(CHECKS)/xprop/rtl,$(RTL) $(RTL_MODELS) $(XPROP_BENCH))
 	@THREADS=$(THREADS) $(RUN_CHECK) $(CHECKS)/xprop/rtl/sim.log xprop \
 		tools/simulate.sh $(CHECKS)/xprop/rtl xprop_top_tb $(CHECKS)/xprop/rtl/files.f \
 		+case=$(SHORT_CASE) +symbols=2 +level=rtl
@@ -855,15 +867,15 @@ check-xprop-demo:
 		tools/simulate.sh $(CHECKS)/xprop/demo xprop_top_tb $(CHECKS)/xprop/demo/files.f \
 		+case=$(SHORT_CASE) +symbols=2 +level=rtl-missing-reset,check-xprop-demo)
 
-# The derivative's run compiles the RTL with its define and takes its own
-# short case.
+# A derivative's or revision's run compiles the RTL with its define, and a
+# derivative takes its own short case.
 LATENCY_CHECKS := $(CHECKS)/latency$(if $(DERIVATIVE),_$(DERIVATIVE))
 LATENCY_CASE   := $(abspath tests/cases/$(if $(DERIVATIVE),$(DERIVATIVE)/)short)
-LATENCY_DEFINE := $(if $(filter c60,$(DERIVATIVE)),+define+DMP_C60)
-latency_list    = $(call bench_list,$(1),$(2))$(if $(LATENCY_DEFINE), && echo $(LATENCY_DEFINE) >> $(1)/files.f)
+LATENCY_DEFINE := $(foreach define,$(DESIGN_DEFINES),+define+$(define))
+design_list    = $(call bench_list,$(1),$(2))$(if $(LATENCY_DEFINE), && echo $(LATENCY_DEFINE) >> $(1)/files.f)
 
 check-latency:
-	@$(call latency_list,$(LATENCY_CHECKS)/rtl,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH))
+	@$(call design_list,$(LATENCY_CHECKS)/rtl,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH))
 	@THREADS=$(THREADS) $(RUN_CHECK) $(LATENCY_CHECKS)/rtl/sim.log latency \
 		tools/simulate.sh $(LATENCY_CHECKS)/rtl latency_top_tb $(LATENCY_CHECKS)/rtl/files.f +case=$(LATENCY_CASE)
 
@@ -882,7 +894,7 @@ check-latency-demo:
 LANES_FAULT := $(LATENCY_CHECKS)/lanes_demo/lanes_fault.v
 
 check-latency-lanes-demo:
-	@$(call latency_list,$(LATENCY_CHECKS)/lanes_demo,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH)) && echo $(abspath $(LANES_FAULT)) >> $(LATENCY_CHECKS)/lanes_demo/files.f
+	@$(call design_list,$(LATENCY_CHECKS)/lanes_demo,$(RTL) $(RTL_MODELS) $(LATENCY_BENCH)) && echo $(abspath $(LANES_FAULT)) >> $(LATENCY_CHECKS)/lanes_demo/files.f
 	@printf 'module latency_lanes_fault;\n  latency_top_tb bench ();\n  defparam bench.dut.MF_LANES = %s;\nendmodule\n' \
 		$(if $(filter c60,$(DERIVATIVE)),2,1) > $(LANES_FAULT)
 	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(LATENCY_CHECKS)/lanes_demo/sim.log latency \
@@ -917,7 +929,7 @@ check-flat-timing-demo: $(PART_EXPORT).v $(TOP_EXPORT).v
 	$(call expect_failure,$(FLAT_ENV) FLAT_PART_SPEF=$(CHECKS)/flat/missing.spef FLAT_MODE=func \
 		$(RUN_CHECK) $(CHECKS)/flat/demo.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl,check-flat-timing-demo)
 
-ifeq ($(GRADE)$(DERIVATIVE),)
+ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
 # ----------------------------------------------------------------------------
 # Nets of the 1.0 top that carry the terms of release 1.1
 # ----------------------------------------------------------------------------
@@ -969,7 +981,7 @@ PART_RUN     ?= unnamed
 TOP_RUN      ?= unnamed
 
 # The block's top is handed off as changed by the release's metal-only patch.
-TOP_FINAL ?= $(if $(GRADE)$(DERIVATIVE),final,eco)
+TOP_FINAL ?= $(if $(GRADE)$(DERIVATIVE)$(REVISION),final,eco)
 
 view_mode   = $(basename $(1))
 view_corner = $(patsubst .%,%,$(suffix $(1)))
@@ -1122,7 +1134,7 @@ views-hold:
 
 views-manifest:
 	python3 scripts/views_manifest.py --views $(VIEWS) --part-run '$(PART_RUN)' --top-run '$(TOP_RUN)' \
-		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp $(if $(GRADE),--grade '$(GRADE_LABEL)')$(VIEW_MANIFEST_LEVELS)
+		--part-stamp $(PART)/final.stamp --top-stamp $(TOP)/$(TOP_FINAL).stamp $(if $(GRADE),--grade '$(GRADE_LABEL)')$(if $(REVISION),--revision low-power)$(VIEW_MANIFEST_LEVELS)
 
 views:
 	@status=0; \
@@ -1270,7 +1282,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-clean
 	$(MAKE) --no-print-directory signoff-run
 
-ifeq ($(GRADE)$(DERIVATIVE),)
+ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gds $(TOP)/eco.spef \
              $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
 	@status=0; \

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--top-stamp", required=True)
     parser.add_argument("--grade", help="name of a speed grade, whose views replace the block's")
     parser.add_argument("--derivative", help="name of a derivative, whose views keep the block's cell names")
+    parser.add_argument("--revision", help="name of a revision of the block, whose views replace the block's")
     parser.add_argument("--levels", nargs=2, default=["dmp_part", "dmp_top"], help="partition and top, as the files are named")
     arguments = parser.parse_args()
 
@@ -81,6 +82,8 @@ def main():
         title += f", {arguments.grade} grade"
     if arguments.derivative:
         title += f", {arguments.derivative} derivative"
+    if arguments.revision:
+        title += f", {arguments.revision} revision"
     lines = [title, ""]
     if arguments.grade:
         lines += [
@@ -89,6 +92,17 @@ def main():
             "grid and bumps stay. Every other view differs from the block's and must",
             "be swapped with it: the GDS, netlist, Liberty, SPEF and the SDC of each",
             "mode, whose core_clk and the bounds that follow it are the grade's.",
+            "",
+        ]
+        kinds_kept = {"abstract"}
+    if arguments.revision:
+        lines += [
+            f"The {arguments.revision} revision replaces the 1.125 GHz block in place. The",
+            "LEF of each level is the block's (make dropin-check compares them), so",
+            "the outlines, pins, grid and bumps stay. The GDS, netlist, Liberty,",
+            "SPEF and the SDC of each mode differ from the block's and must be",
+            "swapped with them. The clocks and bounds are the block's; the top's",
+            "macros take their clocks through clock gates of their own.",
             "",
         ]
         kinds_kept = {"abstract"}
@@ -115,7 +129,7 @@ def main():
     ]
     for name, level, kind, size, digest, built, revision, run in rows:
         line = f"{name:<{width}}  {level:<{level_width}}  {kind:<12}  {size:>11}  {digest:<32}  {built:<16}  {revision:<20}  {run}"
-        if arguments.grade and kind != "report":
+        if (arguments.grade or arguments.revision) and kind != "report":
             line += ", same as the block's" if kind in kinds_kept else ", swap for the block's"
         lines.append(line)
     (views / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
