@@ -119,6 +119,49 @@ set arm_east [expr {([lindex $leaf_x 2] + [lindex $leaf_x 3]) / 2.0}]
 puts [format "core tree: trunk at x %.2f, H at y %.2f, arms at x %.2f and %.2f" $trunk_x $h_y $arm_west $arm_east]
 
 # ----------------------------------------------------------------------------
+# Memory clock gates
+# ----------------------------------------------------------------------------
+# The low-power revision clocks each macro through a gate of its own. Each
+# gate stands beside its macro's clock pin, outside the halo, so that the
+# gated net is a few microns long and the tree reaches the gate where it
+# reached the macro before.
+proc gated_memory {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set memory_gates {}
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst] && [gated_memory $inst] ne ""} {
+        lappend memory_gates $inst
+    }
+}
+foreach gate $memory_gates {
+    set memory [gated_memory $gate]
+    set box [$memory getBBox]
+    lassign [center_of [[$memory findITerm clk] getBBox]] clock_x clock_y
+    set width [expr {[[$gate getMaster] getWidth] / double($dbu)}]
+    set space [expr {$macro_halo + 0.5}]
+    if {[um $clock_x] - [$box xMin] < [$box xMax] - [um $clock_x]} {
+        set x [expr {[$box xMin] / double($dbu) - $space - $width}]
+    } else {
+        set x [expr {[$box xMax] / double($dbu) + $space}]
+    }
+    $gate setLocation [um $x] [um $clock_y]
+    $gate setPlacementStatus PLACED
+    puts [format "core tree: gate %s beside %s at %.2f %.2f" [$gate getName] [$memory getName] $x $clock_y]
+}
+
+# ----------------------------------------------------------------------------
 # Sinks of the top
 # ----------------------------------------------------------------------------
 # The SRAMs stay on the net and join the ungated tap, where the tree builder
@@ -169,7 +212,8 @@ set h_tree [concat $west_arm $east_arm $leaves]
 # Taps for the top's own registers
 # ----------------------------------------------------------------------------
 # Clock gates take a tap of their own, because the tree builder balances the
-# registers behind a gate only against that gate's other registers. So does
+# registers behind a gate only against that gate's other registers. A
+# memory's gate stays on the ungated tap, where its macro stood. So does
 # the core_clk input of each clock mux, which clocks the fronthaul or ring
 # registers in shift. Each tap buffer stands in the middle of its sinks and
 # is fed from the trunk buffer nearest to it.
@@ -190,7 +234,7 @@ proc other_clock_port {inst} {
 set tap_groups [dict create direct {} gated {}]
 foreach iterm $top_sinks {
     set inst [$iterm getInst]
-    if {[is_clock_gate $inst]} {
+    if {[is_clock_gate $inst] && $inst ni $memory_gates} {
         dict lappend tap_groups gated $iterm
     } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
         dict lappend tap_groups direct $iterm
@@ -254,9 +298,16 @@ foreach inst [concat $trunk $h_tree] {
 # Every clock gate's output is listed, or its registers get no tree. The
 # fronthaul and ring trees start at their clock muxes, and each rx_clk
 # port feeds its partition alone.
+# A memory's gate drives its macro's clock pin alone, a few microns away, so
+# its net gets no tree: a buffer there made the macro 41 ps later still.
+set memory_nets [lmap gate $memory_gates {[$gate findITerm GCLK] getNet}]
 set tree_nets {}
 foreach tap [dict values $taps] {
-    lappend tree_nets {*}[gated_nets [output_of $tap]]
+    foreach net [gated_nets [output_of $tap]] {
+        if {$net ni $memory_nets} {
+            lappend tree_nets $net
+        }
+    }
 }
 foreach port {fh_clk ring_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
     set net [[$block findBTerm $port] getNet]

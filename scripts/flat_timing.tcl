@@ -97,6 +97,13 @@ if {$mode eq "shift"} {
     dict set groups scan [partition_pins {scan_in[*] scan_out[*]}]
 }
 
+# The low-power revision's macro clock gates: each enable is checked against
+# its own gate's clock pin. In shift the gates are held open.
+if {[string match *_lp $config] && $mode eq "func"} {
+    dict set groups estimate_gates [get_pins -quiet {u_est_gate*/ENA}]
+    dict set groups weight_gates   [get_pins -quiet {u_wgt_gate*/ENA}]
+}
+
 dict for {group pins} $groups {
     if {[llength $pins] == 0} {
         puts "FAIL flat_timing $label: cannot run: no partition pin of group $group"
