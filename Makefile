@@ -323,6 +323,27 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 top-synth: $(TOP)/synth.v
 	@grep -E '^(cells|registers|area|worst)' $(TOP)/synth_results.rpt
 
+# The synthesized top proved against the RTL under its design define, the
+# partitions and SRAMs taken at their pins
+TOP_PROOF := $(TOP)/proof
+
+$(TOP_PROOF)/rtl.ok: EQ_TOP = dmp_top
+$(TOP_PROOF)/rtl.ok: EQ_RTL = $(RTL)
+$(TOP_PROOF)/rtl.ok: EQ_DEFINES = $(DESIGN_DEFINES)
+$(TOP_PROOF)/rtl.ok: EQ_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(abspath $(PART)/dmp_part_SS.lib)
+$(TOP_PROOF)/rtl.ok: EQ_CLOCKS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 fh_clk ring_clk
+$(TOP_PROOF)/rtl.ok: EQ_RESETS = core_rst_n fh_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
+$(TOP_PROOF)/rtl.ok: $(TOP)/synth.v
+	rm -rf $(TOP_PROOF) && mkdir -p $(TOP_PROOF)/in
+	cp $(TOP)/synth.v $(TOP_PROOF)/in/netlist.v
+	cp -r $(TOP)/stages $(TOP_PROOF)/in/stages
+	$(call run_equivalence,$$(realpath $(TOP_PROOF)),rtl)
+	@$(call equivalence_verdict,$(TOP_PROOF)) > $@
+
+.PHONY: top-proof
+top-proof: $(TOP_PROOF)/rtl.ok
+	@cat $<
+
 TOP_NETLIST := $(TOP)/synth.v
 else ifndef GRADE
 $(TOP)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
