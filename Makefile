@@ -1202,6 +1202,40 @@ views-level-check-demo:
 endif
 
 # ----------------------------------------------------------------------------
+# Power by group and unit, and the top's idle power
+# ----------------------------------------------------------------------------
+# The sign-off command's power check alone on each routed level, each in a
+# folder of its own, then its instances summed by unit. The top counts each
+# partition with the figure of the partition's whole sign-off run, from
+# build/signoff/$(PART_NAME)/report.json; without that report the partitions
+# count as nothing, and the breakdown says so. The idle run holds the clocks
+# running and the registers written, with no samples and no descriptors, on
+# the final netlists with those runs' parasitics at TT.
+.PHONY: power-breakdown idle-power
+
+POWER_RUNS        := $(BUILD)/$(call grade_name,power)
+BREAKDOWN_LIBERTY := $(call corner_liberty,TT,R) $(MEMORY_LIBERTY)
+TOP_RELEASED       = $(TOP)/$(TOP_FINAL)
+
+$(POWER_RUNS)/%/report.json:
+	signoff run signoff/$*.toml -j $(THREADS) --only power --out $(POWER_RUNS)/$*
+
+power-breakdown: $(POWER_RUNS)/$(PART_NAME)/report.json $(POWER_RUNS)/$(TOP_NAME)/report.json
+	python3 scripts/power_breakdown.py $(POWER_RUNS)/$(PART_NAME) --liberty $(BREAKDOWN_LIBERTY) \
+		--out $(POWER_RUNS)/breakdown_$(PART_NAME)
+	python3 scripts/power_breakdown.py $(POWER_RUNS)/$(TOP_NAME) --liberty $(BREAKDOWN_LIBERTY) $(PART)/dmp_part_TT.lib \
+		$(if $(wildcard $(TOP)/eco_spares.txt),--spares-used $(TOP)/eco_spares.txt) --out $(POWER_RUNS)/breakdown_$(TOP_NAME)
+
+IDLE_INPUTS = --top-netlist $(TOP_RELEASED).v --part-netlist $(PART)/final.v \
+              --top-spef $(POWER_RUNS)/$(TOP_NAME)/parasitics/TT.spef --part-spef $(POWER_RUNS)/$(PART_NAME)/parasitics/TT.spef \
+              --sdc $(TOP_FUNC_SDC) --liberty $(call corner_liberty,TT,$(TOP_VTS)) $(MEMORY_LIBERTY) \
+              --signoff-config signoff/$(TOP_NAME).toml
+
+idle-power: $(POWER_RUNS)/$(PART_NAME)/report.json $(POWER_RUNS)/$(TOP_NAME)/report.json
+	THREADS=$(THREADS) python3 scripts/idle_power.py --idle --cycles 4000 $(IDLE_INPUTS) \
+		--memory-models $(MEMORY_MODELS) --model-liberty $(call corner_liberty,TT,R) --out $(POWER_RUNS)/idle
+
+# ----------------------------------------------------------------------------
 # Drop-in check of a speed grade
 # ----------------------------------------------------------------------------
 # A grade must replace the released block unchanged at the top and in the
