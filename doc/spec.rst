@@ -985,3 +985,110 @@ from the block's. Its hand-off views therefore carry the level name
 cannot be mistaken for the block's. Both partitions' cells are named
 dmp_part, so one library holds only one of the two, as the integration notes
 say in section 14.
+
+14 The low-power revision
+=========================
+
+Release 1.4 adds a low-power revision of the 1.125 GHz block. It has the
+block's function (the release 1.1 RTL), modules, clocks, modes, ports,
+outlines, pins and pin order, macro places, power grid and bump sites, so it
+replaces the block in place. Its levels are ``dmp_part_lp`` and
+``dmp_top_lp``, built by ``make REVISION=lp`` into folders of their own. Its
+RTL changes sit behind one design define, ``DMP_LP``, which the revision's
+design files set for both levels. Without it the block, the grade and the
+derivative elaborate as before. The partition has no change of its own: it
+is the block's synthesized netlist on the block's outline, and its final DEF
+is the block's. The top is synthesized from rtl/ under the define.
+
+14.1 Where the block's power goes
+---------------------------------
+
+Run LB1 measured the block as released (the RL5 layouts) with the sign-off
+command's power check alone, on the workload at TT. The top's run had no
+partition report, so its figure leaves out the four partitions, which are
+added from the partition's run in the last column. The following table gives
+the figures in mW.
+
+=====================  ==============  ============================  ============
+Group                  dmp_part        dmp_top, without partitions   dmp_top
+=====================  ==============  ============================  ============
+Clock network          1.755           3.111
+Sequential             3.522           2.044
+Combinational          2.983           1.821
+Macros                 0               69.254
+Leakage (in the above) 0.015           1.988
+Total                  8.259           76.229                        109.27
+=====================  ==============  ============================  ============
+
+Of the macros' 69.25 mW, 45.40 mW is their clock pins' internal power
+(36.31 mW for the twelve estimate macros, 9.09 mW for the three weight
+macros), which the memory views charge on each clock edge whatever ce_in
+is. 21.90 mW is the figure that the sign-off configuration adds to each
+macro instance, and 1.93 mW is their leakage. The top's own cells draw
+6.98 mW, of which the clock network takes 3.11 mW. Within a partition, the
+matched filter draws 3.82 mW, the DMRS estimator 1.05 mW (0.97 mW of it in
+its registers) and the ingress FIFO 0.78 mW. Leakage is 0.18% of the
+partition's power and 0.78% of the top's own cells' power.
+The sums by unit are in the run record, with the idle power of the top.
+
+14.2 Means and planned figures
+------------------------------
+
+The means are taken in order of size, each from the breakdown of LB1. The
+planned figure of each is given in the following table, at TT on the
+workload.
+
+========================  =========================  =================================
+Means                     Share in LB1               Planned figure
+========================  =========================  =================================
+Macro clock gates         45.40 mW of macro clock    about 1.3 mW left: an estimate
+                          pins                       macro is enabled about once in
+                                                     219 cycles (0.17 mW for twelve),
+                                                     a weight macro at most once in
+                                                     8 on average (1.14 mW for
+                                                     three); the top near 65 mW
+Logic of the top          2.04 mW sequential, of     at most 0.5 mW, from the units'
+                          which u_sched 0.45,        registers clocked with nothing
+                          u_pktz 0.38, u_eq 0.37     to load
+Logic of the partition    u_dmrs 0.97 mW in          kept only below 8.26 mW with 14
+                          registers                  of 20 control mutants caught
+Leakage                   0.015 mW partition,        no Vt swap, being far below a
+                          0.055 mW top cells         few percent of either level
+Hold repair               2 ps routed margin         an ECO stage on sign-off's
+                                                     parasitics for what sign-off
+                                                     still finds below it
+========================  =========================  =================================
+
+The macro figures rest on the typical-only memory views and are estimates:
+a compiled memory draws little clock power while it is not enabled, so real
+views will keep only part of the saving. The standard-cell figures are
+measured.
+
+14.3 Macro clock gates
+----------------------
+
+Each of the 15 macros takes its clock through a clock gate of its own
+(``u_est_gate{p}_{k}``, ``u_wgt_gate{k}``), enabled by that macro's ce:
+est_ce of its partition for an estimate macro, weight_ce for each weight
+macro. Each enable is a register output or an OR of two (est_ce,
+weight_rd_ce, weight_wr_req), and read data is sampled only in the cycle
+after its enable, so every access keeps its own clock edge, back-to-back
+accesses included, and the function is unchanged. In shift the gates are
+held open by scan_en, as every other clock gate of the design. Each gate
+stands beside its macro's clock pin, outside the halo, on the ungated tap of
+the top's tree, so that the tree is balanced through it and the insertion
+and skew targets of section 10 include it. The enables are clock-gating
+checks against each gate's own clock pin, timed at SS for setup and at FF
+for hold, and shown in the flat timing report. The estimate read still
+launches at the macro's clock pin and stays one cycle, and the macros' 50 ps
+input hold is met as in the block.
+
+14.4 Targets
+------------
+
+The revision keeps every target of section 10 and adds the power goals of
+its limits: at most 8.26 mW for the partition and 75.0 mW for the top,
+partitions and macros included, on the workload at TT. The idle power of the
+top (clocks running, resets released, registers written, no samples or
+descriptors) is measured for the block and the revision by the project's
+own idle bench, since the sign-off command reports only the workload.
