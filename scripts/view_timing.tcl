@@ -80,6 +80,10 @@ set groups [dict create \
 if {$mode eq "shift"} {
     dict set groups scan [partition_pins {scan_in[*] scan_out[*]}]
 }
+if {[string match *_lp $config] && $mode eq "func"} {
+    dict set groups estimate_gates [get_pins -quiet {u_est_gate*/ENA}]
+    dict set groups weight_gates   [get_pins -quiet {u_wgt_gate*/ENA}]
+}
 
 # A path into a view ends at its input pin, so inputs are taken as endpoints
 proc worst_at {pins delay corner} {

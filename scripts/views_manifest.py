@@ -99,10 +99,11 @@ def main():
         lines += [
             f"The {arguments.revision} revision replaces the 1.125 GHz block in place. The",
             "LEF of each level is the block's (make dropin-check compares them), so",
-            "the outlines, pins, grid and bumps stay. The GDS, netlist, Liberty,",
-            "SPEF and the SDC of each mode differ from the block's and must be",
-            "swapped with them. The clocks and bounds are the block's; the top's",
-            "macros take their clocks through clock gates of their own.",
+            "the outlines, pins, grid and bumps stay. The partition is the block's",
+            "layout, so its views equal the block's by their MD5 sums. The top's",
+            "GDS, netlist, Liberty, SPEF and the SDC of each mode differ from the",
+            "block's and must be swapped with them: its macros take their clocks",
+            "through clock gates of their own. The clocks and bounds are the block's.",
             "",
         ]
         kinds_kept = {"abstract"}
