@@ -85,7 +85,20 @@ reg        beat_valid;
 reg [1:0]  beat_index;
 reg        beat_last;
 
+`ifdef DMP_LP
+wire beat_clk;
+
+dmp_icg u_icg_beat (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+);
+
+always @(posedge beat_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     beat_data <= desc_data[47:0];
 end
 

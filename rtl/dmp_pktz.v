@@ -196,7 +196,20 @@ always @(posedge clk) begin
     end
 end
 
+`ifdef DMP_LP
+wire beat_clk;
+
+dmp_icg u_icg_beat (
+    .clk     (clk),
+    .en      (emit_full | emit_tail | emit_close),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+);
+
+always @(posedge beat_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     if (emit_close) begin
         wr_data <= {1'b1, 1'b1, 8'h00, 64'd0};
     end else if (emit_full & ~emit_last) begin
@@ -209,7 +222,22 @@ end
 // ----------------------------------------------------------------------------
 // Packet and stock update
 // ----------------------------------------------------------------------------
+`ifdef DMP_LP
+// The gate opens in reset, because the reset of these registers is synchronous.
+wire stock_load = ~rst_n | fh_reset_seen | a_valid | emit_full | emit_tail | emit_close;
+wire stock_clk;
+
+dmp_icg u_icg_stock (
+    .clk     (clk),
+    .en      (stock_load),
+    .test_en (scan_en),
+    .gclk    (stock_clk)
+);
+
+always @(posedge stock_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     if (!rst_n) begin
         open          <= 1'b0;
         alloc_more    <= 1'b0;

@@ -108,7 +108,21 @@ always @(posedge clk) begin
     end
 end
 
+`ifdef DMP_LP
+// Slot and symbol are read only while every partition reports a header
+wire head_clk;
+
+dmp_icg u_icg_head (
+    .clk     (clk),
+    .en      (&smp_head),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+);
+
+always @(posedge head_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     slot_q   <= smp_slot;
     symbol_q <= smp_symbol;
 end
@@ -336,8 +350,23 @@ wire data_push   = group_now & cx_is_data;
 wire marker_push = marker_pending & (data_count != DATA_FULL);
 wire gram_push   = group_now & cx_is_dmrs & cx_last_group;
 
+`ifdef DMP_LP
+wire pilot_clk;
+
+dmp_icg u_icg_pilot (
+    .clk     (clk),
+    .en      (pilot_load | pilot_step),
+    .test_en (scan_en),
+    .gclk    (pilot_clk)
+);
+
+`endif
 dmp_pilot_gen u_pilot_gen (
+`ifdef DMP_LP
+    .clk           (pilot_clk),
+`else
     .clk           (clk),
+`endif
     .c_init        (desc_c_init),
     .c_init_jumped (c_init_jumped),
     .load          (pilot_load),
@@ -421,14 +450,32 @@ end
 // ----------------------------------------------------------------------------
 // The lookup of bundle b + 1 runs while bundle b is sent. The bundle past
 // the carrier's last finds nothing left and ends the symbol.
+`ifdef DMP_LP
+wire lookup_load = match_pending | cx_load | look_stage_0 | look_stage_1;
+wire lookup_clk;
+
+dmp_icg u_icg_lookup (
+    .clk     (clk),
+    .en      (lookup_load),
+    .test_en (scan_en),
+    .gclk    (lookup_clk)
+);
+
+always @(posedge lookup_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     if (match_pending) begin
         match     <= match_now;
         dmrs_here <= match_now & dmrs_now;
     end
 end
 
+`ifdef DMP_LP
+always @(posedge lookup_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     if (match_pending) begin
         look_bundle <= 8'd0;
     end else if (cx_load) begin
@@ -436,7 +483,11 @@ always @(posedge clk) begin
     end
 end
 
+`ifdef DMP_LP
+always @(posedge lookup_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     if (look_stage_0) begin
         look_bundle_1 <= look_bundle;
         look_hit      <= look_hit_now;
@@ -453,7 +504,11 @@ assign hit_index[1] = |(look_hit & 16'hCCCC);
 assign hit_index[2] = |(look_hit & 16'hF0F0);
 assign hit_index[3] = |(look_hit & 16'hFF00);
 
+`ifdef DMP_LP
+always @(posedge lookup_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     if (look_stage_1) begin
         next_bundle <= look_bundle_1;
         next_hit    <= |look_hit;
@@ -494,7 +549,22 @@ end
 wire [ENTRIES-1:0] gram_clear;
 wire [ENTRIES-1:0] released = start_fire ? release_at_start : {ENTRIES{1'b0}};
 
+`ifdef DMP_LP
+// The gate opens in reset, because the reset of these flags is synchronous.
+wire table_load = ~rst_n | desc_pending | start_fire | end_now | (|gram_clear);
+wire table_clk;
+
+dmp_icg u_icg_table (
+    .clk     (clk),
+    .en      (table_load),
+    .test_en (scan_en),
+    .gclk    (table_clk)
+);
+
+always @(posedge table_clk) begin
+`else
 always @(posedge clk) begin
+`endif
     if (!rst_n) begin
         valid     <= {ENTRIES{1'b0}};
         active    <= {ENTRIES{1'b0}};

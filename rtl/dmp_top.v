@@ -828,8 +828,27 @@ dmp_sched #(
 
 wire [8:0] pkt_prb;
 
+`ifdef DMP_LP
+// Register file clock
+// The file loads only on a ring access or a counted event. Its reset is
+// synchronous, so the gate also opens in reset.
+wire regs_load = ~core_rst_n_sync | reg_req | loss_event | reject_event | late_event;
+wire regs_clk;
+
+dmp_icg u_regs_gate (
+    .clk     (core_clk),
+    .en      (regs_load),
+    .test_en (scan_en),
+    .gclk    (regs_clk)
+);
+
+`endif
 dmp_top_regs u_top_regs (
+`ifdef DMP_LP
+    .clk            (regs_clk),
+`else
     .clk            (core_clk),
+`endif
     .rst_n          (core_rst_n_sync),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
