@@ -7,7 +7,8 @@
 # Every step runs even after a failure, so one run shows every miss. A step
 # passes on exit status 0 only. The steps run in four lanes side by side:
 # the sign-off command's source checks of each level, those of the
-# derivative's two levels, and the benches and layout steps. No lane reads
+# derivative's and the low-power revision's levels, and the benches and
+# layout steps. No lane reads
 # what another writes: the source checks read only the RTL, the benches and
 # the design files, and each writes its own folder.
 # The results are printed in a fixed order once every lane has ended.
@@ -19,8 +20,9 @@ mkdir -p "$LOG"
 # Jobs for each sign-off lane. The derivative's lane and the layout lane
 # end within about ten minutes, and the mutants of the block's two levels
 # then run alone for the rest, so those two lanes get half the cores each
-# and the first minutes are oversubscribed. The derivative's lane runs no
-# coverage or mutants, so a quarter of what the layout lane leaves serves it.
+# and the first minutes are oversubscribed. The derivative's and revision's
+# lane runs no coverage or mutants, so a quarter of what the layout lane
+# leaves serves it.
 CORES=$(nproc 2> /dev/null || echo 4)
 LANE_CORES=$(( CORES / 2 ))
 [ "$LANE_CORES" -ge 1 ] || LANE_CORES=1
@@ -63,6 +65,10 @@ lane_signoff_c60() {
         -j "$C60_CORES" --out build/ci/signoff_part_c60
     step signoff_top_c60 signoff run signoff/dmp_top_c60.toml --only design,bench \
         -j "$C60_CORES" --out build/ci/signoff_top_c60
+    step signoff_part_lp signoff run signoff/dmp_part_lp.toml --only design,bench \
+        -j "$C60_CORES" --out build/ci/signoff_part_lp
+    step signoff_top_lp signoff run signoff/dmp_top_lp.toml --only design,bench \
+        -j "$C60_CORES" --out build/ci/signoff_top_lp
 }
 
 # Specification, model and unit benches, then the layout steps. The top is
@@ -85,12 +91,16 @@ lane_layout() {
     step floorplan       make THREADS="$THREADS" check-floorplan
     step floorplan_demo  make THREADS="$THREADS" check-floorplan-demo
     step early           make THREADS="$THREADS" early
+    # The revision's top synthesized on its placed partition's views and
+    # proved against the RTL under its design define
+    step top_proof_lp    make THREADS="$THREADS" REVISION=lp top-proof
 }
 
 STEPS="lock model cases unit_fifo_ring unit_mf unit_part unit_part_c60 unit_top_math unit_top_ctrl unit_vectors"
-STEPS="$STEPS signoff_part signoff_top signoff_part_c60 signoff_top_c60 flow floorplan floorplan_demo early"
+STEPS="$STEPS signoff_part signoff_top signoff_part_c60 signoff_top_c60 signoff_part_lp signoff_top_lp"
+STEPS="$STEPS flow floorplan floorplan_demo early top_proof_lp"
 
-echo "four lanes: layout at $THREADS threads, each sign-off lane at $LANE_CORES cores, the derivative's at $C60_CORES"
+echo "four lanes: layout at $THREADS threads, each sign-off lane at $LANE_CORES cores, the derivative's and revision's at $C60_CORES"
 lane_signoff_part &
 part_lane=$!
 lane_signoff_top &
