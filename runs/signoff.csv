@@ -41,6 +41,20 @@ dmp_part_c60,setup_slack_ns,0.020066
 dmp_part_c60,synth_cells,19737
 dmp_part_c60,timed_endpoints,25476
 dmp_part_c60,wire_length_um,107188
+dmp_part_lp,bench_mre_per_s,114.08
+dmp_part_lp,cell_area_um2,4918.1
+dmp_part_lp,core_area_um2,7703.84
+dmp_part_lp,die_area_um2,8098.55
+dmp_part_lp,excepted_endpoints,368
+dmp_part_lp,exceptions,14
+dmp_part_lp,hold_slack_ns,0.004999
+dmp_part_lp,max_delays_ns,0.889
+dmp_part_lp,period_ns,0.889
+dmp_part_lp,power_mw,8.25918
+dmp_part_lp,setup_slack_ns,0.004617
+dmp_part_lp,synth_cells,23902
+dmp_part_lp,timed_endpoints,28610
+dmp_part_lp,wire_length_um,127384
 dmp_top,bench_mre_per_s,114.08
 dmp_top,cell_area_um2,5931.57
 dmp_top,core_area_um2,133502
@@ -83,3 +97,17 @@ dmp_top_c60,setup_slack_ns,0.019703
 dmp_top_c60,synth_cells,28717
 dmp_top_c60,timed_endpoints,35752
 dmp_top_c60,wire_length_um,398946
+dmp_top_lp,bench_mre_per_s,114.08
+dmp_top_lp,cell_area_um2,5909
+dmp_top_lp,core_area_um2,133502
+dmp_top_lp,die_area_um2,135182
+dmp_top_lp,excepted_endpoints,428
+dmp_top_lp,exceptions,19
+dmp_top_lp,hold_slack_ns,0.00314
+dmp_top_lp,max_delays_ns,5.889
+dmp_top_lp,period_ns,0.889
+dmp_top_lp,power_mw,63.3185
+dmp_top_lp,setup_slack_ns,0.020568
+dmp_top_lp,synth_cells,28856
+dmp_top_lp,timed_endpoints,35798
+dmp_top_lp,wire_length_um,406066
