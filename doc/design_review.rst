@@ -18,8 +18,9 @@ for none, and the test or run that covers it. Runs named ``+test=NAME`` are
 runs of the top-level testbench. Rows F1 and F2 were found in the runs after
 layout rather than in a review of the plan. Rows E1 to E5 come from the
 review of the plan for release 1.1, a metal-only functional change at the top,
-rows S1 to S5 from that for release 1.2, the 1.25 GHz grade, and rows D1 to
-D4 from that for release 1.3, the 60 MHz-carrier derivative.
+rows S1 to S5 from that for release 1.2, the 1.25 GHz grade, rows D1 to
+D4 from that for release 1.3, the 60 MHz-carrier derivative, and rows L1
+to L5 from that for release 1.4, the low-power revision.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +318,61 @@ D4 from that for release 1.3, the 60 MHz-carrier derivative.
 
        DS1: outlines in specification 13.5 (dies 6,873.1 um2 and
        116,659.0 um2); RL7: the locked goals pass at both levels
+   * - L1
+     - The partition's power goal of 8.26 mW is 0.01% above the block's
+       8.2592 mW, so a partition rebuilt for any reason, such as a new est_ce
+       output budget or a Vt swap, can fail on its own noise, and the top
+       then fails its levels check.
+     - serious
+     - The gating checks are timed against the unchanged est_ce budget, and
+       the revision's partition is the block's netlist on the block's
+       settings, rebuilt to RL5's final DEF. A partition change is kept only
+       if it lowers the power clearly below the goal.
+     - the partition's final DEF against RL5's sum, its sign-off power
+
+       LP1: final DEF 302a8295 (RL5's), 8.2592 mW; estimate enables keep
+       446.9 ps of setup at SS against the unchanged budget
+   * - L2
+     - With the testbench locked, a partition RTL change can move the
+       control draw, which the block caught at its bar (14 of 20), and no
+       better test can answer it.
+     - serious
+     - Logic savings are taken at the top first, where 17 of 20 are caught.
+       The partition's share (the DMRS estimator's registers) was not
+       changed in this release.
+     - ``--only design,bench,mutants`` on each change
+
+       LP1: partition 14 of 20 with the revision's top; LP2: top 17 of 20
+       and 28 of 30, the same draw and survivors, after the top's change
+   * - L3
+     - A Vt swap after routing reaches the top's SLVT clock buffers and hold
+       cells for microwatts, and a larger hold margin only removes the
+       overshoot that let the block pass.
+     - moderate
+     - No Vt swap: leakage is 0.18% of the partition's power and 0.78% of
+       the top's own cells' (LB1). The routed hold margin stays 2 ps, and an
+       ECO stage on sign-off's parasitics takes what sign-off finds below it.
+     - ``make top-clocks`` and sign-off hold at FF
+
+       LB1: leakage by level; LP1: sign-off hold +3.3 ps at FF, above the
+       margin, so the ECO stage had nothing to take
+   * - L4
+     - The released designs were held equal by their netlists' sums alone,
+       while the revision touches flow files that their layouts read (the
+       top's tree script).
+     - moderate
+     - The block's netlists and the final DEFs of the block, the grade and
+       the derivative are rebuilt from a clean checkout and held to RL5's,
+       RL6's and RL7's sums, and ``make base-check`` passes.
+     - clean rebuild of the three at the release commit
+   * - L5
+     - The 75.0 mW goal is met by the memory views' clock energy alone,
+       which real views keep only in part.
+     - moderate
+     - Every power figure of the release is given by group for the block
+       and the revision; the macro part is called an estimate and the
+       standard-cell part measured, and each means has a planned figure.
+     - the groups of both levels' power reports, block against revision
+
+       LB1 and LP2: macros 69.25 against 57.96 mW (estimate), top's own
+       cells 6.98 against 5.36 mW (measured); specification 14.2

@@ -1119,3 +1119,104 @@ shift   +1,973.8 ps at SS        +6.0 ps at FF
 Each standalone SDC file, read back with the hand-off netlist and
 parasitics alone, gave the worst slacks of the project's constraints at its
 mode and corner, for both levels.
+
+15 The low-power revision
+=========================
+
+Release 1.4 adds a low-power revision of the 1.125 GHz block, with the
+block's function (release 1.1), clocks, modes, ports, outlines, pins and pin
+order, macro places, power grid and bump sites. Its levels are
+``dmp_part_lp`` and ``dmp_top_lp``, built by ``make REVISION=lp`` into folders
+of their own, and its RTL changes sit behind the design define DMP_LP (block
+specification, section 14). The partition is the block's: the same
+synthesized netlist, placed and routed to RL5's final DEF. The top takes a
+clock gate for each macro and for eight groups of its own registers.
+
+15.1 What stays and what is swapped
+-----------------------------------
+
+The revision replaces the block in place. The views that stay and those
+that an integrator must swap are given in the following table.
+
+===============================  ==========  ===================================
+View or feature                  Revision    Basis
+===============================  ==========  ===================================
+LEF of each level                stays       equal to the block's
+                                             (``make REVISION=lp dropin-check``,
+                                             LP1)
+Die, core, pins and pin order    stays       the top takes the block's pins
+                                             (flow/dmp_top_pins.tcl)
+Partition and macro places       stays       as the block's
+Power grid, bump sites           stays       as the block's
+Partition's GDS, netlist,        stays       the block's layout; equal MD5 sums
+Liberty, SPEF, SDC                           in the views' manifest
+Top's GDS, netlist, SPEF         swap        new layout
+Top's Liberty, SS, TT and FF     swap        new timing
+Top's SDC of each mode           swap        the block's constraints, resolved
+                                             on the new layout
+Function, clocks, bounds         stays       release 1.1, the block's SDC
+===============================  ==========  ===================================
+
+15.2 Macro clock gates
+----------------------
+
+Each of the 15 macros takes its clock through an integrated clock gate of
+its own (ICGx2), which stands beside the macro's clock pin outside its
+halo: ``u_est_gate{p}_{k}`` for the estimate macro ``u_est_mem{p}_{k}``,
+enabled by est_ce[k] of partition p, and ``u_wgt_gate{k}`` for the weight
+macro ``u_wgt_mem{k}``, enabled by weight_ce. Each enable is a register
+output or an OR of two, and read data is sampled only in the cycle after
+its enable, so every access keeps its own clock edge. A chip-level test
+flow must know the gates' rule, which is that of every clock gate in the
+design: the test enable is scan_en, so in shift every gate is open and
+every macro is clocked on each shift cycle, and in capture a macro is
+clocked only when its ce is set. The gates are on the top's ungated tap,
+and the tree is balanced through them. The clocks of the routed top are
+given in the following table, in ps.
+
+============================  ===============  ===============  ===============
+Figure                        SS               TT               FF
+============================  ===============  ===============  ===============
+Flops, earliest to latest     391.1 to 415.6   293.5 to 317.5   239.2 to 264.5
+Macros, earliest to latest    404.7 to 429.4   311.0 to 325.9   258.4 to 268.7
+Spread, top level             38.3             32.4             29.5
+Spread, flat                  40.7             50.4             57.1
+Insertion, from the pin       458.2            357.7            308.6
+============================  ===============  ===============  ===============
+
+The enables are clock-gating checks against each gate's own clock pin. In
+flat timing the estimate enables keep 446.9 ps of setup at SS and 66.6 ps
+of hold at FF, and the weight enables 232.0 ps and 108.2 ps (LP1). The
+partition's est_ce output budget of 350 ps is unchanged.
+
+15.3 Power
+----------
+
+The power of the block and of the revision on the workload at TT is given
+by group in the following table, in mW. The macro figures rest on the
+memories' typical-only views, which charge 1.345 pJ on each clock edge
+whatever ce_in is, and are estimates: a compiled memory draws little clock
+power while it is not enabled, so real memory views must confirm how much
+of the macros' saving stays. The standard-cell figures are measured.
+
+=============================  ==========  ==========  ======================
+Group                          Block       Revision    Run
+=============================  ==========  ==========  ======================
+Partitions, four               33.04       33.04       LB1, LP1
+Top's clock network            3.11        2.33        LB1, LP2
+Top's sequential cells         2.04        1.26        LB1, LP2
+Top's combinational cells      1.82        1.77        LB1, LP2
+Macros (estimate)              69.25       57.96       LB1, LP2
+Of these, macro clock pins     45.40       1.09        LB1, LP1
+Total                          109.27      63.32       LB1, LP2
+=============================  ==========  ==========  ======================
+
+Of the macros' figure, 21.90 mW is the specification's IR figure that the
+sign-off configuration adds to each instance, the same in both. Leakage is
+0.0145 mW in a partition and 0.055 mW in the top's own cells, well under a
+percent, so no cell's threshold was changed. The idle power of the block's
+top (clocks running, resets released, registers written, no samples and no
+descriptors) is 85.0 mW (LB1), of which the macros' clock pins draw
+45.39 mW, and that of the revision's top is 37.95 mW (LP2): the partitions
+draw 2.93 mW each in both, the top's own cells 4.05 and 2.39 mW, and the
+idle macros only their leakage and the configured figure.

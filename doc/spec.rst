@@ -1047,9 +1047,10 @@ Macro clock gates         45.40 mW of macro clock    about 1.3 mW left: an estim
                                                      a weight macro at most once in
                                                      8 on average (1.14 mW for
                                                      three); the top near 65 mW
-Logic of the top          2.04 mW sequential, of     at most 0.5 mW, from the units'
-                          which u_sched 0.45,        registers clocked with nothing
-                          u_pktz 0.38, u_eq 0.37     to load
+Logic of the top          2.04 mW sequential, of     0.78 mW in eight register
+                          which u_sched 0.45,        groups clocked with nothing to
+                          u_pktz 0.38, u_eq 0.37     load, about 1.1 mW with their
+                                                     clock tree
 Logic of the partition    u_dmrs 0.97 mW in          kept only below 8.26 mW with 14
                           registers                  of 20 control mutants caught
 Leakage                   0.015 mW partition,        no Vt swap, being far below a

@@ -118,3 +118,39 @@ partition's control mutants are caught at the bar (14 of 20), the testbench
 is locked, and the top already meets its goal with room, while the
 partition meets its own with the block's layout (8.2592 mW against 8.26).
 It stays an open item of the revision.
+
+5 Breakdown and idle power of the revision
+==========================================
+
+With the top of caf69a2 built in the main build folder (the layout that the
+release run rebuilds), ``make REVISION=lp idle-power power-breakdown
+THREADS=4`` ran from 16:31 to 17:06 UTC on cores 8 to 11. It made its own
+power runs of both levels (``--only power``, build/power_lp) and the idle
+run of the project's own bench on the final netlists with those runs'
+parasitics, as LB1 did for the block. The top's run counted each partition
+with the 8.2592 mW of the partition's whole run. The figures are given in
+the following table, in mW, beside LB1's for the block.
+
+=============================  ==========  ==========  ==========  ==========
+Group                          Block,      Revision,   Block,      Revision,
+                               workload    workload    idle        idle
+=============================  ==========  ==========  ==========  ==========
+Partition, one                 8.259       8.259       2.93        2.93
+Top's own cells                6.976       5.362       4.05        2.39
+Top's clock network            3.111       2.327       --          --
+Top's sequential cells         2.044       1.264       --          --
+Top's combinational cells      1.821       1.772       --          --
+Macro clock pins (estimate)    45.40       1.09        45.39       0
+Macros in all (estimate)       69.25       57.96       47.32       23.83
+Top, partitions included       109.27      63.32       85.00       37.95
+=============================  ==========  ==========  ==========  ==========
+
+The idle runs give the whole top flat, partitions included: sequential
+8.27 and 7.42 mW, clock network 7.41 and 6.60 mW, combinational 0.11 and
+0.10 mW, for the block and the revision. Idle, no macro is enabled, so no
+gated macro clock pin toggles, and the macros keep only their leakage
+(1.93 mW) and the configured 21.90 mW. The standard cells' leakage in the
+top's own cells is 0.050 mW at TT on the workload (0.055 mW in the block).
+The power breakdown's table (build/power_lp/breakdown_dmp_top_lp.txt)
+counts the partitions' 33.04 mW with the configured macro power, since the
+top's instances list gives the partitions no figure of their own.
