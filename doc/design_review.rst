@@ -365,6 +365,10 @@ to L5 from that for release 1.4, the low-power revision.
        the derivative are rebuilt from a clean checkout and held to RL5's,
        RL6's and RL7's sums, and ``make base-check`` passes.
      - clean rebuild of the three at the release commit
+
+       RC3 at 972300b: the block's three netlists and the block's, grade's
+       and derivative's final DEFs equal RL5's, RL6's and RL7's sums, and
+       ``make base-check`` passes
    * - L5
      - The 75.0 mW goal is met by the memory views' clock energy alone,
        which real views keep only in part.
