@@ -354,8 +354,9 @@ to L5 from that for release 1.4, the low-power revision.
        ECO stage on sign-off's parasitics takes what sign-off finds below it.
      - ``make top-clocks`` and sign-off hold at FF
 
-       LB1: leakage by level; LP1: sign-off hold +3.3 ps at FF, above the
-       margin, so the ECO stage had nothing to take
+       LB1: leakage by level; LP1 and RL8: sign-off hold +3.3 and +3.1 ps
+       at FF, above the margin, so the ECO stage had nothing to take and
+       was not written
    * - L4
      - The released designs were held equal by their netlists' sums alone,
        while the revision touches flow files that their layouts read (the

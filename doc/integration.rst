@@ -1220,3 +1220,27 @@ descriptors) is 85.0 mW (LB1), of which the macros' clock pins draw
 45.39 mW, and that of the revision's top is 37.95 mW (LP2): the partitions
 draw 2.93 mW each in both, the top's own cells 4.05 and 2.39 mW, and the
 idle macros only their leakage and the configured figure.
+
+15.4 Sign-off figures
+---------------------
+
+The release run RL8 signed off both levels under the release bars. Its
+figures are given in the following table, beside the block's.
+
+=================================  ==================  ==================
+Figure                             Block (RL1)         Revision (RL8)
+=================================  ==================  ==================
+Setup, sign-off, partition / top   +4.6 / +32.0 ps     +4.6 / +20.6 ps
+Hold, sign-off, partition / top    +5.0 / +3.5 ps      +5.0 / +3.1 ps
+Flat timing func, setup / hold     +22.5 / +3.4 ps     +12.2 / +6.2 ps
+Flat timing shift, hold            --                  +3.3 ps
+Static IR drop, top VDD / VSS      1.14% / 1.17%       1.12% / 1.14%
+Hold-fix share, partition / top    3.00% / 4.83%       3.00% / 4.05%
+SLVT share, top                    11.6%               10.0%
+Power, workload, top               109.27 mW           63.32 mW
+=================================  ==================  ==================
+
+The views read the revision's boundary groups and gate enables within
+3.5 ps of flat timing for hold and 3.0 ps for setup (RL8), so a chip that
+times the revision on its views must keep those margins, against 3.0 ps for
+the block.

@@ -56,3 +56,4 @@ LB1,both,power breakdown of the released block (--only power on RL5's layouts; i
 LP1,both lp,final (macro clock gates; whole sign-off of both levels on 3953c5e and 08337b1),+4.6 / +25.5 (sign-off SS),0,+5.0 / +3.3 (sign-off FF),0,DRC pass (both levels),4918 / 5955,runs/LP1.rst
 LP2,dmp_top_lp,final (top logic gated; --only source checks and power),+12.2 (flow SS),0,+3.3 (flow FF),0,0 router violations,5909,runs/LP2.rst
 RC3,both and both 1250 and both c60,block and grade and derivative rebuilt on 972300b (netlist and DEF sums),not recorded,not recorded,not recorded,not recorded,not run,not recorded,runs/RC3.rst
+RL8,both lp,release 1.4 low-power revision (make REVISION=lp signoff --release on 972300b; top sign-off run again after a full disk),+4.6 / +20.6 (sign-off),0,+5.0 / +3.1 (sign-off),0,DRC pass (both levels),4918 / 5909,runs/RL8.rst
