@@ -168,9 +168,10 @@ core_rst_n     20 ns     Clears the allocation table, scheduler, datapath, packe
                          counters and registers (PKT_PRB returns to 64). The ingress
                          FIFOs are emptied on both sides, and each partition waits for
                          the next header. The fronthaul side completes the beat in
-                         progress, closes an open frame with one closing beat, and
-                         then clears. The core side of the egress FIFO reports no
-                         room until that close is acknowledged (section 8.3).
+                         progress and up to three beats that the egress FIFO holds,
+                         closes an open frame with one closing beat, and then
+                         clears. The core side of the egress FIFO reports no room
+                         until that close is acknowledged (section 8.3).
 rx_rst_nN      20 ns     Empties partition N's ingress FIFO on both sides. The
                          partition is unaligned (smp_aligned = 0) until the next
                          header has been written, so the top stops the symbol in
@@ -190,7 +191,8 @@ reset is active, which lasts at least two cycles of each clock after release.
 The first transfer may be offered in the first cycle after a reset is
 released. On the ports with a handshake (desc and fh) it is accepted once the
 synchronized reset behind the port has released, at most three cycles of the
-port's clock later. The ports without back-pressure drop what arrives before
+port's clock later. desc_ready is 1 by the fourth core_clk edge after the
+release. The ports without back-pressure drop what arrives before
 then: sample words, since the partition waits for the next header in any case,
 and ring frames, which are ignored whole and get no response, so the host
 sends them again.
@@ -389,8 +391,9 @@ than its last symbol in the same slot, or that is in another slot after the
 entry was active. Descriptors may arrive in any order, and the table is
 searched by slot, symbol and bundle.
 
-Each entry has a DMRS-complete bit, cleared when the descriptor is accepted
-and set when its DMRS symbol has ended without a stop. Every packet of the
+Each entry has a DMRS-complete bit, cleared when the descriptor is accepted,
+set when the top has sent the DMRS symbol's last command without a stop, and
+cleared again if a Gram result of that symbol returns lost. Every packet of the
 allocation that is sent while the bit is clear is flagged.
 
 7 Arithmetic
@@ -550,8 +553,11 @@ with ps_lost set.
 The egress FIFO holds 16 beats of 74 bits ({tuser, tlast, tkeep, tdata}). On a
 core reset the fronthaul side finishes the beat in progress, sends a closing
 beat if the last beat sent was not a last beat, empties the FIFO and then
-acknowledges through a synchronizer. The core side reports no room from the
-reset until that acknowledge arrives, however long fh_tready stays low.
+acknowledges through a synchronizer. The fronthaul side sees the reset
+through a synchronizer, so up to three beats that the FIFO holds may leave
+after the beat in progress, before the closing beat. The core side reports no
+room from the reset until that acknowledge arrives, however long fh_tready
+stays low.
 
 8.4 Weight macros
 -----------------
@@ -597,36 +603,46 @@ Byte    Bits      Field
 A node passes a frame that is not its own, or that has the response bit set,
 with one cycle of delay. It takes its own frame off the ring, makes the access
 in core_clk through a handshake, and sends the frame on with the response bit
-set and, for a read, the register value as data. If the core side is in reset
-the frame is sent on with the error bit and unchanged data, and nothing is
-written. An unknown address reads as 0 and sets the error bit. The host keeps
-one frame in flight: it sends the next only after the last has come back.
+set and, for a read, the register value as data. A write comes back with its
+own data. A write to a read-only register changes nothing and sets no error
+bit. An access to an unknown address writes nothing, reads as 0 and sets the
+error bit. If the core side is in reset, a frame for the node is sent on with
+the error bit and unchanged data, whatever its address, and nothing is
+written. The host keeps one frame in flight: it sends the next only after the
+last has come back.
 
 9.2 Top registers (node 0)
 --------------------------
 
 The top's registers are given in the following table. Counters are 16 bits,
-stop at 65,535 and are cleared by writing 1 to CLEAR bit 0.
+stop at 65,535 and are cleared by writing 1 to CLEAR bit 0. Bits that the
+table does not list read as 0 and ignore writes.
 
 =======  ============  ====  ========  =========================================
 Address  Name          Type  Reset     Function
 =======  ============  ====  ========  =========================================
 0x00     ID            RO    444D5032  identifier
 0x04     SCRATCH       RW    0         free
-0x08     PKT_PRB       RW    64        largest packet in PRBs, [8:0], 0 as 1
-0x0C     LOSS_COUNT    RO    0         stopped symbols
+0x08     PKT_PRB       RW    64        largest packet in PRBs, [8:0], 0 as 1,
+                                       applies from the next packet
+0x0C     LOSS_COUNT    RO    0         stopped symbols. A symbol lost before it
+                                       starts is counted only in the
+                                       partitions' counters.
 0x10     REJECT_COUNT  RO    0         descriptors rejected by rule or overlap
 0x14     LATE_COUNT    RO    0         descriptors rejected as late
 0x18     STATUS        RO    0         [0] loss seen, [4:1] partitions aligned,
-                                       [5] egress side in reset, [10:6] entries
-                                       in use
-0x1C     CLEAR         WO    --        [0] clears counters and STATUS[0]
+                                       [5] egress side in reset or closing the
+                                       frame that a core reset cut, [10:6]
+                                       entries in use
+0x1C     CLEAR         WO    --        [0] clears counters and STATUS[0],
+                                       reads as 0
 =======  ============  ====  ========  =========================================
 
 9.3 Partition registers (nodes 1 to 4)
 --------------------------------------
 
-The partition's registers are given in the following table.
+The partition's registers are given in the following table. Bits that the
+table does not list read as 0 and ignore writes.
 
 =======  ============  ====  ========  =========================================
 Address  Name          Type  Reset     Function
@@ -635,7 +651,7 @@ Address  Name          Type  Reset     Function
 0x04     SCRATCH       RW    0         free
 0x08     OVF_COUNT     RO    0         ingress overflow events
 0x0C     LOSS_COUNT    RO    0         unaligned events
-0x1C     CLEAR         WO    --        [0] clears the counters
+0x1C     CLEAR         WO    --        [0] clears the counters, reads as 0
 =======  ============  ====  ========  =========================================
 
 10 Where requests meet
@@ -644,25 +660,25 @@ Address  Name          Type  Reset     Function
 The outcome wherever two requests can meet on one address or resource is
 given in the following table.
 
-===================================  ==========================================
-Case                                 Outcome
-===================================  ==========================================
-Estimate macro read and write        write first, read one cycle later
-Weight macro read and write          read first, write one cycle later
-Table full                           desc_ready 0 until an entry is freed
-Descriptor overlaps an entry         rejected, REJECT_COUNT
-Descriptor late                      rejected, LATE_COUNT
-Descriptors out of order             accepted; table searched by slot, symbol
-Descriptor for a slot not yet seen   held until its slot starts
-Ingress FIFO full on a write         overflow: FIFO emptied, symbol stopped
-Ingress FIFO empty                   smp_ready 0, no command is sent
-Egress FIFO full                     no data command; ingress may overflow
-Egress FIFO empty                    fh_tvalid 0
-Ring access meets a core update      the ring reads the value before the
-                                     update's cycle; a write wins over an
-                                     update of the same cycle
-Ring frame for a node in reset       error bit, no access
-===================================  ==========================================
+====================================================  ==========================================
+Case                                                  Outcome
+====================================================  ==========================================
+Estimate macro read and write                         write first, read one cycle later
+Weight macro read and write                           read first, write one cycle later
+Table full                                            desc_ready 0 until an entry is freed
+Descriptor overlaps an entry                          rejected, REJECT_COUNT
+Descriptor late                                       rejected, LATE_COUNT
+Descriptors out of order                              accepted; table searched by slot, symbol
+Descriptor for a slot other than the one in progress  held until that slot next starts
+Ingress FIFO full on a write                          overflow: FIFO emptied, symbol stopped
+Ingress FIFO empty                                    smp_ready 0, no command is sent
+Egress FIFO full                                      no data command; ingress may overflow
+Egress FIFO empty                                     fh_tvalid 0
+Ring access meets a core update                       the ring reads the value before the
+                                                      update's cycle; a write wins over an
+                                                      update of the same cycle
+Ring frame for a node in reset                        error bit, no access
+====================================================  ==========================================
 
 11 The 60 MHz-carrier derivative
 ================================

@@ -12,19 +12,21 @@ Offshore-DMP block specification
 
 Offshore-DMP equalizes uplink PUSCH for one 100 MHz NR carrier at 30 kHz
 subcarrier spacing (273 PRBs, 137 two-PRB bundles) received on 32 antennas,
-and sends 4-bit max-log LLRs per user to the distributed unit over a 64-bit
-AXI4-Stream. It is built in ASAP7 as one top level, ``dmp_top``, holding four
-copies of the hardened partition ``dmp_part`` (``u_part0`` to ``u_part3``, west
-to east), twelve estimate macros and three weight macros.
+and sends per user 4-bit LLRs in the simplified max-log form of interface
+specification 7.8 to the distributed unit over a 64-bit AXI4-Stream. It is
+built in ASAP7 as one top level, ``dmp_top``, holding four copies of the
+hardened partition ``dmp_part`` (``u_part0`` to ``u_part3``, west to east),
+twelve estimate macros and three weight macros.
 
 Each partition serves eight antennas. It takes sample words from its FFT
 cluster through an ingress FIFO, estimates the channel on the DMRS symbol and,
 on data symbols, forms the two-layer matched-filter output H^H y of every
 resource element (RE) over its eight antennas. The top sums the four partial
 sums, solves a 2x2 MMSE per bundle with the bias removed, equalizes, computes
-max-log LLRs from QPSK to 256QAM, quantizes them to 4 bits and frames them into
-per-user packets. Descriptors arrive on a 64-bit valid/ready port, and the
-registers sit on an 8-bit ring through the top and each partition.
+simplified max-log LLRs from QPSK to 256QAM, quantizes them to 4 bits and
+frames them into per-user packets. Descriptors arrive on a 64-bit valid/ready
+port, and the registers sit on an 8-bit ring through the top and each
+partition.
 
 Ports, word formats, the arithmetic, the registers and every case where two
 requests meet are given in the interface specification. This document gives
@@ -77,7 +79,8 @@ dmp_psum            sum of the four partial sums or Gram terms          core
 dmp_mmse            per bundle, (G + noise variance)^-1 with the bias   core
                     removed, sequential reciprocal, weight writes
 dmp_eq              2x2 complex weights times the summed vector         core
-dmp_llr             max-log LLRs, per-layer scale, 4-bit saturation     core
+dmp_llr             simplified max-log LLRs, per-layer scale, 4-bit     core
+                    saturation
 dmp_pktz            per-user packets of at most PKT_PRB PRBs            core
 dmp_egress_fifo     16 x 74-bit asynchronous FIFO to fh_clk              core, fh
 dmp_top_regs        top registers                                       core
