@@ -60,14 +60,22 @@ wire [1:0] flight_next  = in_flight + {1'b0, accept_head} - {1'b0, resolve};
 wire       entry_left   = free_entries > {2'b00, reserved};
 wire       holder_left  = flight_next != 2'd2;
 
-always @(posedge clk) begin
+// desc_ready clears as the reset asserts, so that no beat is taken at the
+// edges before the synchronous clear below.
+always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         desc_ready <= 1'b0;
+    end else begin
+        desc_ready <= (beat_next != 2'd0) | (entry_left & holder_left);
+    end
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
         beat       <= 2'd0;
         has_gain   <= 1'b0;
         in_flight  <= 2'd0;
     end else begin
-        desc_ready <= (beat_next != 2'd0) | (entry_left & holder_left);
         beat       <= beat_next;
         in_flight  <= flight_next;
 

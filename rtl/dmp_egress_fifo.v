@@ -243,25 +243,31 @@ always @(posedge fh_clk) begin
     end
 end
 
-// Output beat
-always @(posedge fh_clk) begin
+// Output beat. fh_tvalid clears as the reset asserts, so that the MAC
+// takes no beat at the edges before the synchronous clear.
+always @(posedge fh_clk or negedge fh_rst_n) begin
     if (!fh_rst_n) begin
         fh_tvalid <= 1'b0;
+    end else if (load_entry | load_close) begin
+        fh_tvalid <= 1'b1;
+    end else if (beat_done) begin
+        fh_tvalid <= 1'b0;
+    end
+end
+
+always @(posedge fh_clk) begin
+    if (!fh_rst_n) begin
         fh_tlast  <= 1'b0;
         fh_tuser  <= 1'b0;
         fh_tkeep  <= 8'd0;
     end else if (load_entry) begin
-        fh_tvalid <= 1'b1;
         fh_tlast  <= head_word[72];
         fh_tuser  <= head_word[73];
         fh_tkeep  <= head_word[71:64];
     end else if (load_close) begin
-        fh_tvalid <= 1'b1;
         fh_tlast  <= 1'b1;
         fh_tuser  <= 1'b1;
         fh_tkeep  <= 8'd0;
-    end else if (beat_done) begin
-        fh_tvalid <= 1'b0;
     end
 end
 

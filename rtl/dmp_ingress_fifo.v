@@ -88,16 +88,19 @@ end
 // ----------------------------------------------------------------------------
 // Pointer crossings
 // ----------------------------------------------------------------------------
-reg  [5:0] wr_ptr;
-reg  [5:0] wr_gray;
-reg  [5:0] rd_ptr;
-reg  [5:0] rd_gray;
-wire [5:0] wr_gray_seen;
-wire [5:0] rd_gray_seen;
+// A pointer holds a lap bit over an index of 0 to 47. It crosses as the
+// Gray code of lap * 48 + index + 16, so that the wrap from state 95 to
+// state 0 (codes 111 and 16) also changes one bit.
+reg  [6:0] wr_ptr;
+reg  [6:0] wr_gray;
+reg  [6:0] rd_ptr;
+reg  [6:0] rd_gray;
+wire [6:0] wr_gray_seen;
+wire [6:0] rd_gray_seen;
 
 genvar bit_index;
 generate
-    for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin : g_pointer_sync
+    for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin : g_pointer_sync
         dmp_sync_bit u_wr_sync (
             .clk (core_clk),
             .d   (wr_gray[bit_index]),
@@ -112,16 +115,45 @@ generate
     end
 endgenerate
 
-function [5:0] gray_to_binary;
-    input [5:0] gray;
-    integer i;
+// Next pointer, index wrapping at 47
+function [6:0] pointer_step;
+    input [6:0] pointer;
+    input       advance;
     begin
-        gray_to_binary[5] = gray[5];
-        for (i = 4; i >= 0; i = i - 1) begin
-            gray_to_binary[i] = gray_to_binary[i+1] ^ gray[i];
+        if (advance && pointer[5:0] == 6'd47) begin
+            pointer_step = {!pointer[6], 6'd0};
+        end else begin
+            pointer_step = pointer + {6'd0, advance};
         end
     end
 endfunction
+
+// In lap 1 the sum lap * 48 + index + 16 is {1, index} itself
+function [6:0] pointer_to_gray;
+    input [6:0] pointer;
+    reg   [6:0] code;
+    begin
+        code            = pointer[6] ? pointer : pointer + 7'd16;
+        pointer_to_gray = code ^ (code >> 1);
+    end
+endfunction
+
+// Synchronized code back to a pointer
+function [6:0] gray_to_pointer;
+    input [6:0] gray;
+    reg   [6:0] code;
+    integer i;
+    begin
+        code[6] = gray[6];
+        for (i = 5; i >= 0; i = i - 1) begin
+            code[i] = code[i+1] ^ gray[i];
+        end
+        gray_to_pointer = code[6] ? code : code - 7'd16;
+    end
+endfunction
+
+// Code of pointer zero, the Gray code of 16
+localparam [6:0] GRAY_ZERO = 7'b0011000;
 
 // ----------------------------------------------------------------------------
 // Flush handshake
@@ -147,24 +179,24 @@ dmp_sync_bit u_flush_ack_sync (
 // Write side
 // ----------------------------------------------------------------------------
 reg [1:0] write_state;
-reg [5:0] rd_seen;
+reg [6:0] rd_seen;
 
 always @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-        rd_seen <= 6'd0;
+        rd_seen <= 7'd0;
     end else begin
-        rd_seen <= gray_to_binary(rd_gray_seen);
+        rd_seen <= gray_to_pointer(rd_gray_seen);
     end
 end
 
-wire full       = (wr_ptr[5] != rd_seen[5]) && (wr_ptr[4:0] == rd_seen[4:0]);
+wire full       = (wr_ptr[6] != rd_seen[6]) && (wr_ptr[5:0] == rd_seen[5:0]);
 wire empty_seen = (wr_ptr == rd_seen);
 
 wire offered = in_valid && ((write_state == WRITE) || (write_state == HUNT && in_first));
 wire write   = offered && !full;
 wire overrun = offered && full;
 
-wire [5:0] wr_ptr_next = wr_ptr + {5'd0, write};
+wire [6:0] wr_ptr_next = pointer_step(wr_ptr, write);
 
 // An overrun stops writing and asks the read side to empty the FIFO. The
 // request drops once the read side has answered and the FIFO is empty, and
@@ -201,28 +233,28 @@ end
 
 always @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-        wr_ptr  <= 6'd0;
-        wr_gray <= 6'd0;
+        wr_ptr  <= 7'd0;
+        wr_gray <= GRAY_ZERO;
     end else begin
         wr_ptr  <= wr_ptr_next;
-        wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+        wr_gray <= pointer_to_gray(wr_ptr_next);
     end
 end
 
 // ----------------------------------------------------------------------------
 // Entries
 // ----------------------------------------------------------------------------
-wire [64:0] entry_q [0:31];
+wire [64:0] entry_q [0:47];
 
 genvar entry;
 generate
-    for (entry = 0; entry < 32; entry = entry + 1) begin : g_entry
+    for (entry = 0; entry < 48; entry = entry + 1) begin : g_entry
         reg  [64:0] word;
         wire        word_clk;
 
         dmp_icg u_icg (
             .clk     (rx_clk),
-            .en      (write && (wr_ptr[4:0] == entry)),
+            .en      (write && (wr_ptr[5:0] == entry)),
             .test_en (scan_en),
             .gclk    (word_clk)
         );
@@ -238,47 +270,51 @@ endgenerate
 // ----------------------------------------------------------------------------
 // Read side
 // ----------------------------------------------------------------------------
-reg  [5:0] wr_seen;
-reg  [5:0] claim_ptr;
+reg  [6:0] wr_seen;
+reg  [6:0] claim_ptr;
 reg        flush_seen_q;
 reg        read_reset_q;
 
 always @(posedge core_clk) begin
     if (!read_rst_n) begin
-        wr_seen <= 6'd0;
+        wr_seen <= 7'd0;
     end else begin
-        wr_seen <= gray_to_binary(wr_gray_seen);
+        wr_seen <= gray_to_pointer(wr_gray_seen);
     end
 end
 
 // While the write side asks for a flush its pointer stands still, so the
 // read side empties by taking that pointer until the request drops.
-wire [5:0] rd_step = rd_ptr + {5'd0, pop};
-wire [5:0] rd_next = flush_seen ? wr_seen : rd_step;
+wire [6:0] rd_step = pointer_step(rd_ptr, pop);
+wire [6:0] rd_next = flush_seen ? wr_seen : rd_step;
 
 // A discard pops words that no command claimed, and the claim pointer
 // moves along with it
 wire unclaimed = pop && (claim_ptr == rd_ptr);
 
-wire [5:0] claim_step = claim_ptr + {2'd0, claim_add} + {5'd0, unclaimed};
-wire [5:0] claim_next = claim_release ? rd_next : claim_step;
+wire [5:0] claim_sum  = claim_ptr[5:0] + {2'd0, claim_add} + {5'd0, unclaimed};
+wire       claim_wrap = (claim_sum >= 6'd48);
+wire [6:0] claim_step = claim_wrap ? {!claim_ptr[6], 2'd0, claim_sum[3:0]} : {claim_ptr[6], claim_sum};
+wire [6:0] claim_next = claim_release ? rd_next : claim_step;
 
 always @(posedge core_clk) begin
     if (!read_rst_n) begin
-        rd_ptr    <= 6'd0;
-        rd_gray   <= 6'd0;
-        claim_ptr <= 6'd0;
+        rd_ptr    <= 7'd0;
+        rd_gray   <= GRAY_ZERO;
+        claim_ptr <= 7'd0;
         flush_ack <= 1'b0;
     end else begin
         rd_ptr    <= rd_next;
-        rd_gray   <= rd_next ^ (rd_next >> 1);
+        rd_gray   <= pointer_to_gray(rd_next);
         claim_ptr <= claim_next;
         flush_ack <= flush_seen;
     end
 end
 
-// Head word at the read pointer after this cycle's pop
-wire [64:0] head_entry = entry_q[rd_next[4:0]];
+// Head word at the read pointer after this cycle's pop. Indexes 48 to 63
+// never occur, but a read there would be undefined for the equivalence
+// proof, so the upper 16 entries are read apart here and at the claim.
+wire [64:0] head_entry = rd_next[5] ? entry_q[{2'b10, rd_next[3:0]}] : entry_q[{1'b0, rd_next[4:0]}];
 
 always @(posedge core_clk) begin
     head_word  <= head_entry[63:0];
@@ -296,15 +332,19 @@ end
 // ----------------------------------------------------------------------------
 // Head report
 // ----------------------------------------------------------------------------
-// A broken command can leave the claim pointer ahead of the written words,
-// so a difference above 32 counts as nothing held.
-wire [5:0] held_count   = wr_seen - claim_ptr;
-wire       held_any     = (held_count != 6'd0) && (held_count <= 6'd32);
-wire       held_group   = (held_count >= 6'd8) && (held_count <= 6'd32);
-wire       claim_first  = entry_q[claim_ptr[4:0]][64];
-wire [4:0] claim_slot   = entry_q[claim_ptr[4:0]][4:0];
-wire [3:0] claim_symbol = entry_q[claim_ptr[4:0]][11:8];
-wire       at_header    = held_any && claim_first;
+// Words held are the distance modulo 96 from the claim pointer to the
+// write pointer. A broken command can leave the claim pointer ahead of the
+// written words, so a distance above 48 counts as nothing held.
+wire [6:0]  index_gap    = {1'b0, wr_seen[5:0]} - {1'b0, claim_ptr[5:0]};
+wire [6:0]  lap_offset   = (wr_seen[6] != claim_ptr[6]) ? 7'd48 : (index_gap[6] ? 7'd96 : 7'd0);
+wire [6:0]  held_count   = index_gap + lap_offset;
+wire        held_any     = (held_count != 7'd0) && (held_count <= 7'd48);
+wire        held_group   = (held_count >= 7'd8) && (held_count <= 7'd48);
+wire [64:0] claim_entry  = claim_ptr[5] ? entry_q[{2'b10, claim_ptr[3:0]}] : entry_q[{1'b0, claim_ptr[4:0]}];
+wire        claim_first  = claim_entry[64];
+wire [4:0]  claim_slot   = claim_entry[4:0];
+wire [3:0]  claim_symbol = claim_entry[11:8];
+wire        at_header    = held_any && claim_first;
 
 always @(posedge core_clk) begin
     if (!read_rst_n) begin

@@ -272,7 +272,8 @@ assign free_entries   = 5'd16 - used_count;
 wire [ENTRIES-1:0] free_vector = ~valid;
 wire [ENTRIES-1:0] first_free  = free_vector & (~free_vector + 1'b1);
 
-wire check_pass = ~desc_malformed & ~desc_late & ~(|overlap) & (|free_vector);
+wire overlap_any = |overlap;
+wire check_pass  = ~desc_malformed & ~desc_late & ~overlap_any & (|free_vector);
 
 assign insert_onehot = {ENTRIES{desc_pending & check_pass}} & first_free;
 assign desc_resolve  = desc_pending;
@@ -815,8 +816,8 @@ always @(posedge clk) begin
     end else begin
         loss_event   <= stop_now | late_lost | loss_extra;
         loss_extra   <= stop_now & late_lost;
-        reject_event <= desc_pending & (desc_malformed | (~desc_late & ~check_pass));
-        late_event   <= desc_pending & ~desc_malformed & desc_late;
+        reject_event <= desc_pending & (desc_malformed | overlap_any | (~desc_late & ~check_pass));
+        late_event   <= desc_pending & ~desc_malformed & ~overlap_any & desc_late;
     end
 end
 

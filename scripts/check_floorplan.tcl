@@ -331,7 +331,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$plain == 0 && $unchained == 0}] "flip-flops on chains" \
-    "$plain plain and $unchained unchained flip-flops, $reset_flops reset synchronizer flip-flops kept off"
+    "$plain plain and $unchained unchained flip-flops, $reset_flops flip-flops with an asynchronous reset kept off"
 verdict [expr {$loose_enable == 0}] "scan pins" "$loose_enable scan flip-flops with SI or SE open"
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
