@@ -69,13 +69,13 @@
       "rtl/dmp_mmse_mul.v",
       "rtl/dmp_normalize.v",
       "rtl/dmp_pilot_gen.v",
-      "rtl/base/dmp_pktz.v",
+      "rtl/dmp_pktz.v",
       "rtl/dmp_psum.v",
       "rtl/dmp_recip.v",
       "rtl/dmp_sched.v",
       "rtl/dmp_sram_256x128.v",
       "rtl/dmp_sram_256x64.v",
-      "rtl/base/dmp_top_regs.v",
+      "rtl/dmp_top_regs.v",
       "rtl/dmp_top.v",
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram_256x64.v",
@@ -88,18 +88,21 @@
     "seconds": 120,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=pkt1 +seed=6 +release=1.0",
-      "+test=skew16 +seed=4 +release=1.0",
-      "+test=stall +seed=5 +release=1.0",
-      "+test=skew8 +seed=3 +release=1.0",
-      "+test=reset_core +seed=7 +release=1.0",
-      "+test=reset_fh_ring +seed=9 +release=1.0",
-      "+test=reset_rx +seed=8 +release=1.0",
-      "+test=mixed +seed=2 +release=1.0",
-      "+test=corners +seed=11 +release=1.0",
-      "+test=drop +seed=12 +release=1.0",
-      "+test=reset_sweep +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +release=1.0",
-      "+test=workload +seed=1 +release=1.0"
+      "+test=pkt1 +seed=6",
+      "+test=skew40 +seed=4",
+      "+test=stall +seed=5",
+      "+test=skew8 +seed=3",
+      "+test=pause +seed=13",
+      "+test=reset_core +seed=7",
+      "+test=reset_edge +seed=15",
+      "+test=reset_fh_ring +seed=9",
+      "+test=reset_rx +seed=8",
+      "+test=mixed +seed=2",
+      "+test=late_overlap +seed=14",
+      "+test=corners +seed=11",
+      "+test=drop +seed=12",
+      "+test=reset_sweep +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=workload +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

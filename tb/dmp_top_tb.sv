@@ -17,7 +17,7 @@ module dmp_top_tb;
   localparam int    RX_PACE          = 2;
   localparam string CASES_FOLDER     = "tests/cases/c60/";
   localparam real   THROUGHPUT_FLOOR = 54.5;
-  localparam int    OVERFLOW_SKEW    = 48;
+  localparam int    OVERFLOW_SKEW    = 80;
   localparam int    SHORT_RESET_WORD = 6800;
   localparam int    OVERLAP_PRB      = 110;
   localparam int    QUEUE_HOLD_WORD  = 1305;
@@ -27,7 +27,7 @@ module dmp_top_tb;
   localparam int    RX_PACE          = 1;
   localparam string CASES_FOLDER     = "tests/cases/";
   localparam real   THROUGHPUT_FLOOR = 92.0;
-  localparam int    OVERFLOW_SKEW    = 16;
+  localparam int    OVERFLOW_SKEW    = 40;
   localparam int    SHORT_RESET_WORD = 8000;
   localparam int    OVERLAP_PRB      = 180;
   localparam int    QUEUE_HOLD_WORD  = 0;
@@ -62,6 +62,9 @@ module dmp_top_tb;
   localparam int LAST_PRB_GROUP       = GROUPS - 6;
   localparam int RESET_LOSS_GROUPS    = 8;
   localparam int FLAG_BIT             = 38;
+  localparam int SKEW_LIMIT           = 8;
+  localparam int LAG_LIMIT            = 24;
+  localparam int PAUSE_FIRST_WORD     = 200;
 
   // reset masks
   localparam int RESET_CORE = 1;
@@ -82,8 +85,7 @@ module dmp_top_tb;
   localparam logic [7:0]  REG_OVF_COUNT    = 8'h08;
   localparam logic [7:0]  REG_PART_LOSS    = 8'h0C;
   localparam logic [7:0]  REG_UNUSED       = 8'h40;
-  localparam logic [31:0] TOP_ID_1_0       = 32'h444D5031;
-  localparam logic [31:0] TOP_ID_1_1       = 32'h444D5032;
+  localparam logic [31:0] TOP_ID           = 32'h444D5032;
   localparam logic [31:0] PART_ID_BASE     = 32'h50410000;
 
   // packet policies of a symbol
@@ -192,9 +194,6 @@ module dmp_top_tb;
   real             watchdog_us    = 0.0;
   int              error_count    = 0;
   longint unsigned random_state   = 64'h0;
-  string           release_name   = "1.1";
-  bit              release_1_0    = 1'b0;
-  logic [31:0]     top_id_value   = TOP_ID_1_1;
 
   real core_phase_ns = 0.0;
   real fh_phase_ns   = 0.0;
@@ -246,17 +245,6 @@ module dmp_top_tb;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
     verbose = $test$plusargs("verbose");
 
-    // Release 1.0 has no header flag and the old ID. The partition's own
-    // bench runs the 1.0 top around it.
-    if (!$value$plusargs("release=%s", release_name)) release_name = "1.1";
-    if (release_name == "1.0") begin
-      release_1_0  = 1'b1;
-      top_id_value = TOP_ID_1_0;
-    end else if (release_name != "1.1") begin
-      $display("ERROR: unknown release %s", release_name);
-      $display("BENCH FAIL");
-      $finish;
-    end
     random_state = mix64(longint'(seed) * 64'h100000001B3);
     core_phase_ns = random_fraction() * core_period_ns;
     fh_phase_ns   = random_fraction() * FH_PERIOD_NS;
@@ -611,6 +599,7 @@ module dmp_top_tb;
   int      stream_request       = 0;
   int      stream_done [4]      = '{default: 0};
   int      stream_position [4]  = '{default: 0};
+  int      stream_first         = 0;
   int      stream_symbols       = 0;
   int      stream_offset        = 0;
   int      stream_pass          = 0;
@@ -618,6 +607,8 @@ module dmp_top_tb;
   int      max_skew [MAX_SYMBOLS];
   int      gap_before [MAX_SYMBOLS];
   bit [GROUPS-1:0] group_pause [MAX_SYMBOLS];
+  int      pause_after [4][MAX_SYMBOLS];
+  int      pause_cycles [4][MAX_SYMBOLS];
   int      drop_first [4][MAX_SYMBOLS];
   int      drop_count [4][MAX_SYMBOLS];
   int      pause_one_in         = 0;
@@ -633,6 +624,8 @@ module dmp_top_tb;
         skew[stream][symbol]       = 0;
         drop_first[stream][symbol] = 0;
         drop_count[stream][symbol] = 0;
+        pause_after[stream][symbol]  = 0;
+        pause_cycles[stream][symbol] = 0;
       end
       max_skew[symbol]    = 0;
       gap_before[symbol]  = 0;
@@ -659,9 +652,12 @@ module dmp_top_tb;
 
   // The pause pattern depends only on the word's place, so all four streams
   // pause alike and keep their start skew. A marked group waits one cycle
-  // before its first word.
-  function automatic int pause_before(int pass, int symbol, int word);
+  // before its first word. A pause of one stream alone is set with
+  // pause_after and pause_cycles, and it adds its cycles to that stream's lag.
+  function automatic int pause_before(int stream, int pass, int symbol, int word);
     longint unsigned hash;
+    if (pause_cycles[stream][symbol] > 0 && word == pause_after[stream][symbol] + 1)
+      return pause_cycles[stream][symbol];
     if ((word - 1) % WORDS_PER_GROUP == 0 && group_pause[symbol][(word - 1) / WORDS_PER_GROUP]) return 1;
     if (pause_one_in == 0) return 0;
     hash = mix64({16'(seed), 8'(pass), 8'(symbol), 32'(word)});
@@ -694,7 +690,7 @@ module dmp_top_tb;
         stream_start_time[g] = $realtime;
         cycle      = 0;
         next_cycle = 0;
-        symbol     = 0;
+        symbol     = stream_first;
         word       = 0;
         base       = 0;
         pause_left = -1;
@@ -707,7 +703,7 @@ module dmp_top_tb;
         end else if (word == 0) begin
           send = (cycle >= base + gap_before[symbol] + skew[g][symbol]);
         end else if (cycle >= next_cycle) begin
-          if (pause_left < 0) pause_left = pause_before(stream_pass, symbol, word);
+          if (pause_left < 0) pause_left = pause_before(g, stream_pass, symbol, word);
           if (pause_left > 0) pause_left--;
           else send = 1'b1;
         end
@@ -832,6 +828,12 @@ module dmp_top_tb;
   logic [73:0] held_beat        = '0;
   bit          held_pending     = 1'b0;
 
+  // packets of allocations that the case does not hold
+  bit          log_packets      = 1'b0;
+  logic [73:0] logged_header [$];
+  logic [73:0] logged_last   [$];
+  int          logged_length [$];
+
   int          close_state      = 0;
   int          close_edges      = 0;
   bit          close_current    = 1'b0;
@@ -871,7 +873,6 @@ module dmp_top_tb;
   // whose group the run knows. 0 when it starts before the earliest group
   // that a loss can reach, and -1 (open) otherwise.
   function automatic int header_flag(expected_t entry);
-    if (release_1_0) return 0;
     if (expect_memory[packet_start[entry.packet]][FLAG_BIT]) return 1;
     if (flagged_users[entry.pass][packet_user[entry.packet]]) return 1;
     if (packet_group[entry.packet] < lost_from[entry.run_symbol]) return 0;
@@ -923,10 +924,12 @@ module dmp_top_tb;
     length = packet_length[entry.packet];
     for (int index = 0; index < packet_beats.size() && index < length; index++) begin
       if (packet_beats[index] !== expected_beat(entry, index)) begin
-        fail($sformatf("pass %0d symbol %0d %s: beat %0d of %0d (egress beat %0d) is %s, expected %s",
+        fail($sformatf("pass %0d symbol %0d %s: beat %0d of %0d (egress beat %0d) is %s, expected %s; %s",
                        entry.pass, packet_symbol[entry.packet], header_text(packet_beats[0]),
                        index, length, beats_received - packet_beats.size() + index + 1,
-                       beat_text(packet_beats[index]), beat_text(expected_beat(entry, index))));
+                       beat_text(packet_beats[index]), beat_text(expected_beat(entry, index)),
+                       $sformatf("%0d beats, last %s", packet_beats.size(),
+                                 beat_text(packet_beats[packet_beats.size() - 1]))));
         return;
       end
     end
@@ -1125,7 +1128,13 @@ module dmp_top_tb;
         beat_value = beat;
         if (fh_tlast) begin
           if (tready_mode == 1) tready_gap = 3;
-          check_packet();
+          if (log_packets) begin
+            logged_header.push_back(packet_beats[0]);
+            logged_last.push_back(beat);
+            logged_length.push_back(packet_beats.size());
+          end else begin
+            check_packet();
+          end
           packet_beats.delete();
         end
         -> beat_event;
@@ -1287,7 +1296,7 @@ module dmp_top_tb;
     logic [31:0] pattern;
     int          node;
     for (node = 0; node < 5; node += full ? 1 : 4)
-      ring_expect(node, REG_ID, node == 0 ? top_id_value : PART_ID_BASE | (node - 1), "ID");
+      ring_expect(node, REG_ID, node == 0 ? TOP_ID : PART_ID_BASE | (node - 1), "ID");
     if (!full) return;
 
     // reset values
@@ -1455,7 +1464,7 @@ module dmp_top_tb;
   endfunction
 
   function automatic void require_flagged_headers();
-    if (!release_1_0 && headers_flagged == 0) fail("no packet of the run was expected flagged in its header");
+    if (headers_flagged == 0) fail("no packet of the run was expected flagged in its header");
   endfunction
 
   function automatic void mark_absent_after(int pass, int symbol);
@@ -1467,6 +1476,18 @@ module dmp_top_tb;
       flagged_users[pass][desc_memory[desc_first[index]][7:0]] = 1'b1;
   endfunction
 
+  // Streams send the case's symbols from first up to symbols - 1.
+  task automatic start_streams(int pass, int first, int symbols);
+    stream_first   = first;
+    stream_symbols = symbols;
+    stream_offset  = slot_offset[pass];
+    stream_pass    = pass;
+    for (int n = 0; n < 4; n++) stream_position[n] = first * WORDS_PER_SYMBOL;
+    note($sformatf("pass %0d starts, symbols %0d to %0d from slot %0d", pass, first, symbols - 1,
+                   shifted_slot(symbols_memory[0][8:4], slot_offset[pass])));
+    stream_request++;
+  endtask
+
   task automatic start_pass(int pass, int symbols);
     expected_t entry;
     for (int packet = 0; packet < packet_count; packet++) begin
@@ -1477,13 +1498,7 @@ module dmp_top_tb;
         expected_queue.push_back(entry);
       end
     end
-    stream_symbols = symbols;
-    stream_offset  = slot_offset[pass];
-    stream_pass    = pass;
-    for (int n = 0; n < 4; n++) stream_position[n] = 0;
-    note($sformatf("pass %0d starts, %0d symbols from slot %0d", pass, symbols,
-                   shifted_slot(symbols_memory[0][8:4], slot_offset[pass])));
-    stream_request++;
+    start_streams(pass, 0, symbols);
   endtask
 
   task automatic finish_pass();
@@ -1740,6 +1755,58 @@ module dmp_top_tb;
     expect_clean_counters();
   endtask
 
+  // Allocation A1 takes PRBs 0 to 3 in symbols 2 to 5 of the short case's
+  // slot, and only symbols 2 and 3 are sent. B2 then overlaps A1 in symbol 3
+  // and is late as well, which counts as a reject alone. The case's own
+  // allocations are not sent, so the packets are logged and checked here.
+  task automatic test_late_overlap();
+    logic [63:0] beat0;
+    logic [73:0] header;
+    int          beats;
+    load_case("short", 1'b0);
+    watchdog_us = 150.0;
+    log_packets = 1'b1;
+    power_up(1'b0);
+    ring_smoke(1'b0);
+
+    beat0 = refused_beat(8'hA1, 0, 4, 2, 4);
+    if (descriptor_rejected(beat0)) fail("descriptor A1 would be rejected in the bench");
+    send_desc_beat(beat0);
+    send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h2468ACE});
+    end_desc_burst();
+    expect_entries(1);
+    start_streams(0, 2, 4);
+    finish_pass();
+
+    // symbol 3 is the last symbol started
+    beat0 = refused_beat(8'hB2, 2, 2, 3, 1);
+    if (!descriptor_rejected(beat0)) fail("descriptor B2 does not overlap A1 in the bench's table");
+    send_desc_beat(beat0);
+    send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h1357BDF});
+    end_desc_burst();
+    expected_rejects++;
+    expect_entries(1);
+    wait_drained(50.0);
+
+    // one QPSK packet of A1 in symbol 3, none of B2
+    beats = 1 + (6 * 4 * 2 + 7) / 8;
+    foreach (logged_header[index])
+      $display("packet %0d: %s, %0d beats, last %s", index, header_text(logged_header[index]), logged_length[index],
+               beat_text(logged_last[index]));
+    if (logged_header.size() != 1) fail($sformatf("%0d packets, expected one of A1", logged_header.size()));
+    foreach (logged_header[index]) begin
+      header = logged_header[index];
+      if (header[63:56] != 8'hA5 || header[7:0] != 8'hA1 || header[12:8] != symbols_memory[3][8:4] ||
+          header[16:13] != 4'd3 || header[34:17] != {9'd4, 9'd0} || header[47:40] != 8'd0 || header[FLAG_BIT])
+        fail($sformatf("packet %0d is a %s, expected A1's packet 0 of symbol 3 on PRBs 0 to 3", index,
+                       header_text(header)));
+      else if (logged_length[index] != beats || logged_last[index][73])
+        fail($sformatf("%s: %0d beats, last %s, expected %0d beats and no tuser", header_text(header),
+                       logged_length[index], beat_text(logged_last[index]), beats));
+    end
+    expect_clean_counters();
+  endtask
+
   // Symbol 0 starts within 7 cycles. Symbol 1 puts one stream 8 cycles
   // ahead of the rest, and symbol 2 one 8 behind. The leading stream is the
   // one whose cycles fall last, and the lagging one the one whose cycles fall
@@ -1773,6 +1840,9 @@ module dmp_top_tb;
     expect_clean_counters();
   endtask
 
+  // The early partition's FIFO must overflow after the symbol has started.
+  // A lag as large as the FIFO's depth overflows it before the other headers
+  // arrive, and a symbol lost before it starts is not counted as stopped.
   task automatic test_overflow_skew();
     int early;
     int target;
@@ -1799,6 +1869,54 @@ module dmp_top_tb;
       if (part != early && part_overflow[part] != 0)
         fail($sformatf("partition %0d OVF_COUNT %0d, expected 0", part, part_overflow[part]));
     end
+  endtask
+
+  // Stream 3 starts symbol 1 the largest allowed skew after the others and
+  // later pauses once, for as long as brings its lag to the limit. The other
+  // partitions hold those words on top of their usual fill, and none may
+  // overflow. The three then wait for stream 3 before symbol 2, so that all
+  // four start it together.
+  task automatic test_pause();
+    logic [63:0] beat0;
+    int          pause_length;
+    int          lag;
+    int          max_lag;
+    load_case("workload", 1'b0);
+    watchdog_us = 250.0;
+    pause_length = LAG_LIMIT * RX_PACE - SKEW_LIMIT;
+    set_skew(3, 1, SKEW_LIMIT);
+    pause_after[3][1]  = random_range(PAUSE_FIRST_WORD, WORDS_PER_SYMBOL - PAUSE_FIRST_WORD);
+    pause_cycles[3][1] = pause_length;
+    for (int n = 0; n < 3; n++) set_skew(n, 2, pause_length);
+    $display("pause: stream 3 starts symbol 1 %0d rx_clk cycles late and pauses %0d cycles after word %0d",
+             SKEW_LIMIT, pause_length, pause_after[3][1]);
+    power_up(1'b0);
+    ring_smoke(1'b0);
+
+    // the case's allocation cut to three symbols
+    beat0 = descriptor_beat(0, 0, slot_offset[0]);
+    beat0[41:38] = 4'd3;
+    if (descriptor_rejected(beat0)) fail("the workload allocation cut to three symbols would be rejected");
+    send_desc_beat(beat0);
+    for (int beat = 1; beat < desc_size[0]; beat++) send_desc_beat(descriptor_beat(0, beat, slot_offset[0]));
+    end_desc_burst();
+
+    // lag of stream 3 behind the others, word by word
+    start_pass(0, 3);
+    max_lag = 0;
+    while (stream_done[3] != stream_request) begin
+      @(posedge rx_clk[0]);
+      for (int n = 0; n < 3; n++) begin
+        lag = stream_position[n] - stream_position[3];
+        if (lag > max_lag) max_lag = lag;
+      end
+    end
+    $display("pause: largest lag %0d words", max_lag);
+    if (max_lag != LAG_LIMIT) fail($sformatf("stream 3 lagged by at most %0d words, expected %0d", max_lag, LAG_LIMIT));
+
+    finish_pass();
+    wait_drained(50.0);
+    expect_clean_counters();
   endtask
 
   task automatic test_stall();
@@ -1848,8 +1966,7 @@ module dmp_top_tb;
   // before it, so no read there can meet a write, and no group is delayed.
   // The MAC there holds fh_tready low for 230 ns from word 1,305 of symbol 1,
   // in the last data group of bundle 13. Three DMRS groups of bundle 14 queue
-  // behind it and then issue 8 cycles apart, with every ingress FIFO at 29 of
-  // its 32 words, and no word may be lost. 20 ns more overflows the FIFOs.
+  // behind it and then issue 8 cycles apart, and no word may be lost.
   task automatic test_corners();
     load_case("corners", 1'b0);
     watchdog_us = 200.0;
@@ -2041,6 +2158,87 @@ module dmp_top_tb;
     expect_clean_counters();
   endtask
 
+  // Each reset asserts halfway between a falling and a rising edge of its
+  // port's clock, with a beat offered on the port: a descriptor beat to an
+  // empty table, and an LLR beat of an open packet with fh_tready high. The
+  // port's ready or valid must already be 0 at that rising edge, so it is
+  // read just before it, and then at every falling edge while the reset is
+  // low. The short case then runs on, with symbol 1 stopped by the
+  // fronthaul reset and symbol 2 whole.
+  task automatic test_reset_edge();
+    realtime edge_time;
+    real     delay;
+    int      edges;
+    load_case("short", 1'b0);
+    watchdog_us = 250.0;
+    mark(0, 1, LOSSY, 1'b1);
+    power_up(1'b0);
+    ring_smoke(1'b0);
+
+    // descriptor port
+    @(negedge core_clk);
+    if (desc_ready !== 1'b1) fail($sformatf("desc_ready is %b with the table empty", desc_ready));
+    edge_time  = $realtime;
+    desc_data  = descriptor_beat(0, 0, slot_offset[0]);
+    desc_valid = 1'b1;
+    delay = (0.2 + 0.5 * random_fraction()) * core_period_ns / 2.0;
+    #(delay);
+    assert_resets(RESET_CORE);
+    forget_table();
+    #(edge_time + 0.9 * core_period_ns / 2.0 - $realtime);
+    if (desc_ready !== 1'b0)
+      fail($sformatf("desc_ready is %b at the first core_clk edge after core_rst_n fell %0.3f ns past a falling edge",
+                     desc_ready, delay));
+    edges = 1;
+    while ($realtime < edge_time + delay + RESET_MIN_NS) begin
+      @(negedge core_clk);
+      edges++;
+      if (desc_ready !== 1'b0)
+        fail($sformatf("desc_ready is %b at core_clk edge %0d of the core reset", desc_ready, edges));
+    end
+    desc_valid = 1'b0;
+    #(random_fraction() * core_period_ns / 2.0);
+    release_resets(RESET_CORE);
+    $display("reset: core_rst_n %0.3f ns past a falling core_clk edge, desc_ready checked at %0d rising edges",
+             delay, edges);
+
+    send_pass_descriptors(0);
+    start_pass(0, 3);
+
+    // fronthaul port, on an LLR beat before the last of a packet of symbol 1
+    wait_word(0, 1, 1500);
+    wait_mid_packet(20, 300);
+    do begin
+      @(negedge fh_clk);
+    end while (!(fh_tvalid === 1'b1 && fh_tready === 1'b1 && fh_tlast === 1'b0 && packet_beats.size() > 0));
+    edge_time = $realtime;
+    delay = (0.2 + 0.5 * random_fraction()) * FH_PERIOD_NS / 2.0;
+    #(delay);
+    assert_resets(RESET_FH);
+    #(edge_time + 0.9 * FH_PERIOD_NS / 2.0 - $realtime);
+    if (fh_tvalid !== 1'b0)
+      fail($sformatf("fh_tvalid is %b at the first fh_clk edge after fh_rst_n fell %0.3f ns past a falling edge",
+                     fh_tvalid, delay));
+    edges = 1;
+    while ($realtime < edge_time + delay + RESET_MIN_NS) begin
+      @(negedge fh_clk);
+      edges++;
+      if (fh_tvalid !== 1'b0)
+        fail($sformatf("fh_tvalid is %b at fh_clk edge %0d of the fronthaul reset", fh_tvalid, edges));
+    end
+    #(random_fraction() * FH_PERIOD_NS / 2.0);
+    release_resets(RESET_FH);
+    $display("reset: fh_rst_n %0.3f ns past a falling fh_clk edge, fh_tvalid checked at %0d rising edges",
+             delay, edges);
+
+    finish_pass();
+    wait_drained(50.0);
+    read_counters();
+    if (top_loss != 1) fail($sformatf("LOSS_COUNT %0d, expected 1", top_loss));
+    if (top_reject != 0 || top_late != 0)
+      fail($sformatf("REJECT_COUNT %0d and LATE_COUNT %0d, expected 0", top_reject, top_late));
+  endtask
+
   // rx resets alone: a long one in symbol 1 and one of minimum length in
   // symbol 2, then one in the DMRS symbol of the second pass and one across
   // the header of its symbol 1. Symbol 2 of that pass is then sent with every
@@ -2174,7 +2372,7 @@ module dmp_top_tb;
     if (value !== old_value && value !== new_value)
       fail($sformatf("SCRATCH reads %h after a ring reset, expected %h or %h", value, old_value, new_value));
     ring_expect(0, REG_SCRATCH, top_value, "top SCRATCH after ring reset");
-    ring_expect(0, REG_ID, top_id_value, "top ID after ring reset");
+    ring_expect(0, REG_ID, TOP_ID, "top ID after ring reset");
 
     finish_pass();
     wait_drained(50.0);
@@ -2385,6 +2583,22 @@ module dmp_top_tb;
     end
   end
 
+  initial begin : run_pause
+    wait (test_started);
+    if (test_name == "pause") begin
+      test_pause();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_late_overlap
+    wait (test_started);
+    if (test_name == "late_overlap") begin
+      test_late_overlap();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_stall
     wait (test_started);
     if (test_name == "stall") begin
@@ -2425,6 +2639,14 @@ module dmp_top_tb;
     end
   end
 
+  initial begin : run_reset_edge
+    wait (test_started);
+    if (test_name == "reset_edge") begin
+      test_reset_edge();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_reset_rx
     wait (test_started);
     if (test_name == "reset_rx") begin
@@ -2453,9 +2675,10 @@ module dmp_top_tb;
     wait (configured);
     clear_stream_plan();
     clear_scoreboard();
-    $display("test %s, seed %0d, core_clk %0.4f ns, release %s", test_name, seed, core_period_ns, release_name);
-    if (!(test_name inside {"workload", "mixed", "skew8", overflow_test, "stall", "pkt1", "corners", "drop",
-                            "reset_core", "reset_rx", "reset_fh_ring", "reset_sweep"})) begin
+    $display("test %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns);
+    if (!(test_name inside {"workload", "mixed", "skew8", overflow_test, "pause", "stall", "pkt1", "corners",
+                            "drop", "late_overlap", "reset_core", "reset_edge", "reset_rx", "reset_fh_ring",
+                            "reset_sweep"})) begin
       $display("ERROR: unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
