@@ -76,11 +76,6 @@ PART_SHIFT_SDC := constraints/$(PART_NAME).shift.sdc
 TOP_FUNC_SDC   := constraints/$(TOP_NAME).func.sdc
 TOP_SHIFT_SDC  := constraints/$(TOP_NAME).shift.sdc
 
-# Release 1.1 changes the top's function in metal only, on the routed layout
-# of release 1.0. The base layout of both levels keeps the 1.0 sources of the
-# files that changed, which stay in rtl/base under their own names.
-BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
-
 .PHONY: ci tools-check all part-synth part-place part-views top-synth top-place ci-flow early \
         check-floorplan check-floorplan-demo images FORCE
 .DELETE_ON_ERROR:
@@ -141,12 +136,12 @@ part-synth: $(PART)/synth.v
 	@$(SYN_LANES) $(PART)/synth_registers.txt || { echo "part-synth: $(DERIVATIVE_LANES) lane expected"; exit 1; }
 else ifeq ($(GRADE)$(REVISION),)
 $(BLOCK_PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
-$(BLOCK_PART)/synth.stamp: $(BASE_RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BLOCK_PART)/synth.stamp: $(RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(BLOCK_PART)/synth.v: SYN_TOP = dmp_part
 $(BLOCK_PART)/synth.v: SYN_OUT = $(BLOCK_PART)
-$(BLOCK_PART)/synth.v: SYN_RTL = $(BASE_RTL)
+$(BLOCK_PART)/synth.v: SYN_RTL = $(RTL)
 $(BLOCK_PART)/synth.v: SYN_PARAMETERS = MF_LANES=$(MF_LANES)
 $(BLOCK_PART)/synth.v: SYN_SDC = constraints/dmp_part.func.sdc
 $(BLOCK_PART)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
@@ -179,11 +174,18 @@ ifdef DERIVATIVE
 # and a die of 104.33 x 65.88 um. Each figure sits just below its whole row
 # or site, which the floorplan rounds up.
 PART_CORE ?= 102.16 63.71
+PART_OUTLINE_UTILIZATION ?= 65.7
 else
 # Frozen partition core, width and height in um (58% of the scan netlist's
 # cell area at the freeze)
 PART_CORE ?= 111.45 69.11
+PART_OUTLINE_UTILIZATION ?= 64.4
 endif
+
+# The cores stay as frozen, so that each level keeps its outline and pins.
+# The 48-entry ingress FIFO then raised the scan netlist's utilization of
+# the core to the figures above (PART_OUTLINE_UTILIZATION, in %), which the
+# floorplan check holds within 1 point.
 
 PART_ENV = $(FLOW_ENV) FLOW_VTS='$(PART_VTS)' FLOW_LEVEL=dmp_part FLOW_CONFIG=$(PART_NAME) FLOW_BUILD=$(PART) FLOW_NETLIST=$(PART_NETLIST) \
            $(if $(PART_CORE),FLOW_CORE_SIZE='$(PART_CORE)')
@@ -304,7 +306,7 @@ part-views: $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib $(PART)/dmp_part_TT.lib
 # ----------------------------------------------------------------------------
 # Top: synthesis
 # ----------------------------------------------------------------------------
-ifneq ($(DERIVATIVE)$(REVISION),)
+ifndef GRADE
 $(TOP)/synth.stamp: private STAMP_SETTINGS = DEFINES=$(DESIGN_DEFINES) VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
 $(TOP)/synth.stamp: $(RTL) $(TOP_FUNC_SDC) $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -345,34 +347,15 @@ top-proof: $(TOP_PROOF)/rtl.ok
 	@cat $<
 
 TOP_NETLIST := $(TOP)/synth.v
-else ifndef GRADE
-$(TOP)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
-$(TOP)/synth.stamp: $(BASE_RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-
-$(TOP)/synth.v: SYN_TOP = dmp_top
-$(TOP)/synth.v: SYN_OUT = $(TOP)
-$(TOP)/synth.v: SYN_RTL = $(BASE_RTL)
-$(TOP)/synth.v: SYN_BLACKBOXES = dmp_part
-$(TOP)/synth.v: SYN_SDC = constraints/dmp_top.func.sdc
-$(TOP)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(PART)/dmp_part_SS.lib
-$(TOP)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
-$(TOP)/synth.v: $(TOP)/synth.stamp
-	$(run_synthesis)
-
-top-synth: $(TOP)/synth.v
-	@grep -E '^(cells|registers|area|worst)' $(TOP)/synth_results.rpt
-
-TOP_NETLIST := $(TOP)/synth.v
 else
-# The grade places the block's synthesis of the 1.1 RTL, which the block
-# builds against its own partition's view. The block's thread counts are
-# those of its release runs, so that its partition, and with it that netlist,
-# come out as released.
-$(BLOCK_TOP)/eco_synth/synth.v: FORCE
+# The grade places the block's synthesized top, which the block builds
+# against its own partition's view. The block's thread counts are those of
+# its release runs, so that its partition, and with it that netlist, come
+# out as released.
+$(BLOCK_TOP)/synth.v: FORCE
 	$(MAKE) --no-print-directory GRADE= REVISION= THREADS=$(BLOCK_THREADS) ROUTE_THREADS=$(BLOCK_THREADS) $@
 
-TOP_NETLIST := $(BLOCK_TOP)/eco_synth/synth.v
+TOP_NETLIST := $(BLOCK_TOP)/synth.v
 endif
 
 # ----------------------------------------------------------------------------
@@ -383,9 +366,11 @@ TOP_ENV = $(FLOW_ENV) FLOW_VTS='$(TOP_VTS)' FLOW_LEVEL=dmp_top FLOW_CONFIG=$(TOP
           $(if $(TOP_PIN_RECORD),FLOW_PIN_RECORD=$(TOP_PIN_RECORD))
 TOP_VIEWS := $(PART)/dmp_part.lef $(PART)/dmp_part_SS.lib
 
-# A grade's or the revision's top takes the released block's pins, recorded
-# from its placed layout by make pin-record (flow/dmp_top_pins.tcl).
-TOP_PIN_RECORD := $(if $(GRADE)$(REVISION),flow/dmp_top_pins.tcl)
+# Every top but the derivative's keeps the pins of the block's first release,
+# recorded from its placed layout by make pin-record (flow/dmp_top_pins.tcl),
+# so that each release of the block, the grade and the revision drops into
+# the same place in the chip.
+TOP_PIN_RECORD := $(if $(DERIVATIVE),,flow/dmp_top_pins.tcl)
 
 ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
 .PHONY: pin-record
@@ -508,120 +493,6 @@ $(TOP_PICTURE): $(TOP)/final.def flow/top_image.tcl
 
 top-image: $(TOP_PICTURE)
 
-ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
-# ----------------------------------------------------------------------------
-# Top: functional change of release 1.1
-# ----------------------------------------------------------------------------
-# The 1.1 RTL is synthesized on its own, as the reference of the equivalence
-# check. The change itself is the patch in flow/top_eco.tcl, on the routed
-# 1.0 database.
-.PHONY: top-eco top-eco-synth
-
-ECO_SYNTH := $(TOP)/eco_synth
-ECO_HELD  := M5 M6 M7 M8 M9 VIA45 VIA56 VIA67 VIA78 VIA89
-ECO_NETS  := eco_stock_38 eco_rdata_0 eco_rdata_1
-
-$(ECO_SYNTH)/synth.stamp: private STAMP_SETTINGS = VTS=$(TOP_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
-$(ECO_SYNTH)/synth.stamp: $(RTL) constraints/dmp_top.func.sdc $(PART)/dmp_part_SS.lib tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-
-$(ECO_SYNTH)/synth.v: SYN_TOP = dmp_top
-$(ECO_SYNTH)/synth.v: SYN_OUT = $(ECO_SYNTH)
-$(ECO_SYNTH)/synth.v: SYN_RTL = $(RTL)
-$(ECO_SYNTH)/synth.v: SYN_BLACKBOXES = dmp_part
-$(ECO_SYNTH)/synth.v: SYN_SDC = constraints/dmp_top.func.sdc
-$(ECO_SYNTH)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(PART)/dmp_part_SS.lib
-$(ECO_SYNTH)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
-$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp
-	$(run_synthesis)
-
-top-eco-synth: $(ECO_SYNTH)/synth.v
-
-$(TOP)/eco.stamp: $(TOP)/final.odb $(TOP)/spares.txt flow/top_eco.tcl $(TOP_SCENES) FORCE
-	$(stamp)
-$(TOP)/eco.odb $(TOP)/eco.def $(TOP)/eco.v $(TOP)/eco_spares.txt $(TOP)/eco_nets.txt &: $(TOP)/eco.stamp
-	$(TOP_ROUTE_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(call run_stage,flow/top_eco.tcl,$(TOP)/eco.log)
-
-$(TOP)/eco.gds: $(TOP)/eco.def $(PART)/final.gds flow/top_gds.py
-	klayout -zz -r flow/top_gds.py -rd def_in=$(TOP)/eco.def -rd gds_out=$@ -rd top=dmp_top \
-		-rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(TOP_CELL_LEF)' -rd cells='$(TOP_CELL_GDS)' \
-		-rd empty='fakeram_.*' > $(TOP)/eco_gds.log 2>&1 || { tail -5 $(TOP)/eco_gds.log; exit 1; }
-
-$(TOP)/eco_timing.txt $(TOP)/eco.spef &: $(TOP)/eco.odb flow/top_report.tcl $(TOP_SCENES)
-	$(TOP_ROUTE_ENV) FLOW_FROM_STAGE=eco FLOW_REPORT_NETS="$(ECO_NETS)" $(call run_stage,flow/top_report.tcl,$(TOP)/eco_report.log)
-
-# Cells, pins, special nets and the held masks against the base
-$(TOP)/eco_compare.txt: $(TOP)/final.def $(TOP)/eco.def scripts/eco_compare.py
-	python3 scripts/eco_compare.py $(TOP)/final.def $(TOP)/eco.def --held $(ECO_HELD) --out $@ > /dev/null \
-		|| { cat $@; rm -f $@; exit 1; }
-
-# The base is the 1.0 layout as its release run RL1 built it, known by the
-# MD5 sums of both final DEFs, and the patched top is release 1.1's as RL2
-# built it. The GDS carries its write time, so a layout from another build
-# is compared by XOR (BASE_PART_GDS, BASE_TOP_GDS).
-.PHONY: base-check
-BASE_PART_DEF_MD5 := 302a8295ad23d6cbab58775595bf3d28
-BASE_TOP_DEF_MD5  := 80e54591ddd80a72b14b888954b64cc3
-ECO_TOP_DEF_MD5   := 17b50bdf5272342b1fd7ed109352ccf0
-
-base-check: $(PART)/final.def $(TOP)/final.def $(TOP)/eco.def
-	@status=0; \
-	for pair in $(PART)/final.def:$(BASE_PART_DEF_MD5):1.0 $(TOP)/final.def:$(BASE_TOP_DEF_MD5):1.0 \
-	            $(TOP)/eco.def:$(ECO_TOP_DEF_MD5):1.1; do \
-		file=$${pair%%:*}; rest=$${pair#*:}; want=$${rest%%:*}; release=$${rest##*:}; \
-		got=$$(md5sum $$file | cut -d' ' -f1); \
-		if [ "$$got" = "$$want" ]; then echo "PASS base $$file $$got"; \
-		else echo "FAIL base $$file $$got, release $$release has $$want"; status=1; fi; \
-	done; \
-	exit $$status
-	$(if $(BASE_PART_GDS),$(PYTHON_EXE) scripts/gds_xor.py $(BASE_PART_GDS) $(PART)/final.gds --top dmp_part \
-		--expect-equal --out $(PART)/base_xor.txt)
-	$(if $(BASE_TOP_GDS),$(PYTHON_EXE) scripts/gds_xor.py $(BASE_TOP_GDS) $(TOP)/final.gds --top dmp_top \
-		--expect-equal --out $(TOP)/base_xor.txt)
-
-# The 1.1 RTL's synthesized top proved against that RTL, the partitions and
-# SRAMs taken at their pins. With sign-off's equivalence check of the final
-# netlist against this one, the chain covers every compare point.
-ECO_PROOF := $(ECO_SYNTH)/proof
-
-$(ECO_PROOF)/rtl.ok: EQ_TOP = dmp_top
-$(ECO_PROOF)/rtl.ok: EQ_RTL = $(RTL)
-$(ECO_PROOF)/rtl.ok: EQ_LIBERTY = $(call corner_liberty,SS,$(TOP_VTS)) $(MEMORY_LIBERTY) $(abspath $(PART)/dmp_part_SS.lib)
-$(ECO_PROOF)/rtl.ok: EQ_CLOCKS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 fh_clk ring_clk
-$(ECO_PROOF)/rtl.ok: EQ_RESETS = core_rst_n fh_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
-$(ECO_PROOF)/rtl.ok: $(ECO_SYNTH)/synth.v
-	rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)/in
-	cp $(ECO_SYNTH)/synth.v $(ECO_PROOF)/in/netlist.v
-	cp -r $(ECO_SYNTH)/stages $(ECO_PROOF)/in/stages
-	$(call run_equivalence,$$(realpath $(ECO_PROOF)),rtl)
-	@$(call equivalence_verdict,$(ECO_PROOF)) > $@
-
-.PHONY: top-eco-proof
-top-eco-proof: $(ECO_PROOF)/rtl.ok
-	@cat $<
-
-# The comparison must fail when M4, which the patch reaches, is held.
-.PHONY: top-eco-demo
-top-eco-demo: $(TOP)/final.def $(TOP)/eco.def
-	$(call expect_failure,python3 scripts/eco_compare.py $(TOP)/final.def $(TOP)/eco.def --held M4 \
-		--out $(TOP)/eco_compare_demo.txt > /dev/null,top-eco-demo)
-
-top-eco: $(TOP)/eco.gds $(TOP)/eco_timing.txt $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
-	@cat $(TOP)/eco_timing.txt
-	@grep -E '^(cells_|nets_|layers_|eco_compare)' $(TOP)/eco_compare.txt
-
-doc/images/dmp_top_eco.png: $(TOP)/eco.def flow/top_image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
-		FLOW_FROM_STAGE=eco openroad -exit -no_init flow/top_image.tcl > $(TOP)/image_eco.log 2>&1
-
-# The four used spares and the 14 changed nets, from the patch's records
-doc/images/dmp_top_eco_detail.png: $(TOP)/eco.def $(TOP)/eco_spares.txt $(TOP)/eco_nets.txt flow/top_image_eco.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_PARTITION_LEF=$(PART)/dmp_part.lef \
-		openroad -exit -no_init flow/top_image_eco.tcl > $(TOP)/image_eco_detail.log 2>&1 \
-		|| { tail -5 $(TOP)/image_eco_detail.log; exit 1; }
-
-endif
-
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -731,7 +602,7 @@ ci:
         check-flat-timing check-flat-timing-demo signoff signoff-run
 
 CHECKS       := $(BUILD)/$(call grade_name,checks)
-CHECK_STAGES := placed clock_tree global_route final $(if $(GRADE)$(DERIVATIVE)$(REVISION),,eco)
+CHECK_STAGES := placed clock_tree global_route final
 latest_stage  = $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 PART_STAGE   ?= $(or $(call latest_stage,$(PART)),placed)
 TOP_STAGE    ?= $(or $(call latest_stage,$(TOP)),placed)
@@ -753,7 +624,7 @@ checks:
 
 checks-demo:
 	@status=0; \
-	for check in check-scan-demo check-cells-demo check-xprop-demo check-latency-demo check-latency-lanes-demo check-flat-timing-demo top-eco-demo; do \
+	for check in check-scan-demo check-cells-demo check-xprop-demo check-latency-demo check-latency-lanes-demo check-flat-timing-demo; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -812,12 +683,11 @@ CELL_LANES = $(if $(DERIVATIVE),CHECK_LANES=$(DERIVATIVE_LANES) )
 
 check-cells: $(PART)/scan_swap.odb
 	@status=0; \
-	CHECK_LEVEL=dmp_part CHECK_STAGE=scan_swap CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
+	CHECK_LEVEL=dmp_part CHECK_STAGE=scan_swap CHECK_BUILD=$(PART) CHECK_OUTLINE=1 CHECK_OUTLINE_TARGET=$(PART_OUTLINE_UTILIZATION) \
 		$(CELL_LANES)$(RUN_CHECK) $(CHECKS)/cells/dmp_part_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) \
 		$(CELL_LANES)$(RUN_CHECK) $(CHECKS)/cells/dmp_part.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	CHECK_LEVEL=dmp_top CHECK_STAGE=$(TOP_STAGE) CHECK_BUILD=$(TOP) \
-		CHECK_SPARES_USED=$(if $(filter eco,$(TOP_STAGE)),$(TOP)/eco_spares.txt) \
 		$(RUN_CHECK) $(CHECKS)/cells/dmp_top.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl || status=1; \
 	exit $$status
 
@@ -830,7 +700,7 @@ check-cells-demo:
 		$(call run_stage,scripts/hold_padding.tcl,$(CHECKS)/cells/demo_padding.log)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=padded CHECK_BUILD=$(CHECKS)/cells/demo CHECK_SPARES=$(PART)/spares.txt \
 		$(RUN_CHECK) $(CHECKS)/cells/demo.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo)
-	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) CHECK_OUTLINE=1 \
+	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) CHECK_OUTLINE=1 CHECK_OUTLINE_TARGET=$(PART_OUTLINE_UTILIZATION) \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_outline.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo outline)
 	$(call expect_failure,CHECK_LEVEL=dmp_part CHECK_STAGE=$(PART_STAGE) CHECK_BUILD=$(PART) CHECK_FAULT=spares \
 		$(RUN_CHECK) $(CHECKS)/cells/demo_spares.log cell_mix $(PLACE_ROUTE) scripts/cell_mix.tcl,check-cells-demo spares)
@@ -950,42 +820,6 @@ check-flat-timing-demo: $(PART_EXPORT).v $(TOP_EXPORT).v
 	$(call expect_failure,$(FLAT_ENV) FLAT_PART_SPEF=$(CHECKS)/flat/missing.spef FLAT_MODE=func \
 		$(RUN_CHECK) $(CHECKS)/flat/demo.log flat_timing $(PLACE_ROUTE) scripts/flat_timing.tcl,check-flat-timing-demo)
 
-ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
-# ----------------------------------------------------------------------------
-# Nets of the 1.0 top that carry the terms of release 1.1
-# ----------------------------------------------------------------------------
-# The search runs the 1.0 sources (BASE_RTL) beside the cones of the patched
-# registers in the routed 1.0 netlist, with the same random state each cycle,
-# and names the nets that equal each term of flow/eco_terms.txt.
-.PHONY: eco-net-search eco-net-search-demo
-
-ECO_SEARCH         ?= $(TOP)/eco_search
-ECO_SEARCH_NETLIST ?= $(TOP)/final.v
-ECO_SEARCH_CYCLES  ?= 20000
-ECO_SEARCH_RUN      = python3 scripts/eco_net_search.py --netlist $(ECO_SEARCH_NETLIST) \
-                      --rtl $(BASE_RTL) $(RTL_MODELS) --liberty $(call corner_liberty,TT,$(TOP_VTS)) \
-                      --simulator tools/simulate.sh --cycles $(ECO_SEARCH_CYCLES)
-
-$(ECO_SEARCH)/search.txt: $(ECO_SEARCH_NETLIST) flow/eco_terms.txt scripts/eco_net_search.py \
-                          scripts/cell_models.py $(BASE_RTL) $(RTL_MODELS)
-	@THREADS=$(THREADS) $(RUN_CHECK) $(ECO_SEARCH)/search.log eco_net_search \
-		$(ECO_SEARCH_RUN) --terms flow/eco_terms.txt --out $(ECO_SEARCH)
-
-eco-net-search: $(ECO_SEARCH)/search.txt
-	@cat $<
-
-# Two faulty inputs: the driver of rdata_1_d's net loses an input, and a term
-# file asks for the D value of resp_rdata[1] in release 1.1, which no net of
-# 1.0 carries. Each must fail.
-eco-net-search-demo: $(ECO_SEARCH_NETLIST) flow/eco_terms.txt
-	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(ECO_SEARCH)/demo_cut.log eco_net_search \
-		$(ECO_SEARCH_RUN) --terms flow/eco_terms.txt --out $(ECO_SEARCH)/demo_cut --cut _16874_,eco-net-search-demo cut net)
-	@mkdir -p $(ECO_SEARCH) && { cat flow/eco_terms.txt; \
-		echo "term  rdata_1_new  u_ring_node.reg_rdata[1] | u_top_regs.reg_addr == 8'h00"; } > $(ECO_SEARCH)/demo_terms.txt
-	$(call expect_failure,THREADS=$(THREADS) $(RUN_CHECK) $(ECO_SEARCH)/demo_absent.log eco_net_search \
-		$(ECO_SEARCH_RUN) --terms $(ECO_SEARCH)/demo_terms.txt --out $(ECO_SEARCH)/demo_absent,eco-net-search-demo absent term)
-endif
-
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -1001,8 +835,7 @@ VIEW_MODES   := func shift
 PART_RUN     ?= unnamed
 TOP_RUN      ?= unnamed
 
-# The block's top is handed off as changed by the release's metal-only patch.
-TOP_FINAL ?= $(if $(GRADE)$(DERIVATIVE)$(REVISION),final,eco)
+TOP_FINAL ?= final
 
 view_mode   = $(basename $(1))
 view_corner = $(patsubst .%,%,$(suffix $(1)))
@@ -1224,7 +1057,7 @@ power-breakdown: $(POWER_RUNS)/$(PART_NAME)/report.json $(POWER_RUNS)/$(TOP_NAME
 	python3 scripts/power_breakdown.py $(POWER_RUNS)/$(PART_NAME) --liberty $(BREAKDOWN_LIBERTY) \
 		--out $(POWER_RUNS)/breakdown_$(PART_NAME)
 	python3 scripts/power_breakdown.py $(POWER_RUNS)/$(TOP_NAME) --liberty $(BREAKDOWN_LIBERTY) $(PART)/dmp_part_TT.lib \
-		$(if $(wildcard $(TOP)/eco_spares.txt),--spares-used $(TOP)/eco_spares.txt) --out $(POWER_RUNS)/breakdown_$(TOP_NAME)
+		--out $(POWER_RUNS)/breakdown_$(TOP_NAME)
 
 IDLE_INPUTS = --top-netlist $(TOP_RELEASED).v --part-netlist $(PART)/final.v \
               --top-spef $(POWER_RUNS)/$(TOP_NAME)/parasitics/TT.spef --part-spef $(POWER_RUNS)/$(PART_NAME)/parasitics/TT.spef \
@@ -1337,23 +1170,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-clean
 	$(MAKE) --no-print-directory signoff-run
 
-ifeq ($(GRADE)$(DERIVATIVE)$(REVISION),)
-signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.def $(TOP)/eco.gds $(TOP)/eco.spef \
-             $(TOP)/eco_compare.txt $(ECO_SYNTH)/synth.v
-	@status=0; \
-	$(MAKE) --no-print-directory base-check || status=1; \
-	$(MAKE) --no-print-directory $(CI)/rtl.ok top-eco-proof || status=1; \
-	$(MAKE) --no-print-directory signoff-part || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=eco || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	exit $$status
-else
 signoff-run: $(PART)/final.gds $(PART)/final.spef $(TOP)/final.gds $(TOP)/final.spef
 	@status=0; \
+	$(MAKE) --no-print-directory $(CI)/rtl.ok $(if $(GRADE),,top-proof) || status=1; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks PART_STAGE=final TOP_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
-endif

@@ -53,6 +53,12 @@ set routed_hold_margin [expr {[info exists ::env(FLOW_ROUTED_HOLD_MARGIN)] ? $::
 global_route -start_incremental
 set hold_options [expr {[info exists ::env(FLOW_HOLD_REPAIR_OPTIONS)] ? $::env(FLOW_HOLD_REPAIR_OPTIONS) : {}}]
 repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations {*}$hold_options
+
+# A long reset or scan path that met setup on global routes can miss it by
+# a few tens of ps once routed. Such paths are mended on extracted wires by
+# sizing and threshold swaps alone, which add no cells and keep the trees.
+set routed_setup_margin 3.0
+repair_timing -setup -setup_margin $routed_setup_margin -sequence {size vt_swap}
 detailed_placement
 global_route -end_incremental
 

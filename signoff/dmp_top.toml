@@ -9,25 +9,10 @@ design = "$design"
 [vars]
 design = "design.json"
 
-# Release 1.1 is the routed 1.0 top with the metal-only patch of
-# flow/top_eco.tcl. The equivalence check proves it against the 1.1 RTL's
-# own synthesis.
 [files]
-synth = "build/dmp_top/eco_synth/synth.v"
-def = "build/dmp_top/eco.def"
-gds = "build/dmp_top/eco.gds"
-
-# ----------------------------------------------------------------------------
-# Functional change on the base layout
-# ----------------------------------------------------------------------------
-# The base is the 1.0 top as its release run routed it. The patch rewires
-# spares already placed there, on M1 to M4 and the vias between them, so
-# every cell, pin and clock net stays, and the upper masks keep every shape.
-[frozen]
-start = "build/dmp_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only change of release 1.1: the patch reaches M1 to M4 and V1 to V3 alone, M8 and M9 carry the supply mesh, and M5 to M7 with V4 to V8 hold the base's signal and clock wires unchanged, so those masks are reused"
+synth = "build/dmp_top/synth.v"
+def = "build/dmp_top/final.def"
+gds = "build/dmp_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -9,9 +9,9 @@ design = "$design"
 [vars]
 design = "designs/dmp_top_1250.json"
 
-# The grade places the block's synthesis of the 1.1 RTL.
+# The grade places the block's synthesized top.
 [files]
-synth = "build/dmp_top/eco_synth/synth.v"
+synth = "build/dmp_top/synth.v"
 def = "build/dmp_top_1250/final.def"
 gds = "build/dmp_top_1250/final.gds"
 
