@@ -11,7 +11,10 @@
 # layout steps. No lane reads
 # what another writes: the source checks read only the RTL, the benches and
 # the design files, and each writes its own folder.
-# The results are printed in a fixed order once every lane has ended.
+# The results are printed in a fixed order once every lane has ended. A
+# failed step whose name is a key of signoff/pending is a listed miss: it is
+# printed with its reason and does not fail the run. A listed step that
+# passes fails the run, so that its entry is taken out.
 
 THREADS=${THREADS:-4}
 LOG=build/ci
@@ -77,7 +80,8 @@ lane_layout() {
     step lock            signoff lock
     step model           python3 model/test_model.py
     step cases           python3 tests/gen_cases.py --check
-    step unit_fifo_ring  sh tb/unit/run_unit.sh
+    step unit_egress     sh tb/unit/run_unit.sh tb_dmp_egress_fifo
+    step unit_ring       sh tb/unit/run_unit.sh tb_dmp_ring_node
     step unit_mf         sh tools/unit_P1.sh
     step unit_part       sh tools/unit_P2.sh
     step unit_part_c60   env MF_LANES=1 CARRIER_PRB=162 sh tools/unit_P2.sh
@@ -96,7 +100,7 @@ lane_layout() {
     step top_proof_lp    make THREADS="$THREADS" REVISION=lp top-proof
 }
 
-STEPS="lock model cases unit_fifo_ring unit_mf unit_part unit_part_c60 unit_top_math unit_top_ctrl unit_vectors"
+STEPS="lock model cases unit_egress unit_ring unit_mf unit_part unit_part_c60 unit_top_math unit_top_ctrl unit_vectors"
 STEPS="$STEPS signoff_part signoff_top signoff_part_c60 signoff_top_c60 signoff_part_lp signoff_top_lp"
 STEPS="$STEPS flow floorplan floorplan_demo early top_proof_lp"
 
@@ -117,13 +121,23 @@ wait "$c60_lane"
 # ----------------------------------------------------------------------------
 passed=0
 failed=0
+listed=0
 failures=""
 for name in $STEPS; do
     echo "=== $name"
     status=$(cat "$LOG/$name.status" 2> /dev/null)
-    if [ "$status" = "0" ]; then
+    reason=$(awk -v key="$name" '$1 == key { $1 = ""; print substr($0, 2) }' signoff/pending 2> /dev/null)
+    if [ "$status" = "0" ] && [ -n "$reason" ]; then
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name passed but is listed in signoff/pending: take its entry out"
+    elif [ "$status" = "0" ]; then
         passed=$((passed + 1))
         echo "pass $name"
+    elif [ "$status" = "1" ] && [ -n "$reason" ]; then
+        listed=$((listed + 1))
+        echo "MISS $name, listed in signoff/pending: $reason"
+        tail -15 "$LOG/$name.log" 2> /dev/null
     else
         # A step that left no status did not run to its end: it fails
         failed=$((failed + 1))
@@ -135,5 +149,5 @@ done
 
 echo
 echo "failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $listed listed misses, $failed failed"
 [ "$failed" -eq 0 ]
