@@ -15,8 +15,8 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 # ----------------------------------------------------------------------------
 # A scan flip-flop has the pins of its plain twin plus SI and SE, so each is
 # rebuilt under the same name with its nets, and SE joins scan_en at once.
-# Flip-flops with an asynchronous reset (the reset synchronizers, desc_ready
-# and fh_tvalid) have no scan twin and stay off the chains.
+# Flip-flops with an asynchronous reset (the reset synchronizers) have no
+# scan twin and stay off the chains.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

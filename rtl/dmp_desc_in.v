@@ -12,7 +12,7 @@ module dmp_desc_in #(
 
     input  wire [63:0] desc_data,
     input  wire        desc_valid,
-    output reg         desc_ready,
+    output wire        desc_ready,
 
     input  wire [4:0]  free_entries,
     input  wire        cur_valid,
@@ -60,22 +60,22 @@ wire [1:0] flight_next  = in_flight + {1'b0, accept_head} - {1'b0, resolve};
 wire       entry_left   = free_entries > {2'b00, reserved};
 wire       holder_left  = flight_next != 2'd2;
 
-// desc_ready clears as the reset asserts, so that no beat is taken at the
-// edges before the synchronous clear below.
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-        desc_ready <= 1'b0;
-    end else begin
-        desc_ready <= (beat_next != 2'd0) | (entry_left & holder_left);
-    end
-end
+reg ready_q;
+
+// desc_ready falls as the reset asserts, so that no beat is taken at the
+// edge before the register's synchronous clear. The register is 0 by the
+// release, so the gate adds no pulse, and in test mode it passes the
+// register through.
+assign desc_ready = ready_q & rst_n;
 
 always @(posedge clk) begin
     if (!rst_n) begin
+        ready_q    <= 1'b0;
         beat       <= 2'd0;
         has_gain   <= 1'b0;
         in_flight  <= 2'd0;
     end else begin
+        ready_q    <= (beat_next != 2'd0) | (entry_left & holder_left);
         beat       <= beat_next;
         in_flight  <= flight_next;
 

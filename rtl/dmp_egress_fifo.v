@@ -21,7 +21,7 @@ module dmp_egress_fifo (
     output reg  [7:0]  fh_tkeep,
     output reg         fh_tlast,
     output reg         fh_tuser,
-    output reg         fh_tvalid,
+    output wire        fh_tvalid,
     input  wire        fh_tready
 );
 
@@ -189,6 +189,7 @@ endgenerate
 reg  [4:0] rd_bin;
 reg        closing;
 reg        mid_frame;
+reg        valid_q;
 
 wire [4:0]       wr_bin_fh  = gray_to_binary(wr_gray_fh);
 wire [4:0]       rd_bin_inc = rd_bin + 5'd1;
@@ -243,31 +244,29 @@ always @(posedge fh_clk) begin
     end
 end
 
-// Output beat. fh_tvalid clears as the reset asserts, so that the MAC
-// takes no beat at the edges before the synchronous clear.
-always @(posedge fh_clk or negedge fh_rst_n) begin
-    if (!fh_rst_n) begin
-        fh_tvalid <= 1'b0;
-    end else if (load_entry | load_close) begin
-        fh_tvalid <= 1'b1;
-    end else if (beat_done) begin
-        fh_tvalid <= 1'b0;
-    end
-end
+// Output beat. fh_tvalid falls as the reset asserts, so that the MAC takes
+// no beat at the edge before the register's synchronous clear. The register
+// is 0 by the release, so the gate adds no pulse.
+assign fh_tvalid = valid_q & fh_rst_n;
 
 always @(posedge fh_clk) begin
     if (!fh_rst_n) begin
+        valid_q   <= 1'b0;
         fh_tlast  <= 1'b0;
         fh_tuser  <= 1'b0;
         fh_tkeep  <= 8'd0;
     end else if (load_entry) begin
+        valid_q   <= 1'b1;
         fh_tlast  <= head_word[72];
         fh_tuser  <= head_word[73];
         fh_tkeep  <= head_word[71:64];
     end else if (load_close) begin
+        valid_q   <= 1'b1;
         fh_tlast  <= 1'b1;
         fh_tuser  <= 1'b1;
         fh_tkeep  <= 8'd0;
+    end else if (beat_done) begin
+        valid_q   <= 1'b0;
     end
 end
 
