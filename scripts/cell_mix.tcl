@@ -59,16 +59,8 @@ if {$level eq "dmp_part"} {
     set hold_limit 10.0
 }
 set slvt_limit     32.0
+set outline_target 58.0
 set outline_band   1.0
-
-# The outline's utilization target comes with the level's core size
-if {$outline} {
-    if {![info exists ::env(CHECK_OUTLINE_TARGET)] || ![string is double -strict $::env(CHECK_OUTLINE_TARGET)]} {
-        puts "FAIL cell_mix: CHECK_OUTLINE_TARGET is not set to a utilization in %"
-        exit 1
-    }
-    set outline_target $::env(CHECK_OUTLINE_TARGET)
-}
 
 # ----------------------------------------------------------------------------
 # Spares used by the ECO
@@ -332,7 +324,7 @@ set free_core [expr {$core_area - $blocked}]
 if {$outline} {
     set utilization [expr {100.0 * $cell_area / $free_core}]
     verdict [expr {$utilization <= $outline_target + $outline_band}] \
-        [format "utilization %s: cells %.1f%% of %.1f um2 of core (at most %.1f%%, the outline's %.1f%% and %.0f point)" \
+        [format "utilization %s: cells %.1f%% of %.1f um2 of core (at most %.0f%%, the outline's %.0f%% and %.0f point)" \
         $label $utilization $free_core [expr {$outline_target + $outline_band}] $outline_target $outline_band]
 } else {
     set utilization [expr {100.0 * $site_area / $free_core}]

@@ -14,8 +14,20 @@ set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set failures 0
 
+# FLOW_CHECK_ITEMS keeps only the items that it names, FLOW_CHECK_SKIP
+# leaves out those that it names. A left-out item is printed as such, and a
+# kept item that the check never reaches fails.
+set kept_items    [expr {[info exists ::env(FLOW_CHECK_ITEMS)] ? $::env(FLOW_CHECK_ITEMS) : {}}]
+set skipped_items [expr {[info exists ::env(FLOW_CHECK_SKIP)] ? $::env(FLOW_CHECK_SKIP) : {}}]
+set reached_items {}
+
 proc verdict {ok item detail} {
-    global failures
+    global failures kept_items skipped_items reached_items
+    lappend reached_items $item
+    if {([llength $kept_items] && [lsearch -exact $kept_items $item] < 0) || [lsearch -exact $skipped_items $item] >= 0} {
+        puts "check_floorplan: left out $item"
+        return
+    }
     if {$ok} {
         puts "check_floorplan: pass $item: $detail"
     } else {
@@ -331,7 +343,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$plain == 0 && $unchained == 0}] "flip-flops on chains" \
-    "$plain plain and $unchained unchained flip-flops, $reset_flops flip-flops with an asynchronous reset kept off"
+    "$plain plain and $unchained unchained flip-flops, $reset_flops reset synchronizer flip-flops kept off"
 verdict [expr {$loose_enable == 0}] "scan pins" "$loose_enable scan flip-flops with SI or SE open"
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -346,6 +358,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     verdict $gated "scan_out\[$port\]" "driven by $scan_out_gate, low while scan_en is 0"
+}
+
+foreach item $kept_items {
+    if {[lsearch -exact $reached_items $item] < 0} {
+        puts "check_floorplan: FAIL $item: no such item"
+        incr failures
+    }
 }
 
 puts "check_floorplan: $level, $failures failures"
