@@ -245,6 +245,17 @@ end
 // Entries
 // ----------------------------------------------------------------------------
 wire [64:0] entry_q [0:47];
+wire [64:0] bank_word [0:2];
+
+// Three banks of 16 entries. Only the bank that the write pointer is in
+// sees the input word, so that the data pins of the other 32 entries stay
+// still while a stream runs.
+genvar bank;
+generate
+    for (bank = 0; bank < 3; bank = bank + 1) begin : g_bank
+        assign bank_word[bank] = {in_first, in_data} & {65{wr_ptr[5:4] == bank}};
+    end
+endgenerate
 
 genvar entry;
 generate
@@ -260,7 +271,7 @@ generate
         );
 
         always @(posedge word_clk) begin
-            word <= {in_first, in_data};
+            word <= bank_word[entry / 16];
         end
 
         assign entry_q[entry] = word;
