@@ -19,8 +19,10 @@ runs of the top-level testbench. Rows F1 and F2 were found in the runs after
 layout rather than in a review of the plan. Rows E1 to E5 come from the
 review of the plan for release 1.1, a metal-only functional change at the top,
 rows S1 to S5 from that for release 1.2, the 1.25 GHz grade, rows D1 to
-D4 from that for release 1.3, the 60 MHz-carrier derivative, and rows L1
-to L5 from that for release 1.4, the low-power revision.
+D4 from that for release 1.3, the 60 MHz-carrier derivative, rows L1
+to L5 from that for release 1.4, the low-power revision, and rows M1 to M9
+from that for release 1.5, the repairs, of which M9 was found in a sign-off
+run.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +38,11 @@ to L5 from that for release 1.4, the low-power revision.
        then holds a full FIFO when partition 0 holds two groups, and the go loop
        and the late read pointer drop 3 to 6 words per group.
      - serious
-     - Streams start within 8 rx_clk cycles, smp_ready is raised at one
-       unclaimed group, and the 32-word depth covers 8 + 8 + 3 + 3 words with
-       10 spare (specification 5.2).
-     - ``+test=skew8`` (no loss), ``+test=skew16`` (overflow flagged, next
-       symbol exact)
+     - Streams start within 8 rx_clk cycles and lag one another by at most 24
+       words, smp_ready is raised at one unclaimed group, and the 48-word
+       depth covers 24 + 8 + 5 + 3 words with 8 spare (specification 5.2).
+     - ``+test=skew8`` and ``+test=pause`` (no loss), ``+test=skew40``
+       (overflow flagged, next symbol exact)
    * - R2
      - With a two-group ready threshold the last group of a symbol (subcarriers
        3,274 and 3,275) waits for the next symbol, and the last packet gets no
@@ -76,7 +78,7 @@ to L5 from that for release 1.4, the low-power revision.
      - A partition that overflows or is reset discards its FIFO, reports itself
        unaligned, and the top stops the symbol, flags its packets, counts the
        event and resumes at the next common header.
-     - ``+test=resets`` (rx reset alone), ``+test=stall``, ``+test=skew16``
+     - ``+test=resets`` (rx reset alone), ``+test=stall``, ``+test=skew40``
    * - R7
      - A core reset with fh_tready low drops fh_tvalid mid-handshake and never
        sends tlast, and an fh reset leaves the packetizer mid-packet.
@@ -127,7 +129,7 @@ to L5 from that for release 1.4, the low-power revision.
      - serious
      - The packetizer ends the open packet with a closing beat (tlast and tuser
        set) and drops every later LLR of that symbol.
-     - ``+test=skew16``, ``+test=stall``
+     - ``+test=skew40``, ``+test=stall``
    * - S3
      - Partitions that hold different headers at their heads wait for each
        other for good, since discarding stops at a header already at the head.
@@ -208,10 +210,11 @@ to L5 from that for release 1.4, the low-power revision.
      - Both levels synthesize from one RTL folder, and the partition's
        testbench reads the top's RTL.
      - minor
-     - The base of both levels builds from rtl/base, the 1.0 sources of the
-       two changed files. The partition's sign-off bench takes them with
-       ``+release=1.0``.
-     - partition's final DEF sum against RL1's (runs/RL2.rst)
+     - Until release 1.4 the base of both levels built from rtl/base, the 1.0
+       sources of the two changed files. Release 1.5 lays both levels out
+       anew from rtl/, and the partition's sign-off bench runs the current
+       top.
+     - partition's final DEF sum against RL1's (runs/RL2.rst), up to 1.4
    * - S1
      - est_rdata has 776 ps at 0.800 ns, of which the macro's clock-to-output
        takes 240 ps and the top about 655 ps in all. The partition's input
@@ -381,3 +384,78 @@ to L5 from that for release 1.4, the low-power revision.
 
        LB1 and LP2: macros 69.25 against 57.96 mW (estimate), top's own
        cells 6.98 against 5.36 mW (measured); specification 14.2
+   * - M1
+     - The overflow runs named in the plan (48 and 96 rx_clk cycles of skew)
+       overflow the early FIFO before the other headers arrive: the symbol
+       never starts, every partition counts an overflow, and LOSS_COUNT
+       stays 0.
+     - moderate
+     - The runs take 40 and 80 cycles, inside the windows (32 to 46 and 72
+       to 92 cycles) where the overflow stops a started symbol, and the
+       plan says what a skew of the FIFO's depth does.
+     - ``+test=skew40`` and ``+test=skew80``
+   * - M2
+     - The spare of the depth budget is tied to no rule, while fh_tready may
+       stay low for any time: at the 24-word lag a hold of 48 ns overflows
+       partitions 0 to 2.
+     - moderate
+     - The plan names the spare as the room of an egress hold and gives the
+       holds that were taken and lost (specification 5.2). Interface
+       specification section 10 already lets a full egress FIFO overflow
+       the ingress.
+     - run RV1 (44 ns taken, 48 ns lost, 70 ns taken at the start skew
+       alone); no run of the testbench combines the lag with a hold
+   * - M3
+     - The 48-entry FIFO brings the partition's scan netlist to 64.5% of its
+       frozen core (derivative 65.7%), against 58%.
+     - moderate
+     - None within the outline, which is fixed at RTL freeze; at most 34
+       entries keep the band, and a 16-word lag then has no margin. The
+       miss stands in the pending list (utilization).
+     - ``make check-cells`` and ``make check-floorplan``, both failing on
+       this item alone
+   * - M4
+     - Interface specification sections 2 and 4.2 still said that fh_tvalid
+       never falls before a transfer and that handshakes clear
+       synchronously.
+     - minor
+     - Both sections name the reset exception.
+     - ``+test=reset_edge``
+   * - M5
+     - The budget's split of terms is off by one word: a group's last word
+       waits about 6 words for its first pop, and a lag of 32 words
+       overflows.
+     - minor
+     - The go loop is 6 words and the spare 7.
+     - run RV1
+   * - M6
+     - Asynchronous clears take desc_ready and fh_tvalid off the scan
+       chains.
+     - minor
+     - Each register keeps its synchronous clear and scan flop, and the port
+       is the register ANDed with the synchronized reset, which is 1 in
+       test mode.
+     - ``make check-floorplan`` (every flip-flop on a chain),
+       ``+test=reset_edge``
+   * - M7
+     - Stalls of one stream add up within a symbol, so two stalls of 16
+       words make a lag of 32.
+     - minor
+     - The interface specification gives the 16 words as all the stalls of
+       one stream in one symbol; the rule itself is the lag.
+     - ``+test=pause``
+   * - M8
+     - The plan still said that the block and the grade stay as released and
+       keep RL5's netlist sums, and the interface specification had no
+       revision for the lag rule.
+     - minor
+     - Both corrected, and revision 1.5 added.
+     - this review
+   * - M9
+     - The 16 further entries raise the partition's workload power from
+       8.26 to 8.47 mW, above the low-power revision's goal of 8.26 mW: the
+       data pins of every entry follow the input word.
+     - serious
+     - The entries stand in three banks of 16, and only the bank that the
+       write pointer is in sees the input word.
+     - sign-off power of the partition

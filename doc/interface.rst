@@ -65,8 +65,8 @@ scan_out              out  40     core_clk  chain outputs, held low while scan_e
 
 AXI4-Stream handshakes follow the usual rule: a beat transfers on a rising
 fh_clk edge with fh_tvalid and fh_tready both high, and fh_tvalid never falls,
-nor does the beat change, before it has transferred. desc_valid and desc_ready
-follow the same rule on core_clk. There is no back-pressure on the sample and
+nor does the beat change, before it has transferred, unless fh_rst_n asserts
+(section 4.2). desc_valid and desc_ready follow the same rule on core_clk. There is no back-pressure on the sample and
 ring inputs.
 
 3 Partition ports (dmp_part)
@@ -188,6 +188,8 @@ The 20 ns minimum is two ring_clk periods, the slowest clock that samples any
 synchronized copy, so that every synchronizer of every copy sees the reset.
 Pipelines and handshakes are cleared synchronously while the synchronized
 reset is active, which lasts at least two cycles of each clock after release.
+desc_ready and fh_tvalid are also gated by their synchronized reset, so each
+falls as its reset asserts, with no transfer at that edge.
 The first transfer may be offered in the first cycle after a reset is
 released. On the ports with a handshake (desc and fh) it is accepted once the
 synchronized reset behind the port has released, at most three cycles of the
@@ -224,7 +226,16 @@ header     others      ignored
 =========  ==========  ====================================
 
 The four sample streams must start a symbol within 8 rx_clk cycles of one
-another, and a stream may pause between words (rx_valid low) at any time.
+another. A stream may pause between words (rx_valid low) at any time, as long
+as no stream lags another by more than 24 words at any word of the symbol,
+start skew included. The sources are the FFT clusters of one radio unit, which
+run from one symbol timing and leave the gaps of their schedule (cyclic prefix
+and unused subcarriers) at the same words in every stream, so two streams part
+only by their start skew and by the stalls of one cluster's output path. The
+24 words take the 8-cycle start skew and stalls of two groups (16 words) in
+all in one stream and symbol, since a stream that stalls at peak rate does
+not catch up within the symbol. A larger lag can overflow the other partitions' ingress FIFOs,
+which is then counted and recovered as section 6.3 gives.
 
 5.2 Pilots
 ----------
@@ -704,7 +715,9 @@ bundles 0 to 80, and sched_bundle 255 keeps its meaning.
 The FFT cluster of a 60 MHz carrier keeps rx_clk at 491.52 MHz and asserts
 rx_valid on at most every second cycle, so rx_valid is never high in two
 consecutive rx_clk cycles. The rule covers header and sample words alike.
-The rules of section 5.1 on start skew and pauses hold unchanged.
+The rules of section 5.1 on start skew, pauses and the lag of 24 words hold
+unchanged. At this pacing a start skew of 8 rx_clk cycles is 4 words, so a
+stream may then stall for 20 words (40 rx_clk cycles beyond its pacing).
 
 A stream that sends faster than this can overflow its partition's FIFO. The
 overflow is then counted in OVF_COUNT, and the symbol is stopped, flagged and
@@ -745,4 +758,7 @@ Revision  Release  Change
                    (section 9.2)
 1.3       1.3      60 MHz-carrier derivative added (section 11), not yet
                    released
+1.5       1.5      Lag of at most 24 words between the sample streams (section
+                   5.1); desc_ready and fh_tvalid fall as their reset asserts
+                   (sections 2 and 4.2)
 ========  =======  ==============================================================

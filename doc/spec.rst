@@ -44,7 +44,7 @@ The partition holds the units in the following table.
 ==================  ==================================================  ===========
 Unit                Function                                            Clock
 ==================  ==================================================  ===========
-dmp_ingress_fifo    32 x 65-bit asynchronous FIFO, Gray pointers, one   rx, core
+dmp_ingress_fifo    48 x 65-bit asynchronous FIFO, Gray pointers, one   rx, core
                     clock gate per entry, head report, overflow and
                     loss counters
 dmp_go_seq          command sequencer: claims and pops words, routes    core
@@ -153,24 +153,41 @@ spacing of 8 cycles, so no command rests on a stale smp_ready.
 5.2 Ingress FIFO depth
 ----------------------
 
-The four streams start a symbol within 8 rx_clk cycles of one another. The
-depth budget of the 32-entry FIFO is derived in the following table. The
-partition's unit test measured a peak of 24 words with 8 cycles of skew at two
-lanes.
+The top starts a symbol and sends each command only when all four partitions
+hold the words for it, so every word by which one stream lags the others
+stays in the other three FIFOs. The interface specification (section 5.1)
+allows a lag of 24 words between any two streams at any word, start skew
+included. The depth budget of the 48-entry FIFO is derived in the following
+table.
 
-==========================================  =====
-Term                                        Words
-==========================================  =====
-Start skew                                  8
-One group, ready at one unclaimed group     8
-Go loop and command window                  5
-Write-side view of the read pointer         3
-Spare for back-pressure                     8
-Total                                       32
-==========================================  =====
+==========================================================  =====
+Term                                                        Words
+==========================================================  =====
+Lag between streams (8-cycle start skew, 16-word stall)     24
+One group, ready at one unclaimed group                     8
+Go loop and command window to a group's first pop           6
+Write-side view of the read pointer                         3
+Spare, taken by an egress hold                              7
+Total                                                       48
+==========================================================  =====
 
-A start skew of 16 rx_clk cycles overflows the FIFO. The overflow is flagged,
-the symbol is stopped and the next symbol is processed in full.
+Because 48 is not a power of two, each pointer holds a lap bit over an index
+of 0 to 47 and crosses to the other clock as the Gray code of its state (0 to
+95) plus 16. The codes of 16 and 111 differ in the top bit alone, so the wrap
+changes one bit, as every other step does.
+
+A probe of the bench in the design review of release 1.5 (run RV1) found the
+FIFOs fullest at 40 words, as the write side sees them, with a lag of 24
+words, and the first overflow at a lag of 32 words. An fh_tready hold stops
+the data commands while the words keep coming, so it spends the spare: at
+the 24-word lag a hold of 44 ns was taken and one of 48 ns overflowed
+partitions 0 to 2, and with the start skew alone one of 70 ns was taken.
+
+The overflow run skew40 sends one stream 40 rx_clk cycles early. The early
+partition overflows after the symbol has started, the overflow is flagged,
+the symbol is stopped and the next symbol is processed in full. A skew as
+large as the FIFO overflows the early partition before the others hold a
+header, so the symbol never starts and only the partitions' counters move.
 
 5.3 Latency budget
 ------------------
@@ -216,10 +233,12 @@ derate and every figure that rests on them is an estimate.
 7.1 Partition
 -------------
 
-The partition is a rectangle at 58% utilization, counted as the scan
-netlist's cell area over the core, and routes signals on M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps, and its supply
-pins are on M6. The ingress FIFO lies along the north edge under the sample
-pins, the estimator and the matched-filter lanes in the middle, and the port
+The partition is a rectangle sized at the RTL freeze for 58% utilization,
+counted as the scan netlist's cell area over the core, and routes signals on
+M1 to M6. The core keeps that size, and the 48-entry ingress FIFO brings the
+scan netlist to 64.5% of it (section 11.2). Its grid has M1 and M2 rails
+and M5 and M6 straps, and its supply pins are on M6. The ingress FIFO lies
+along the north edge under the sample pins, the estimator and the matched-filter lanes in the middle, and the port
 registers along the south edge under their pins. The ring pins are on the west
 (in) and east (out) edges, and every other pin is on the south edge, with the
 est_* pins facing the macros and core_clk at the middle.
@@ -394,11 +413,9 @@ a group that the run loses at a known place. It must be 0 when the packet
 starts before the earliest group that the run's losses can reach. A packet
 in between is open, and its header flag is allowed only with a flagged last
 beat. Each run prints the three counts, and the pkt1 and reset_rx runs fail
-when no packet is expected flagged. With ``+release=1.0`` the testbench
-expects the top of release 1.0, with no header flag and ID 444D5031. The
-partition's sign-off runs it so.
+when no packet is expected flagged.
 
-The twelve runs (``tb/runs.txt``) are given in the following table.
+The fifteen runs (``tb/runs.txt``) are given in the following table.
 
 ================================  ========  ==================================================
 Run                               Case      Checks
@@ -410,17 +427,24 @@ Run                               Case      Checks
                                             A second pass loses the first group of PRB 272
                                             in one partition: header flag on that packet
                                             alone
-``+test=skew16 +seed=4``          short     one stream 16 rx_clk cycles early: overflow,
-                                            stopped symbol, LOSS_COUNT, STATUS.loss and the
-                                            partition counters
+``+test=skew40 +seed=4``          short     one stream 40 rx_clk cycles early: overflow
+                                            after the symbol has started, stopped symbol,
+                                            LOSS_COUNT, STATUS.loss and the partition
+                                            counters
 ``+test=stall +seed=5``           short     fh_tready held low for 3 us inside a packet:
                                             closing beat, overflows, then CLEAR of every
                                             counter and of STATUS.loss
 ``+test=skew8 +seed=3``           short     streams 8 rx_clk cycles ahead and behind, no loss
+``+test=pause +seed=13``          workload  one stream 8 rx_clk cycles late, then paused in
+                                            mid-symbol to a lag of 24 words: every packet
+                                            whole and unflagged, no counter moved
 ``+test=reset_core +seed=7``      short     core reset alone with a beat held by the MAC and
                                             a descriptor cut: ring error bit, desc_ready,
                                             frame close, descriptor in the first cycle after
                                             release, registers back to reset values
+``+test=reset_edge +seed=15``     short     core_rst_n and fh_rst_n fall between clock
+                                            edges: desc_ready and fh_tvalid 0 at every edge
+                                            while each is low, then recovery
 ``+test=reset_fh_ring +seed=9``   short     fh reset alone with a beat held: STATUS[5],
                                             abandoned packet, one loss. Ring reset inside a
                                             frame: old or new value, first frame after release
@@ -434,6 +458,9 @@ Run                               Case      Checks
                                             and two layers, PKT_PRB = 25, MAC gaps, input
                                             pauses, full table, late, overlapping and invalid
                                             descriptors
+``+test=late_overlap +seed=14``   short     a late descriptor that overlaps an entry in the
+                                            symbol last started: REJECT_COUNT 1, LATE_COUNT
+                                            0, no packet of it
 ``+test=corners +seed=11``        corners   16 one-bundle allocations, data commands 18 to 19
                                             cycles after a DMRS bundle and one that meets the
                                             estimate write, clipped samples
@@ -588,8 +615,8 @@ A queue in the FIFO cannot shorten this, as the derivative's corners run
 shows. The MAC holds fh_tready low for 230 ns from word 1,305 of symbol 1,
 in the last data group of bundle 13, which waits for egress room. Groups 0
 to 2 of DMRS bundle 14 queue behind it and issue 8 cycles apart once the
-hold ends, with every ingress FIFO at 29 of its 32 words, and a hold 20 ns
-longer overflows the FIFOs. Groups 3 to 11 of the bundle still arrive at the
+hold ends, with every ingress FIFO at 29 words (HM1's 32-entry FIFO, where
+a hold 20 ns longer overflowed them). Groups 3 to 11 of the bundle still arrive at the
 pacing, so the command of its last group, the estimate write and the next
 data command come in exactly the cycles that they take without the hold
 (probe at HM1's commit). A bundle has 12 groups and the FIFO holds four, so
@@ -649,7 +676,8 @@ Throughput               92 M RE/s                              114 on the workl
 The partition's cell count at synthesis is given for each lane count in the
 following table (run P1, on the RTL of that run). Two lanes come nearest the
 planned 24,000 cells, so MF_LANES is 2. On the RTL of run P3 the partition
-has 23,902 cells and 7,001 registers.
+had 23,902 cells and 7,001 registers, and with the 48-entry ingress FIFO of
+release 1.5 it has 25,574 cells and 8,052 registers.
 
 ==========  ======
 MF_LANES    Cells
@@ -659,7 +687,8 @@ MF_LANES    Cells
 3           27,490
 ==========  ======
 
-The top synthesizes to 28,855 cells and 7,476 registers (run T10), against
+The top synthesized to 28,855 cells and 7,476 registers (run T10), and
+synthesizes to 28,925 cells in release 1.5, against
 the 18,000 of the plan. The plan left out the 16-entry allocation table with
 its record queues (about 2,200 registers in dmp_sched), the input queues of
 the equalizer and the weight calculation, and the logic of the two
@@ -674,16 +703,20 @@ The RTL was frozen with the outlines below. The partition's core was sized
 from its synthesized cell area, grown for scan flops, at 58% utilization,
 and is fixed in the Makefile (PART_CORE), so a later netlist keeps the
 outline. The top is derived from the partition's outline, the macros and
-the channels, as section 7.2 gives. Taps and timing repair bring the
+the channels, as section 7.2 gives. Taps and timing repair brought the
 partition to 59.9% after placement, and the clock trees and hold cells to
-63.4% after routing.
+63.4% after routing. The 48-entry ingress FIFO of release 1.5 adds 428.6
+um2 of cells, which the same core takes at 64.5% before placement, 67.3%
+after it and 71.1% after routing, against the 58% of the plan (a miss,
+listed as pending).
 
 The outlines are given in the following table.
 
 ==========  ==================  ================  ===========  ================
 Level       Core (um)           Die (um)          Die (um2)    Utilization
 ==========  ==================  ================  ===========  ================
-dmp_part    111.456 x 69.12     113.616 x 71.28   8,098.5      58.0% (R5)
+dmp_part    111.456 x 69.12     113.616 x 71.28   8,098.5      58.0% (R5), 64.5%
+                                                               in release 1.5
 dmp_top     518.2 x 257.6       520.45 x 259.74   135,182      not applicable
 ==========  ==================  ================  ===========  ================
 
@@ -702,39 +735,56 @@ group waits behind the first.
 12 Changes after freeze
 =======================
 
-The RTL has been changed twice since the freeze of section 11.2. The changes
-are given in the following table.
+The RTL has been changed three times since the freeze of section 11.2. The
+changes are given in the following table.
 
-=============  ====================================================  ==================
-Unit           Change                                                Reason
-=============  ====================================================  ==================
-dmp_sched      A lost result that returns after its symbol's last    drop run
-               command, or after the next symbol has started,        (``+test=drop``)
-               increments LOSS_COUNT and sets STATUS.loss once for   failed on a loss in
-               its symbol, as section 6.3 of the interface           the last group of
-               specification requires. A flag for each epoch keeps   symbol 3
-               the count to one per symbol.
-dmp_pktz       Header bit 38 carries the stage-A flag                revision 1.1 of the
-               (``a_flag = tag_lost | ~tag_dmrs_done``) of the RE    interface
-               that starts the packet.                               specification
-dmp_top_regs   ID reads 444D5032.                                    revision 1.1 of the
-                                                                     interface
-                                                                     specification
-=============  ====================================================  ==================
+================  ====================================================  ==================
+Unit              Change                                                Reason
+================  ====================================================  ==================
+dmp_sched         A lost result that returns after its symbol's last    drop run
+                  command, or after the next symbol has started,        (``+test=drop``)
+                  increments LOSS_COUNT and sets STATUS.loss once for   failed on a loss in
+                  its symbol, as section 6.3 of the interface           the last group of
+                  specification requires. A flag for each epoch keeps   symbol 3
+                  the count to one per symbol.
+dmp_pktz          Header bit 38 carries the stage-A flag                revision 1.1 of the
+                  (``a_flag = tag_lost | ~tag_dmrs_done``) of the RE    interface
+                  that starts the packet.                               specification
+dmp_top_regs      ID reads 444D5032.                                    revision 1.1 of the
+                                                                        interface
+                                                                        specification
+dmp_ingress_fifo  48 entries in place of 32, with pointers of a lap     a pause of 9 rx_clk
+                  bit over an index of 0 to 47 that cross as the Gray   cycles after a start
+                  code of the state plus 16 (section 5.2)               skew of 7 lost the
+                                                                        symbol (section 5.1
+                                                                        of the interface
+                                                                        specification)
+dmp_sched         An overlap is counted in REJECT_COUNT whether or not  a late, overlapping
+                  the descriptor is late, and only a late descriptor    descriptor was
+                  that breaks no rule in LATE_COUNT.                    counted as late
+dmp_desc_in and   desc_ready and fh_tvalid clear asynchronously from    each took a transfer
+dmp_egress_fifo   their synchronized reset.                             at the first edge
+                                                                        after its reset
+                                                                        asserted
+================  ====================================================  ==================
 
 The first change is in the top's sequencer alone, so the partition's netlist
 and layout are unchanged by it. The reference model does not model the loss counters and
 is unchanged.
 
-The second change makes release 1.1. It is made at the top only, in metal,
-on the spare cells of release 1.0, because the stage-A flag is already held
-in a register and no register has to be added. The partition is unchanged,
-and its netlist, layout and sign-off of release 1.0 stand. The 1.0 sources
-of the two changed files are kept in ``rtl/base`` for the base layout and
-for the partition's testbench, which runs the 1.0 top with
-``+release=1.0``. The reference model writes the header flag in the same
-step as fh_tuser, and the committed cases are unchanged by it, because clean
-streams never flag a packet.
+The second change made release 1.1. It was made at the top only, in metal,
+on the spare cells of release 1.0, because the stage-A flag was already held
+in a register and no register had to be added. The reference model writes
+the header flag in the same step as fh_tuser, and the committed cases are
+unchanged by it, because clean streams never flag a packet.
+
+The third change makes release 1.5. It adds registers to the partition and
+changes both levels, so every design is synthesized and laid out anew from
+``rtl/``, on its frozen outline and with its pins. The 1.0 sources of the
+two files that 1.1 changed stay in ``rtl/base``, and the metal-only patch
+of 1.1 in ``flow/top_eco.tcl``, outside the build; they run at commit
+6d59adf. The reference model holds no FIFO, counter or reset behaviour, and
+is unchanged.
 
 13 The 60 MHz-carrier derivative
 ================================
@@ -749,8 +799,7 @@ levels are ``dmp_part_c60`` and ``dmp_top_c60``, built by
 instance names and the 15 macros are the block's. Every target of section 10
 holds, except the throughput floor, which is taken from the narrower
 carrier. The derivative's ingress pacing and descriptor rules are given in
-the interface specification, section 11. The derivative is not yet
-released, and the block and the 1.25 GHz grade stay as released.
+the interface specification, section 11.
 
 13.1 Parameters
 ---------------
@@ -774,8 +823,7 @@ CARRIER_PRB and MF_LANES as parameters passed down from its level, and the
 top instantiates its partitions with no override, so the top and its
 partitions always elaborate with the same values. The derivative's design
 files, its synthesis and its latency check set the define. Without it the
-block elaborates exactly as released, and its synthesized netlists must keep
-the MD5 sums of run RL5.
+block elaborates as the block's own design.
 
 Under MF_LANES = 1 only, the lane reads each word of a data group from the
 FIFO head as it takes it, and the sequencer's stage buffer (8 x 65 flops) is
@@ -818,35 +866,34 @@ carrier's air rate rounded up.
 In the block the sequencer pops a data group's eight words in eight cycles
 into its stage buffer. The derivative's lane takes each word from the FIFO
 head as it uses it, one every 4 cycles, so the words of a data group stay
-longer in the FIFO. The four streams still start a symbol within 8 rx_clk
-cycles of one another. The depth budget of the 32-entry FIFO is derived
-again for this residence and the derivative's pacing in the following table.
+longer in the FIFO. The lag of 24 words between streams holds as in the
+block. The depth budget of the 48-entry FIFO is derived again for this
+residence and the derivative's pacing in the following table. At one word
+every second rx_clk cycle, the 8-cycle start skew is 4 words.
 
 ==========================================================  =====
 Term                                                        Words
 ==========================================================  =====
-Start skew, 8 rx_clk cycles at one word every second cycle  4
+Lag between streams (4-word start skew, 20-word stall)      24
 One group, claimed once it is complete in every partition   8
 Pointer crossing, go loop and command window to word 0      4
 Write-side view of the read pointer                         2
 Residence of a claimed group's words                        0
-Spare for back-pressure                                     14
-Total                                                       32
+Spare for back-pressure                                     10
+Total                                                       48
 ==========================================================  =====
 
 A claimed group adds no words, because the lane takes a word every 4 cycles
 while a paced stream writes one every 4.6 cycles. The FIFO is therefore
 fullest just before word 0 of a group is taken, and the longer residence
-costs no depth. The partition's unit test at one lane and 162 PRBs
-(``MF_LANES=1 CARRIER_PRB=162 tools/unit_P2.sh``) measured a peak of
-16 words with 8 cycles of skew, against 24 in the block.
+costs no depth.
 
-Each further 2 rx_clk cycles of start skew adds one word, so the spare holds
-a skew of up to 36 cycles. A larger skew overflows the FIFO. The overflow is
+Each further 2 rx_clk cycles of lag adds one word, so the spare holds 20
+more rx_clk cycles. A larger lag overflows the FIFO. The overflow is
 flagged, the symbol is stopped and the next symbol is processed in full, as
-in the block. The derivative's skew run keeps 8 cycles (skew8), and its
-overflow run takes 48 cycles (skew48) in place of the block's 16.
-
+in the block. RV1 found the derivative's FIFOs fullest at 36 words with the
+24-word lag. The derivative's skew run keeps 8 cycles (skew8), and its
+overflow run takes 80 cycles (skew80) in place of the block's 40.
 13.4 Latency
 ------------
 
@@ -914,7 +961,9 @@ Scan-swapped cell area     3,776.7 um2 (3,324.1 of     \-
                            growth)
 Core                       102.168 x 63.72 um,         \-
                            6,510.1 um2 (236 rows x
-                           1,892 sites), 58.0%
+                           1,892 sites), 58.0%; 65.7%
+                           with the 48-entry FIFO of
+                           release 1.5
 Die                        104.328 x 65.88 um,         483.30 x 241.38 um,
                            6,873.1 um2                 116,659.0 um2
 Plan                       about 106 x 66 um of core   about 497 x 249 um
@@ -968,16 +1017,15 @@ top in the partition budget note.
 The testbench runs the derivative from the same sources, with DMP_C60 set
 by the derivative's design file. Its cases (``tests/cases/c60``) are
 generated by the reference model with the carrier width as a parameter, and
-each of the twelve runs of section 9.2 has a counterpart on the 162-PRB
+each of the fifteen runs of section 9.2 has a counterpart on the 162-PRB
 carrier at the derivative's pacing. The skew and overflow runs take their
 skews from the depth table of section 13.3. A descriptor past PRB 161 and
-one with an odd PRB count are each rejected and counted. The block's twelve
-runs keep what they drive and check. At the derivative's pacing no legal
+one with an odd PRB count are each rejected and counted. The block's
+fifteen runs keep what they drive and check. At the derivative's pacing no legal
 input makes an estimate read meet a write, so its corners run has no
 counterpart of that part of the block's (section 9.4). It holds the egress
 instead, for 230 ns in the last data group of bundle 13 of symbol 1, so that
-three DMRS groups queue behind it with every ingress FIFO at 29 of 32
-words, and it checks that no word is lost.
+three DMRS groups queue behind it, and it checks that no word is lost.
 
 13.8 Hand-off views
 -------------------
@@ -1012,16 +1060,16 @@ partition report, so its figure leaves out the four partitions, which are
 added from the partition's run in the last column. The following table gives
 the figures in mW.
 
-=====================  ==============  ============================  ============
-Group                  dmp_part        dmp_top, without partitions   dmp_top
-=====================  ==============  ============================  ============
-Clock network          1.755           3.111
-Sequential             3.522           2.044
-Combinational          2.983           1.821
-Macros                 0               69.254
-Leakage (in the above) 0.015           1.988
-Total                  8.259           76.229                        109.27
-=====================  ==============  ============================  ============
+========================  ==============  ============================  ============
+Group                     dmp_part        dmp_top, without partitions   dmp_top
+========================  ==============  ============================  ============
+Clock network             1.755           3.111
+Sequential                3.522           2.044
+Combinational             2.983           1.821
+Macros                    0               69.254
+Leakage (in the above)    0.015           1.988
+Total                     8.259           76.229                        109.27
+========================  ==============  ============================  ============
 
 Of the macros' 69.25 mW, 45.40 mW is their clock pins' internal power
 (36.31 mW for the twelve estimate macros, 9.09 mW for the three weight
