@@ -1,18 +1,18 @@
 name,figure,value
 dmp_part,bench_mre_per_s,114.08
-dmp_part,cell_area_um2,4918.1
+dmp_part,cell_area_um2,5448.11
 dmp_part,core_area_um2,7703.84
 dmp_part,die_area_um2,8098.55
-dmp_part,excepted_endpoints,368
+dmp_part,excepted_endpoints,374
 dmp_part,exceptions,14
-dmp_part,hold_slack_ns,0.004999
+dmp_part,hold_slack_ns,0.00268
 dmp_part,max_delays_ns,0.889
 dmp_part,period_ns,0.889
-dmp_part,power_mw,8.25918
-dmp_part,setup_slack_ns,0.004617
-dmp_part,synth_cells,23902
-dmp_part,timed_endpoints,28610
-dmp_part,wire_length_um,127384
+dmp_part,power_mw,8.23498
+dmp_part,setup_slack_ns,0.005917
+dmp_part,synth_cells,25574
+dmp_part,timed_endpoints,32846
+dmp_part,wire_length_um,143835
 dmp_part_1250,bench_mre_per_s,114.08
 dmp_part_1250,cell_area_um2,4994.42
 dmp_part_1250,core_area_um2,7703.84
@@ -28,33 +28,33 @@ dmp_part_1250,synth_cells,23902
 dmp_part_1250,timed_endpoints,28610
 dmp_part_1250,wire_length_um,128436
 dmp_part_c60,bench_mre_per_s,57.03
-dmp_part_c60,cell_area_um2,4158.93
+dmp_part_c60,cell_area_um2,4739.7
 dmp_part_c60,core_area_um2,6510.14
 dmp_part_c60,die_area_um2,6873.13
-dmp_part_c60,excepted_endpoints,368
+dmp_part_c60,excepted_endpoints,374
 dmp_part_c60,exceptions,14
-dmp_part_c60,hold_slack_ns,0.002408
+dmp_part_c60,hold_slack_ns,0.000405
 dmp_part_c60,max_delays_ns,0.889
 dmp_part_c60,period_ns,0.889
-dmp_part_c60,power_mw,5.71595
-dmp_part_c60,setup_slack_ns,0.020066
-dmp_part_c60,synth_cells,19737
-dmp_part_c60,timed_endpoints,25476
-dmp_part_c60,wire_length_um,107188
+dmp_part_c60,power_mw,5.74706
+dmp_part_c60,setup_slack_ns,0.005861
+dmp_part_c60,synth_cells,21905
+dmp_part_c60,timed_endpoints,29712
+dmp_part_c60,wire_length_um,122373
 dmp_part_lp,bench_mre_per_s,114.08
-dmp_part_lp,cell_area_um2,4918.1
+dmp_part_lp,cell_area_um2,5448.11
 dmp_part_lp,core_area_um2,7703.84
 dmp_part_lp,die_area_um2,8098.55
-dmp_part_lp,excepted_endpoints,368
+dmp_part_lp,excepted_endpoints,374
 dmp_part_lp,exceptions,14
-dmp_part_lp,hold_slack_ns,0.004999
+dmp_part_lp,hold_slack_ns,0.00268
 dmp_part_lp,max_delays_ns,0.889
 dmp_part_lp,period_ns,0.889
-dmp_part_lp,power_mw,8.25918
-dmp_part_lp,setup_slack_ns,0.004617
-dmp_part_lp,synth_cells,23902
-dmp_part_lp,timed_endpoints,28610
-dmp_part_lp,wire_length_um,127384
+dmp_part_lp,power_mw,8.23498
+dmp_part_lp,setup_slack_ns,0.005917
+dmp_part_lp,synth_cells,25574
+dmp_part_lp,timed_endpoints,32846
+dmp_part_lp,wire_length_um,143835
 dmp_top,bench_mre_per_s,114.08
 dmp_top,cell_area_um2,5931.57
 dmp_top,core_area_um2,133502
