@@ -135,13 +135,10 @@
       "+test=skew40 +seed=4",
       "+test=stall +seed=5",
       "+test=skew8 +seed=3",
-      "+test=pause +seed=13",
       "+test=reset_core +seed=7",
-      "+test=reset_edge +seed=15",
       "+test=reset_fh_ring +seed=9",
       "+test=reset_rx +seed=8",
       "+test=mixed +seed=2",
-      "+test=late_overlap +seed=14",
       "+test=corners +seed=11",
       "+test=drop +seed=12",
       "+test=reset_sweep +seed=10 +verilator+rand+reset+2 +verilator+seed+10",

@@ -599,7 +599,6 @@ module dmp_top_tb;
   int      stream_request       = 0;
   int      stream_done [4]      = '{default: 0};
   int      stream_position [4]  = '{default: 0};
-  int      stream_first         = 0;
   int      stream_symbols       = 0;
   int      stream_offset        = 0;
   int      stream_pass          = 0;
@@ -690,7 +689,7 @@ module dmp_top_tb;
         stream_start_time[g] = $realtime;
         cycle      = 0;
         next_cycle = 0;
-        symbol     = stream_first;
+        symbol     = 0;
         word       = 0;
         base       = 0;
         pause_left = -1;
@@ -764,6 +763,29 @@ module dmp_top_tb;
   endfunction
 
   // ==========================================================================
+  // Handshakes at a reset's assertion
+  // ==========================================================================
+
+  // Once a domain has run, no transfer may take place at a rising edge that
+  // finds its reset input low: desc_ready and fh_tvalid fall as the reset
+  // asserts, wherever it falls between two edges. The values are read at the
+  // edge, before the edge's own updates.
+  bit core_ran = 1'b0;
+  bit fh_ran   = 1'b0;
+
+  always @(posedge core_clk) begin : desc_reset_edges
+    if (core_high > 2) core_ran = 1'b1;
+    if (core_ran && test_mode === 1'b0 && core_rst_n === 1'b0 && desc_ready !== 1'b0)
+      fail($sformatf("desc_ready is %b at a core_clk edge while core_rst_n is low", desc_ready));
+  end
+
+  always @(posedge fh_clk) begin : fh_reset_edges
+    if (fh_high > 2) fh_ran = 1'b1;
+    if (fh_ran && test_mode === 1'b0 && fh_rst_n === 1'b0 && fh_tvalid !== 1'b0)
+      fail($sformatf("fh_tvalid is %b at an fh_clk edge while fh_rst_n is low", fh_tvalid));
+  end
+
+  // ==========================================================================
   // Core-side port checks
   // ==========================================================================
 
@@ -827,12 +849,6 @@ module dmp_top_tb;
 
   logic [73:0] held_beat        = '0;
   bit          held_pending     = 1'b0;
-
-  // packets of allocations that the case does not hold
-  bit          log_packets      = 1'b0;
-  logic [73:0] logged_header [$];
-  logic [73:0] logged_last   [$];
-  int          logged_length [$];
 
   int          close_state      = 0;
   int          close_edges      = 0;
@@ -1128,13 +1144,7 @@ module dmp_top_tb;
         beat_value = beat;
         if (fh_tlast) begin
           if (tready_mode == 1) tready_gap = 3;
-          if (log_packets) begin
-            logged_header.push_back(packet_beats[0]);
-            logged_last.push_back(beat);
-            logged_length.push_back(packet_beats.size());
-          end else begin
-            check_packet();
-          end
+          check_packet();
           packet_beats.delete();
         end
         -> beat_event;
@@ -1476,18 +1486,6 @@ module dmp_top_tb;
       flagged_users[pass][desc_memory[desc_first[index]][7:0]] = 1'b1;
   endfunction
 
-  // Streams send the case's symbols from first up to symbols - 1.
-  task automatic start_streams(int pass, int first, int symbols);
-    stream_first   = first;
-    stream_symbols = symbols;
-    stream_offset  = slot_offset[pass];
-    stream_pass    = pass;
-    for (int n = 0; n < 4; n++) stream_position[n] = first * WORDS_PER_SYMBOL;
-    note($sformatf("pass %0d starts, symbols %0d to %0d from slot %0d", pass, first, symbols - 1,
-                   shifted_slot(symbols_memory[0][8:4], slot_offset[pass])));
-    stream_request++;
-  endtask
-
   task automatic start_pass(int pass, int symbols);
     expected_t entry;
     for (int packet = 0; packet < packet_count; packet++) begin
@@ -1498,7 +1496,13 @@ module dmp_top_tb;
         expected_queue.push_back(entry);
       end
     end
-    start_streams(pass, 0, symbols);
+    stream_symbols = symbols;
+    stream_offset  = slot_offset[pass];
+    stream_pass    = pass;
+    for (int n = 0; n < 4; n++) stream_position[n] = 0;
+    note($sformatf("pass %0d starts, %0d symbols from slot %0d", pass, symbols,
+                   shifted_slot(symbols_memory[0][8:4], slot_offset[pass])));
+    stream_request++;
   endtask
 
   task automatic finish_pass();
@@ -1670,12 +1674,13 @@ module dmp_top_tb;
     return beat0;
   endfunction
 
-  // Three descriptors for slot 5 are offered while its symbol 3 is in
+  // Four descriptors for slot 5 are offered while its symbol 3 is in
   // progress and the table is full. The first entries free at the start of
   // symbol 7, and only then may the first be taken. One is late, one overlaps
-  // user 0x66 in a later symbol, and one is late with an odd first PRB, which
-  // counts as a reject alone. None enters the table, so the model's beats
-  // stay as they are.
+  // user 0x66 in a later symbol, one is late with an odd first PRB, and one
+  // is late and overlaps user 0x66 in symbol 7; each of the last two counts
+  // as a reject alone. None enters the table, so the model's beats stay as
+  // they are.
   task automatic send_refused_descriptors(int free_symbol);
     logic [63:0] beat0;
     int          earliest;
@@ -1702,6 +1707,13 @@ module dmp_top_tb;
     if (!descriptor_rejected(beat0)) fail("descriptor 9B passes the rules in the bench");
     send_desc_beat(beat0);
     send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h1357913});
+    end_desc_burst();
+    expected_rejects++;
+
+    beat0 = refused_beat(8'h9C, OVERLAP_PRB, 4, free_symbol, 1);
+    if (!descriptor_rejected(beat0)) fail("descriptor 9C does not overlap in the bench's table");
+    send_desc_beat(beat0);
+    send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h2468ACE});
     end_desc_burst();
     expected_rejects++;
   endtask
@@ -1755,58 +1767,6 @@ module dmp_top_tb;
     expect_clean_counters();
   endtask
 
-  // Allocation A1 takes PRBs 0 to 3 in symbols 2 to 5 of the short case's
-  // slot, and only symbols 2 and 3 are sent. B2 then overlaps A1 in symbol 3
-  // and is late as well, which counts as a reject alone. The case's own
-  // allocations are not sent, so the packets are logged and checked here.
-  task automatic test_late_overlap();
-    logic [63:0] beat0;
-    logic [73:0] header;
-    int          beats;
-    load_case("short", 1'b0);
-    watchdog_us = 150.0;
-    log_packets = 1'b1;
-    power_up(1'b0);
-    ring_smoke(1'b0);
-
-    beat0 = refused_beat(8'hA1, 0, 4, 2, 4);
-    if (descriptor_rejected(beat0)) fail("descriptor A1 would be rejected in the bench");
-    send_desc_beat(beat0);
-    send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h2468ACE});
-    end_desc_burst();
-    expect_entries(1);
-    start_streams(0, 2, 4);
-    finish_pass();
-
-    // symbol 3 is the last symbol started
-    beat0 = refused_beat(8'hB2, 2, 2, 3, 1);
-    if (!descriptor_rejected(beat0)) fail("descriptor B2 does not overlap A1 in the bench's table");
-    send_desc_beat(beat0);
-    send_desc_beat({16'h0, 16'h0100, 1'b0, 31'h1357BDF});
-    end_desc_burst();
-    expected_rejects++;
-    expect_entries(1);
-    wait_drained(50.0);
-
-    // one QPSK packet of A1 in symbol 3, none of B2
-    beats = 1 + (6 * 4 * 2 + 7) / 8;
-    foreach (logged_header[index])
-      $display("packet %0d: %s, %0d beats, last %s", index, header_text(logged_header[index]), logged_length[index],
-               beat_text(logged_last[index]));
-    if (logged_header.size() != 1) fail($sformatf("%0d packets, expected one of A1", logged_header.size()));
-    foreach (logged_header[index]) begin
-      header = logged_header[index];
-      if (header[63:56] != 8'hA5 || header[7:0] != 8'hA1 || header[12:8] != symbols_memory[3][8:4] ||
-          header[16:13] != 4'd3 || header[34:17] != {9'd4, 9'd0} || header[47:40] != 8'd0 || header[FLAG_BIT])
-        fail($sformatf("packet %0d is a %s, expected A1's packet 0 of symbol 3 on PRBs 0 to 3", index,
-                       header_text(header)));
-      else if (logged_length[index] != beats || logged_last[index][73])
-        fail($sformatf("%s: %0d beats, last %s, expected %0d beats and no tuser", header_text(header),
-                       logged_length[index], beat_text(logged_last[index]), beats));
-    end
-    expect_clean_counters();
-  endtask
-
   // Symbol 0 starts within 7 cycles. Symbol 1 puts one stream 8 cycles
   // ahead of the rest, and symbol 2 one 8 behind. The leading stream is the
   // one whose cycles fall last, and the lagging one the one whose cycles fall
@@ -1814,6 +1774,8 @@ module dmp_top_tb;
   task automatic test_skew8();
     int early;
     int late;
+    int lag;
+    int max_lag;
     load_case("short", 1'b0);
     watchdog_us = 250.0;
     for (int n = 0; n < 4; n++) set_skew(n, 0, random_range(0, 7));
@@ -1834,6 +1796,25 @@ module dmp_top_tb;
       set_skew(n, 2, n == late ? 8 : 0);
     end
     $display("skew: partition %0d leads, partition %0d lags, by 8 rx_clk cycles", early, late);
+
+    // The lagging stream of symbol 2 also pauses once in mid-symbol, for as
+    // long as brings its lag to the largest that the interface allows. The
+    // other partitions hold those words on top of their usual fill.
+    pause_after[late][2]  = random_range(PAUSE_FIRST_WORD, WORDS_PER_SYMBOL - PAUSE_FIRST_WORD);
+    pause_cycles[late][2] = LAG_LIMIT * RX_PACE - SKEW_LIMIT;
+    $display("pause: partition %0d pauses %0d rx_clk cycles after word %0d of symbol 2", late,
+             pause_cycles[late][2], pause_after[late][2]);
+    max_lag = 0;
+    while (stream_done[late] != stream_request) begin
+      @(posedge rx_clk[0]);
+      for (int n = 0; n < 4; n++) begin
+        lag = stream_position[n] - stream_position[late];
+        if (lag > max_lag) max_lag = lag;
+      end
+    end
+    $display("pause: largest lag %0d words", max_lag);
+    if (max_lag != LAG_LIMIT) fail($sformatf("the lagging stream lagged by at most %0d words, expected %0d", max_lag,
+                                             LAG_LIMIT));
 
     finish_pass();
     wait_drained(50.0);
@@ -1869,54 +1850,6 @@ module dmp_top_tb;
       if (part != early && part_overflow[part] != 0)
         fail($sformatf("partition %0d OVF_COUNT %0d, expected 0", part, part_overflow[part]));
     end
-  endtask
-
-  // Stream 3 starts symbol 1 the largest allowed skew after the others and
-  // later pauses once, for as long as brings its lag to the limit. The other
-  // partitions hold those words on top of their usual fill, and none may
-  // overflow. The three then wait for stream 3 before symbol 2, so that all
-  // four start it together.
-  task automatic test_pause();
-    logic [63:0] beat0;
-    int          pause_length;
-    int          lag;
-    int          max_lag;
-    load_case("workload", 1'b0);
-    watchdog_us = 250.0;
-    pause_length = LAG_LIMIT * RX_PACE - SKEW_LIMIT;
-    set_skew(3, 1, SKEW_LIMIT);
-    pause_after[3][1]  = random_range(PAUSE_FIRST_WORD, WORDS_PER_SYMBOL - PAUSE_FIRST_WORD);
-    pause_cycles[3][1] = pause_length;
-    for (int n = 0; n < 3; n++) set_skew(n, 2, pause_length);
-    $display("pause: stream 3 starts symbol 1 %0d rx_clk cycles late and pauses %0d cycles after word %0d",
-             SKEW_LIMIT, pause_length, pause_after[3][1]);
-    power_up(1'b0);
-    ring_smoke(1'b0);
-
-    // the case's allocation cut to three symbols
-    beat0 = descriptor_beat(0, 0, slot_offset[0]);
-    beat0[41:38] = 4'd3;
-    if (descriptor_rejected(beat0)) fail("the workload allocation cut to three symbols would be rejected");
-    send_desc_beat(beat0);
-    for (int beat = 1; beat < desc_size[0]; beat++) send_desc_beat(descriptor_beat(0, beat, slot_offset[0]));
-    end_desc_burst();
-
-    // lag of stream 3 behind the others, word by word
-    start_pass(0, 3);
-    max_lag = 0;
-    while (stream_done[3] != stream_request) begin
-      @(posedge rx_clk[0]);
-      for (int n = 0; n < 3; n++) begin
-        lag = stream_position[n] - stream_position[3];
-        if (lag > max_lag) max_lag = lag;
-      end
-    end
-    $display("pause: largest lag %0d words", max_lag);
-    if (max_lag != LAG_LIMIT) fail($sformatf("stream 3 lagged by at most %0d words, expected %0d", max_lag, LAG_LIMIT));
-
-    finish_pass();
-    wait_drained(50.0);
-    expect_clean_counters();
   endtask
 
   task automatic test_stall();
@@ -2156,87 +2089,6 @@ module dmp_top_tb;
     wait_drained(50.0);
     if (close_state != 0) fail("the frame close after the core reset was not completed");
     expect_clean_counters();
-  endtask
-
-  // Each reset asserts halfway between a falling and a rising edge of its
-  // port's clock, with a beat offered on the port: a descriptor beat to an
-  // empty table, and an LLR beat of an open packet with fh_tready high. The
-  // port's ready or valid must already be 0 at that rising edge, so it is
-  // read just before it, and then at every falling edge while the reset is
-  // low. The short case then runs on, with symbol 1 stopped by the
-  // fronthaul reset and symbol 2 whole.
-  task automatic test_reset_edge();
-    realtime edge_time;
-    real     delay;
-    int      edges;
-    load_case("short", 1'b0);
-    watchdog_us = 250.0;
-    mark(0, 1, LOSSY, 1'b1);
-    power_up(1'b0);
-    ring_smoke(1'b0);
-
-    // descriptor port
-    @(negedge core_clk);
-    if (desc_ready !== 1'b1) fail($sformatf("desc_ready is %b with the table empty", desc_ready));
-    edge_time  = $realtime;
-    desc_data  = descriptor_beat(0, 0, slot_offset[0]);
-    desc_valid = 1'b1;
-    delay = (0.2 + 0.5 * random_fraction()) * core_period_ns / 2.0;
-    #(delay);
-    assert_resets(RESET_CORE);
-    forget_table();
-    #(edge_time + 0.9 * core_period_ns / 2.0 - $realtime);
-    if (desc_ready !== 1'b0)
-      fail($sformatf("desc_ready is %b at the first core_clk edge after core_rst_n fell %0.3f ns past a falling edge",
-                     desc_ready, delay));
-    edges = 1;
-    while ($realtime < edge_time + delay + RESET_MIN_NS) begin
-      @(negedge core_clk);
-      edges++;
-      if (desc_ready !== 1'b0)
-        fail($sformatf("desc_ready is %b at core_clk edge %0d of the core reset", desc_ready, edges));
-    end
-    desc_valid = 1'b0;
-    #(random_fraction() * core_period_ns / 2.0);
-    release_resets(RESET_CORE);
-    $display("reset: core_rst_n %0.3f ns past a falling core_clk edge, desc_ready checked at %0d rising edges",
-             delay, edges);
-
-    send_pass_descriptors(0);
-    start_pass(0, 3);
-
-    // fronthaul port, on an LLR beat before the last of a packet of symbol 1
-    wait_word(0, 1, 1500);
-    wait_mid_packet(20, 300);
-    do begin
-      @(negedge fh_clk);
-    end while (!(fh_tvalid === 1'b1 && fh_tready === 1'b1 && fh_tlast === 1'b0 && packet_beats.size() > 0));
-    edge_time = $realtime;
-    delay = (0.2 + 0.5 * random_fraction()) * FH_PERIOD_NS / 2.0;
-    #(delay);
-    assert_resets(RESET_FH);
-    #(edge_time + 0.9 * FH_PERIOD_NS / 2.0 - $realtime);
-    if (fh_tvalid !== 1'b0)
-      fail($sformatf("fh_tvalid is %b at the first fh_clk edge after fh_rst_n fell %0.3f ns past a falling edge",
-                     fh_tvalid, delay));
-    edges = 1;
-    while ($realtime < edge_time + delay + RESET_MIN_NS) begin
-      @(negedge fh_clk);
-      edges++;
-      if (fh_tvalid !== 1'b0)
-        fail($sformatf("fh_tvalid is %b at fh_clk edge %0d of the fronthaul reset", fh_tvalid, edges));
-    end
-    #(random_fraction() * FH_PERIOD_NS / 2.0);
-    release_resets(RESET_FH);
-    $display("reset: fh_rst_n %0.3f ns past a falling fh_clk edge, fh_tvalid checked at %0d rising edges",
-             delay, edges);
-
-    finish_pass();
-    wait_drained(50.0);
-    read_counters();
-    if (top_loss != 1) fail($sformatf("LOSS_COUNT %0d, expected 1", top_loss));
-    if (top_reject != 0 || top_late != 0)
-      fail($sformatf("REJECT_COUNT %0d and LATE_COUNT %0d, expected 0", top_reject, top_late));
   endtask
 
   // rx resets alone: a long one in symbol 1 and one of minimum length in
@@ -2583,22 +2435,6 @@ module dmp_top_tb;
     end
   end
 
-  initial begin : run_pause
-    wait (test_started);
-    if (test_name == "pause") begin
-      test_pause();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin : run_late_overlap
-    wait (test_started);
-    if (test_name == "late_overlap") begin
-      test_late_overlap();
-      test_finished = 1'b1;
-    end
-  end
-
   initial begin : run_stall
     wait (test_started);
     if (test_name == "stall") begin
@@ -2639,14 +2475,6 @@ module dmp_top_tb;
     end
   end
 
-  initial begin : run_reset_edge
-    wait (test_started);
-    if (test_name == "reset_edge") begin
-      test_reset_edge();
-      test_finished = 1'b1;
-    end
-  end
-
   initial begin : run_reset_rx
     wait (test_started);
     if (test_name == "reset_rx") begin
@@ -2676,9 +2504,8 @@ module dmp_top_tb;
     clear_stream_plan();
     clear_scoreboard();
     $display("test %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns);
-    if (!(test_name inside {"workload", "mixed", "skew8", overflow_test, "pause", "stall", "pkt1", "corners",
-                            "drop", "late_overlap", "reset_core", "reset_edge", "reset_rx", "reset_fh_ring",
-                            "reset_sweep"})) begin
+    if (!(test_name inside {"workload", "mixed", "skew8", overflow_test, "stall", "pkt1", "corners", "drop",
+                            "reset_core", "reset_rx", "reset_fh_ring", "reset_sweep"})) begin
       $display("ERROR: unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
