@@ -56,19 +56,19 @@ dmp_part_lp,synth_cells,25574
 dmp_part_lp,timed_endpoints,32846
 dmp_part_lp,wire_length_um,143835
 dmp_top,bench_mre_per_s,114.08
-dmp_top,cell_area_um2,5931.57
+dmp_top,cell_area_um2,5937.22
 dmp_top,core_area_um2,133502
 dmp_top,die_area_um2,135182
-dmp_top,excepted_endpoints,428
+dmp_top,excepted_endpoints,444
 dmp_top,exceptions,19
-dmp_top,hold_slack_ns,0.003489
+dmp_top,hold_slack_ns,0.002917
 dmp_top,max_delays_ns,5.889
 dmp_top,period_ns,0.889
-dmp_top,power_mw,109.099
-dmp_top,setup_slack_ns,0.032035
-dmp_top,synth_cells,28708
+dmp_top,power_mw,76.2989
+dmp_top,setup_slack_ns,0.034379
+dmp_top,synth_cells,28887
 dmp_top,timed_endpoints,35752
-dmp_top,wire_length_um,406105
+dmp_top,wire_length_um,421687
 dmp_top_1250,bench_mre_per_s,114.08
 dmp_top_1250,cell_area_um2,6023.83
 dmp_top_1250,core_area_um2,133502
