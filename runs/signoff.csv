@@ -98,16 +98,16 @@ dmp_top_c60,synth_cells,28717
 dmp_top_c60,timed_endpoints,35752
 dmp_top_c60,wire_length_um,398946
 dmp_top_lp,bench_mre_per_s,114.08
-dmp_top_lp,cell_area_um2,5909
+dmp_top_lp,cell_area_um2,5964.58
 dmp_top_lp,core_area_um2,133502
 dmp_top_lp,die_area_um2,135182
-dmp_top_lp,excepted_endpoints,428
+dmp_top_lp,excepted_endpoints,444
 dmp_top_lp,exceptions,19
-dmp_top_lp,hold_slack_ns,0.00314
+dmp_top_lp,hold_slack_ns,0.003384
 dmp_top_lp,max_delays_ns,5.889
 dmp_top_lp,period_ns,0.889
-dmp_top_lp,power_mw,63.3185
-dmp_top_lp,setup_slack_ns,0.020568
-dmp_top_lp,synth_cells,28856
+dmp_top_lp,power_mw,63.2115
+dmp_top_lp,setup_slack_ns,0.034161
+dmp_top_lp,synth_cells,29608
 dmp_top_lp,timed_endpoints,35798
-dmp_top_lp,wire_length_um,406066
+dmp_top_lp,wire_length_um,422231
