@@ -19,10 +19,14 @@ clock tree set a figure at the top.
 
 Figures name the run that made them. R6 is the routed partition with its
 spare cells, T12 the routed top built on it, and the hand-off views of 1.0
-are those of R6 and T12 (all recorded in ``runs/``). Release 1.1 changes
+are those of R6 and T12 (all recorded in ``runs/``). Release 1.1 changed
 the top in metal only (section 12). The static IR drops and
 the power of section 3.3 come from RL1, the release run, which rebuilt R6
-and T12 from a clean checkout with the same sign-off figures.
+and T12 from a clean checkout with the same sign-off figures. Release 1.5
+lays every level out anew from the repaired RTL, on the same outlines and
+pins, macro places, grid and bump sites. Sections 2 to 15 keep the figures
+of the runs that they name, and section 16 gives what release 1.5 changes
+for the chip and the figures of its release runs.
 
 2 Outline and pins
 ==================
@@ -502,19 +506,9 @@ and its clock arrival must then be checked against the skew limit. The RTL
 and the flow scripts stay as they are, and the ECO is signed off with its
 own configuration under the same limits.
 
-Release 1.1 made the first such ECO, at the top (section 12). It used the
-spares of the following table, which keep their names, places and masters.
-The cell check counts them as logic from the list that the ECO stage writes
-(``eco_spares.txt``).
-
-==================  ===========  =======  ===================================
-Instance            Master       Cluster  Function
-==================  ===========  =======  ===================================
-spare_c17_inv_0     INVx2        c17      a_flag from the QN of u_pktz.a_flag
-spare_c17_mux_0     AO22x1       c17      D of u_pktz.stock[38]
-spare_c15_mux_0     AO22x1       c15      D of u_ring_node.resp_rdata[1]
-spare_c15_mux_1     AO22x1       c15      D of u_ring_node.resp_rdata[0]
-==================  ===========  =======  ===================================
+Release 1.1 made the first such ECO, at the top, on four spares of clusters
+c15 and c17 (section 12). Release 1.5 lays both levels out anew from the
+RTL, so every spare of its layouts is unused.
 
 10 Hand-off views
 =================
@@ -624,8 +618,10 @@ contains. The testbench's drop run (``+test=drop``) covers it.
 12 Revision 1.1
 ===============
 
-Release 1.1 changes the top's function by a metal-only ECO on the routed
-layout of release 1.0. Revision 1.1 of the interface specification gives the
+Release 1.1 changed the top's function by a metal-only ECO on the routed
+layout of release 1.0. Release 1.5 keeps that function and lays the top out
+anew (section 16), so the patch, its spares and its figures below describe
+releases 1.1 to 1.4; its scripts run at commit 6d59adf. Revision 1.1 of the interface specification gives the
 change, which an integrator sees in two places:
 
 * Egress header bit [38] (``flagged``) is 1 when the packet is known to be
@@ -1244,3 +1240,60 @@ The views read the revision's boundary groups and gate enables within
 3.5 ps of flat timing for hold and 3.0 ps for setup (RL8), so a chip that
 times the revision on its views must keep those margins, against 3.0 ps for
 the block.
+
+
+16 Release 1.5
+==============
+
+Release 1.5 repairs three defects of the RTL that every design shares. What
+the chip sees of each is given in the following table.
+
+=================================  ==================================================
+Change                             What the chip sees
+=================================  ==================================================
+Lag between sample streams         The streams may lag one another by up to 24 words
+                                   at any word, start skew included (interface
+                                   specification 5.1), with no loss. The ingress
+                                   FIFO holds 48 words.
+Late descriptor that breaks a      Counted in REJECT_COUNT alone, an overlap with an
+rule                               entry included (interface specification 5.3).
+desc_ready and fh_tvalid at a      Each falls as its reset asserts, so no transfer
+reset                              takes place at any edge while the reset is low
+                                   (interface specification 4.2). A MAC that holds
+                                   a beat sees fh_tvalid fall with fh_rst_n.
+=================================  ==================================================
+
+Every level is synthesized and laid out anew from the repaired RTL. The
+outlines, the top's pins and their order (placed from the record of the
+block's first release, ``flow/dmp_top_pins.tcl``), the macro places, the
+grid and the bump sites are those of the earlier releases, so the block and
+the low-power revision drop into the same place. The partition's scan
+netlist now fills 64.5% of its frozen core against the plan's 58%, which
+stands as an open item; the layout routes with no violation. No spare cell
+is used. The ECO of release 1.1 and its base in ``rtl/base`` stay in the
+tree outside the build and run at commit 6d59adf.
+
+The figures of release 1.5 that the chip reads are given in the following
+table, beside those of releases 1.0 and 1.1 (RL1, flat timing of the
+patched top from E1) from sections 2 to 11.
+
+=================================  ==================  ==================
+Figure                             Block 1.0, 1.1      Block 1.5 (RL9)
+=================================  ==================  ==================
+Setup, sign-off, partition / top   +4.6 / +32.0 ps     +5.9 / +34.4 ps
+Hold, sign-off, partition / top    +5.0 / +3.5 ps      +2.7 / +2.9 ps
+Flat timing func, setup / hold     +22.5 / +3.4 ps     +23.4 / +2.6 ps
+Flat timing shift, hold            --                  +2.6 ps
+Static IR drop, partition          0.32% / 0.24%       0.29% / 0.28%
+Hold-fix share, partition / top    3.00% / 4.83%       2.63% / 4.44%
+SLVT share, top                    11.6%               10.8%
+Power, workload, partition         8.26 mW             8.235 mW
+Latency, worst / typical           33 / 29 cycles      33 / 29 cycles
+Static IR drop, top VDD / VSS      1.14% / 1.17%       1.14% / 1.17%
+Power, workload, top               109.27 mW           109.24 mW
+=================================  ==================  ==================
+
+The views of release 1.5 read within 3.0 ps of flat timing in every class
+(RL9), so a chip that times the block on its views keeps 3.0 ps, as before.
+The revision's partition is the block's, and its top's workload power is
+63.21 mW (record of RL10) against the goal of 75.0 mW.

@@ -553,11 +553,25 @@ partial sums of another RE added to the others' and sent as good LLRs. With
 the check the symbol is stopped, counted and flagged, and the next common
 header brings the partitions back in step.
 
+The 48-entry FIFO of release 1.5 changed the partition's draw. In RL9 the
+partition's control draw left seven survivors and caught 13 of 20, below
+the bar of 14. Six are the changes of the table above under new numbers
+(91 the start flag, 97 ring byte 5, 101 the discard-to-header taken as a
+group, 104 the LOSS_COUNT stop, 109 loss_q held at 0 and 111 last_data held
+at 0). The seventh, 96, writes FIFO entry 13 whenever the write pointer is
+there, written or not. The entry under the write pointer holds no word
+that the read side still needs unless the FIFO is full, and a full FIFO
+overflows at its stream's next word, so the mutant shows only when the
+FIFO becomes exactly full with its oldest word in entry 13 and its stream
+then pauses before the other partitions free it. No run of this testbench
+reaches that state, and the miss stands in the pending list.
+
 9.4 Mutants of the derivative that no run kills
 -----------------------------------------------
 
-The derivative's partition draw of run DS1 (``signoff/dmp_part_c60.toml``,
-the derivative's RTL under DMP_C60) caught 13 of its 20 control mutants,
+The derivative of release 1.5 had no sign-off run, so its draw on the 1.5
+RTL is not known. The derivative's partition draw of run DS1
+(``signoff/dmp_part_c60.toml``, the derivative's RTL under DMP_C60) caught 13 of its 20 control mutants,
 below the bar of 14, and 28 of its 30 others. Run HM1 repeated the draw on
 the same tests with the same counts and survivors. Each mutant was built
 from DS1's mutated RTL and its top outputs were compared, cycle by cycle,
@@ -1140,7 +1154,8 @@ input hold is met as in the block.
 
 The revision keeps every target of section 10 and adds the power goals of
 its limits: at most 8.26 mW for the partition and 75.0 mW for the top,
-partitions and macros included, on the workload at TT. The idle power of the
+partitions and macros included, on the workload at TT. The partition of
+release 1.5, with its 48-entry FIFO in three banks, draws 8.235 mW (RL10). The idle power of the
 top (clocks running, resets released, registers written, no samples or
 descriptors) is measured for the block and the revision by the project's
 own idle bench, since the sign-off command reports only the workload.
