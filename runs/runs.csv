@@ -60,3 +60,4 @@ RL8,both lp,release 1.4 low-power revision (make REVISION=lp signoff --release o
 FX1,all four designs,release 1.5 repairs: every level to GDS in the project's build (grade's top repaired on extracted wires; partition's entries banked for power),+6.6 / +28.1 (flow SS; grade +4.2),0,+1.9 / +2.6 (flow FF),0,0 router violations,5448 / 5937,runs/FX1.rst
 RV1,dmp_top and dmp_top_c60 RTL,review probe of the ingress FIFO depth on be39ebd (testbench copy with a fill probe),not applicable,not applicable,not applicable,not applicable,not run,not applicable,runs/RV1.rst
 RL9,both,release 1.5 block (clean clone of 0563172 forward to 7ed6b08; partition FAIL on control mutants 13 of 20; top FAIL on levels and on the recorded power),+5.9 / +34.4 (sign-off),0,+2.7 / +2.9 (sign-off),0,DRC pass (both levels),5448 / 5937,runs/RL9.rst
+RL10,both lp,release 1.5 low-power revision (clean clone of 0563172 forward to dcdc27c; partition FAIL on control mutants 13 of 20; top FAIL on levels alone; power goals met),+5.9 / +34.2 (sign-off),0,+2.7 / +3.4 (sign-off),0,DRC pass (both levels),5448 / 5965,runs/RL10.rst
