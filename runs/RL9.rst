@@ -93,9 +93,11 @@ top's figures were recorded (7ed6b08) by a run that began before the
 partition's run had written its report, so that run counted no partition
 (76.30 mW). The release run counted the four partitions at the 8.235 mW of
 their own run, which gives 109.24 mW, and its power, IR drop and goals
-checks passed. The figure must be recorded again, with the partition's
-report present, before the next release run. Its figures are given in the
-following table, beside release 1.0's.
+checks passed. After the top's run, ``signoff run signoff/dmp_top.toml
+--only power --record`` in the same clone, with the partition's report
+present, recorded 109.24 mW, and the project's record now holds it, so that
+the next release run of the top holds it to that figure. Its figures are
+given in the following table, beside release 1.0's.
 
 =============================  ==============  ==============
 Figure                         RL1 (1.0)       RL9 (1.5)

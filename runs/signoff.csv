@@ -64,7 +64,7 @@ dmp_top,exceptions,19
 dmp_top,hold_slack_ns,0.002917
 dmp_top,max_delays_ns,5.889
 dmp_top,period_ns,0.889
-dmp_top,power_mw,76.2989
+dmp_top,power_mw,109.239
 dmp_top,setup_slack_ns,0.034379
 dmp_top,synth_cells,28887
 dmp_top,timed_endpoints,35752
