@@ -3,9 +3,9 @@
 .. Release 1.5: first layouts of the repaired RTL
 .. ============================================================================
 
-==================================================
+===================================================
 FX1, release 1.5: first layouts of the repaired RTL
-==================================================
+===================================================
 
 1 Runs
 ======
