@@ -89,4 +89,7 @@ dmp_part_lp    25,574    +6.6       +1.9       2.60%       5,448.1     0
 dmp_top_lp     29,627    +28.6      +3.4       4.23%       5,964.6     0
 =============  ========  =========  =========  ==========  ==========  ==========
 
-The grade's figures of its last layout are in the release record.
+The grade's last layout (clean clone of 0563172, 6 threads) reached setup
++15.0 ps and hold +4.0 ps in its partition and +17.0 ps and +2.5 ps at its
+top, and its top's detailed routing ended with one violation, which no run
+has looked into yet. The grade had no sign-off run in release 1.5.
