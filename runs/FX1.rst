@@ -91,5 +91,8 @@ dmp_top_lp     29,627    +28.6      +3.4       4.23%       5,964.6     0
 
 The grade's last layout (clean clone of 0563172, 6 threads) reached setup
 +15.0 ps and hold +4.0 ps in its partition and +17.0 ps and +2.5 ps at its
-top, and its top's detailed routing ended with one violation, which no run
-has looked into yet. The grade had no sign-off run in release 1.5.
+top. Its top's detailed-route log shows one M2 spacing violation after the
+first pass of the incremental route that follows the routed hold repair, and
+none after the second pass; the router's final report (route_drc.rpt) is
+empty, so the top routed with no violation. The grade had no sign-off run in
+release 1.5.
