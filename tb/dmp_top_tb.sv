@@ -65,6 +65,14 @@ module dmp_top_tb;
   localparam int SKEW_LIMIT           = 8;
   localparam int LAG_LIMIT            = 24;
   localparam int PAUSE_FIRST_WORD     = 200;
+  localparam int NO_STOP              = 32'h7FFFFFFF;
+
+  // full ingress FIFOs in the workload, the same at both pacings
+  localparam int  FIFO_DEPTH            = 48;
+  localparam int  FULL_SYMBOL [6]       = '{2, 4, 6, 7, 10, 13};
+  localparam int  FULL_HOLD_GROUP [6]   = '{297, 300, 298, 298, 301, 301};
+  localparam int  FULL_OLDEST_GROUP [6] = '{298, 301, 299, 299, 302, 302};
+  localparam real FULL_RESUME_NS        = 80.0;
 
   // reset masks
   localparam int RESET_CORE = 1;
@@ -611,6 +619,7 @@ module dmp_top_tb;
   int      drop_first [4][MAX_SYMBOLS];
   int      drop_count [4][MAX_SYMBOLS];
   int      pause_one_in         = 0;
+  int      stream_stop [4];
   // A trailing header is the header of the next slot's symbol 0, sent alone
   // after the last symbol so that a short last group still meets a header.
   int      trailing_headers     = 0;
@@ -630,6 +639,7 @@ module dmp_top_tb;
       gap_before[symbol]  = 0;
       group_pause[symbol] = '0;
     end
+    for (int stream = 0; stream < 4; stream++) stream_stop[stream] = NO_STOP;
   endfunction
 
   function automatic void set_skew(int stream, int symbol, int cycles);
@@ -653,6 +663,7 @@ module dmp_top_tb;
   // pause alike and keep their start skew. A marked group waits one cycle
   // before its first word. A pause of one stream alone is set with
   // pause_after and pause_cycles, and it adds its cycles to that stream's lag.
+  // A stream also waits while its word count has reached stream_stop.
   function automatic int pause_before(int stream, int pass, int symbol, int word);
     longint unsigned hash;
     if (pause_cycles[stream][symbol] > 0 && word == pause_after[stream][symbol] + 1)
@@ -699,6 +710,8 @@ module dmp_top_tb;
         if (symbol >= stream_symbols + trailing_headers) begin
           running = 1'b0;
           stream_done[g] = stream_request;
+        end else if (stream_position[g] >= stream_stop[g]) begin
+          send = 1'b0;
         end else if (word == 0) begin
           send = (cycle >= base + gap_before[symbol] + skew[g][symbol]);
         end else if (cycle >= next_cycle) begin
@@ -1624,6 +1637,29 @@ module dmp_top_tb;
   // Tests at rate
   // ==========================================================================
 
+  // The MAC holds fh_tready low inside a data symbol, which stops the data
+  // commands after the group before oldest_group. The streams keep going and
+  // stop together at the word that leaves every ingress FIFO holding exactly
+  // its 48 words, oldest_group first. They stay stopped until the hold has
+  // ended and the top has taken groups again, and no word may be lost.
+  task automatic fill_ingress(int symbol, int hold_group, int oldest_group);
+    int oldest;
+    oldest = symbol * WORDS_PER_SYMBOL + 1 + WORDS_PER_GROUP * oldest_group;
+    wait_word(0, symbol, 1 + WORDS_PER_GROUP * hold_group);
+    tready_hold = 1'b1;
+    for (int n = 0; n < 4; n++) stream_stop[n] = oldest + FIFO_DEPTH;
+    wait (stream_position[0] >= stream_stop[0] && stream_position[1] >= stream_stop[1] &&
+          stream_position[2] >= stream_stop[2] && stream_position[3] >= stream_stop[3]);
+    repeat (8) @(posedge rx_clk[0]);
+    tready_hold = 1'b0;
+    #(FULL_RESUME_NS);
+    for (int n = 0; n < 4; n++) stream_stop[n] = NO_STOP;
+
+    // The pass is the first since the rx resets, so word n sits in entry n mod 48.
+    $display("full: symbol %0d, streams stopped with %0d words held from group %0d, oldest in entry %0d", symbol,
+             FIFO_DEPTH, oldest_group, oldest % FIFO_DEPTH);
+  endtask
+
   task automatic test_workload();
     real span_us;
     real figure;
@@ -1635,7 +1671,10 @@ module dmp_top_tb;
     send_pass_descriptors(0);
     expect_entries(desc_count);
     first_word_time = -1.0;
-    run_pass(0, case_symbols);
+    start_pass(0, case_symbols);
+    foreach (FULL_SYMBOL[index])
+      fill_ingress(FULL_SYMBOL[index], FULL_HOLD_GROUP[index], FULL_OLDEST_GROUP[index]);
+    finish_pass();
     wait_drained(50.0);
     span_us = (last_beat_time - first_word_time) / 1000.0;
     figure  = real'(exact_elements) / span_us;
