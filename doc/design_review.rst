@@ -40,8 +40,8 @@ run.
      - serious
      - Streams start within 8 rx_clk cycles and lag one another by at most 24
        words, smp_ready is raised at one unclaimed group, and the 48-word
-       depth covers 24 + 8 + 5 + 3 words with 8 spare (specification 5.2).
-     - ``+test=skew8`` and ``+test=pause`` (no loss), ``+test=skew40``
+       depth covers 24 + 8 + 6 + 3 words with 7 spare (specification 5.2).
+     - ``+test=skew8`` with its 24-word pause (no loss), ``+test=skew40``
        (overflow flagged, next symbol exact)
    * - R2
      - With a two-group ready threshold the last group of a symbol (subcarriers
@@ -420,7 +420,7 @@ run.
        synchronously.
      - minor
      - Both sections name the reset exception.
-     - ``+test=reset_edge``
+     - the reset-edge check of every run (specification 9.2)
    * - M5
      - The budget's split of terms is off by one word: a group's last word
        waits about 6 words for its first pop, and a lag of 32 words
@@ -435,15 +435,15 @@ run.
      - Each register keeps its synchronous clear and scan flop, and the port
        is the register ANDed with the synchronized reset, which is 1 in
        test mode.
-     - ``make check-floorplan`` (every flip-flop on a chain),
-       ``+test=reset_edge``
+     - ``make check-floorplan`` (every flip-flop on a chain), the
+       reset-edge check of every run (specification 9.2)
    * - M7
      - Stalls of one stream add up within a symbol, so two stalls of 16
        words make a lag of 32.
      - minor
      - The interface specification gives the 16 words as all the stalls of
        one stream in one symbol; the rule itself is the lag.
-     - ``+test=pause``
+     - ``+test=skew8`` (24-word pause)
    * - M8
      - The plan still said that the block and the grade stay as released and
        keep RL5's netlist sums, and the interface specification had no

@@ -415,7 +415,12 @@ in between is open, and its header flag is allowed only with a flagged last
 beat. Each run prints the three counts, and the pkt1 and reset_rx runs fail
 when no packet is expected flagged.
 
-The fifteen runs (``tb/runs.txt``) are given in the following table.
+Every run also checks, once a domain has run, that desc_ready and fh_tvalid
+are 0 at each rising edge that finds core_rst_n or fh_rst_n low, wherever the
+reset falls between two edges.
+
+The twelve runs (``tb/runs.txt``) are given in the following table. The
+sign-off command's design check allows at most twelve.
 
 ================================  ========  ==================================================
 Run                               Case      Checks
@@ -434,17 +439,14 @@ Run                               Case      Checks
 ``+test=stall +seed=5``           short     fh_tready held low for 3 us inside a packet:
                                             closing beat, overflows, then CLEAR of every
                                             counter and of STATUS.loss
-``+test=skew8 +seed=3``           short     streams 8 rx_clk cycles ahead and behind, no loss
-``+test=pause +seed=13``          workload  one stream 8 rx_clk cycles late, then paused in
-                                            mid-symbol to a lag of 24 words: every packet
-                                            whole and unflagged, no counter moved
+``+test=skew8 +seed=3``           short     streams 8 rx_clk cycles ahead and behind; in
+                                            symbol 2 the lagging stream also pauses in
+                                            mid-symbol to a lag of exactly 24 words: every
+                                            packet whole and unflagged, no counter moved
 ``+test=reset_core +seed=7``      short     core reset alone with a beat held by the MAC and
                                             a descriptor cut: ring error bit, desc_ready,
                                             frame close, descriptor in the first cycle after
                                             release, registers back to reset values
-``+test=reset_edge +seed=15``     short     core_rst_n and fh_rst_n fall between clock
-                                            edges: desc_ready and fh_tvalid 0 at every edge
-                                            while each is low, then recovery
 ``+test=reset_fh_ring +seed=9``   short     fh reset alone with a beat held: STATUS[5],
                                             abandoned packet, one loss. Ring reset inside a
                                             frame: old or new value, first frame after release
@@ -456,11 +458,10 @@ Run                               Case      Checks
                                             and the last beat
 ``+test=mixed +seed=2``           mixed     two slots with a TDD gap, every modulation, one
                                             and two layers, PKT_PRB = 25, MAC gaps, input
-                                            pauses, full table, late, overlapping and invalid
-                                            descriptors
-``+test=late_overlap +seed=14``   short     a late descriptor that overlaps an entry in the
-                                            symbol last started: REJECT_COUNT 1, LATE_COUNT
-                                            0, no packet of it
+                                            pauses, full table, and four refused
+                                            descriptors: late, overlapping, invalid, and
+                                            late and overlapping in the symbol in progress
+                                            (REJECT_COUNT, not LATE_COUNT)
 ``+test=corners +seed=11``        corners   16 one-bundle allocations, data commands 18 to 19
                                             cycles after a DMRS bundle and one that meets the
                                             estimate write, clipped samples
@@ -473,11 +474,23 @@ Run                               Case      Checks
                                             handshake, and fh, rx, core and all resets at
                                             crossings of both FIFOs
 ``+test=workload +seed=1``        workload  14-symbol slot at peak rate: throughput of at
-                                            least 92 M RE/s and the activity for power
+                                            least 92 M RE/s and the activity for power. In
+                                            six data symbols the MAC holds fh_tready and the
+                                            streams stop together when every ingress FIFO
+                                            holds exactly 48 words, oldest word in entries
+                                            35, 13, 47, 0, 27 and 30, until the top takes
+                                            groups again: no word lost, no counter moved
 ================================  ========  ==================================================
 
 The reset sweep adds ``+verilator+rand+reset+2 +verilator+seed+10`` so that
 every register starts from a random value.
+
+The bench sees only the ports, so the hold and stop points of the workload
+run's six full-FIFO events are set from a probe of the partitions' FIFOs
+(48 words held, write side full and idle, no overrun, at both pacings) taken
+at the commit that added them. A change of the command timing can leave the
+FIFOs short of full, which weakens the case without failing it, so the
+probe must be taken again after such a change.
 
 9.3 Mutants that no run can kill
 --------------------------------
@@ -563,8 +576,13 @@ there, written or not. The entry under the write pointer holds no word
 that the read side still needs unless the FIFO is full, and a full FIFO
 overflows at its stream's next word, so the mutant shows only when the
 FIFO becomes exactly full with its oldest word in entry 13 and its stream
-then pauses before the other partitions free it. No run of this testbench
-reaches that state, and the miss stands in the pending list.
+then pauses before the other partitions free it. A full FIFO's oldest entry
+moves by one word a symbol (a symbol is one word more than a multiple of 48)
+and by eight words a group, so in the first pass after the rx reset entry 13
+can hold it only in symbol 4 or 12. The workload run's full-FIFO events
+(section 9.2) include that state in symbol 4. On the sign-off command's mutated netlist the run fails with mutant
+96, at beat 603 of the first packet of symbol 4, and passes without it. The
+other six survivors pass it.
 
 9.4 Mutants of the derivative that no run kills
 -----------------------------------------------
@@ -1031,11 +1049,15 @@ top in the partition budget note.
 The testbench runs the derivative from the same sources, with DMP_C60 set
 by the derivative's design file. Its cases (``tests/cases/c60``) are
 generated by the reference model with the carrier width as a parameter, and
-each of the fifteen runs of section 9.2 has a counterpart on the 162-PRB
-carrier at the derivative's pacing. The skew and overflow runs take their
-skews from the depth table of section 13.3. A descriptor past PRB 161 and
-one with an odd PRB count are each rejected and counted. The block's
-fifteen runs keep what they drive and check. At the derivative's pacing no legal
+each of the twelve runs of section 9.2 has a counterpart on the 162-PRB
+carrier at the derivative's pacing (``tb/runs_c60.txt``). The skew and
+overflow runs take their skews from the depth table of section 13.3, so the
+overflow run is skew80. The workload run's six full-FIFO events use the
+block's symbols and groups, since a derivative symbol is also one word more
+than a multiple of 48, and the probe found every FIFO exactly full at both
+pacings. A descriptor past PRB 161 and one with an odd PRB count are each
+rejected and counted. The block's twelve runs keep what they drive and
+check. At the derivative's pacing no legal
 input makes an estimate read meet a write, so its corners run has no
 counterpart of that part of the block's (section 9.4). It holds the egress
 instead, for 230 ns in the last data group of bundle 13 of symbol 1, so that
