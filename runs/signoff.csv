@@ -14,19 +14,19 @@ dmp_part,synth_cells,25574
 dmp_part,timed_endpoints,32846
 dmp_part,wire_length_um,143835
 dmp_part_1250,bench_mre_per_s,114.08
-dmp_part_1250,cell_area_um2,4994.42
+dmp_part_1250,cell_area_um2,5479.76
 dmp_part_1250,core_area_um2,7703.84
 dmp_part_1250,die_area_um2,8098.55
-dmp_part_1250,excepted_endpoints,374
+dmp_part_1250,excepted_endpoints,382
 dmp_part_1250,exceptions,16
-dmp_part_1250,hold_slack_ns,0.005363
+dmp_part_1250,hold_slack_ns,0.003817
 dmp_part_1250,max_delays_ns,5.8
 dmp_part_1250,period_ns,0.8
-dmp_part_1250,power_mw,8.68897
-dmp_part_1250,setup_slack_ns,0.017856
-dmp_part_1250,synth_cells,23902
-dmp_part_1250,timed_endpoints,28610
-dmp_part_1250,wire_length_um,128436
+dmp_part_1250,power_mw,8.53035
+dmp_part_1250,setup_slack_ns,0.019993
+dmp_part_1250,synth_cells,25574
+dmp_part_1250,timed_endpoints,32846
+dmp_part_1250,wire_length_um,144292
 dmp_part_c60,bench_mre_per_s,57.03
 dmp_part_c60,cell_area_um2,4739.7
 dmp_part_c60,core_area_um2,6510.14
@@ -84,19 +84,19 @@ dmp_top_1250,synth_cells,28647
 dmp_top_1250,timed_endpoints,35752
 dmp_top_1250,wire_length_um,408530
 dmp_top_c60,bench_mre_per_s,57.03
-dmp_top_c60,cell_area_um2,5897.27
+dmp_top_c60,cell_area_um2,6037.99
 dmp_top_c60,core_area_um2,115098
 dmp_top_c60,die_area_um2,116659
-dmp_top_c60,excepted_endpoints,428
+dmp_top_c60,excepted_endpoints,444
 dmp_top_c60,exceptions,19
-dmp_top_c60,hold_slack_ns,0.002296
+dmp_top_c60,hold_slack_ns,0.002244
 dmp_top_c60,max_delays_ns,5.889
 dmp_top_c60,period_ns,0.889
-dmp_top_c60,power_mw,97.3565
-dmp_top_c60,setup_slack_ns,0.019703
-dmp_top_c60,synth_cells,28717
+dmp_top_c60,power_mw,74.7681
+dmp_top_c60,setup_slack_ns,0.029171
+dmp_top_c60,synth_cells,29399
 dmp_top_c60,timed_endpoints,35752
-dmp_top_c60,wire_length_um,398946
+dmp_top_c60,wire_length_um,400690
 dmp_top_lp,bench_mre_per_s,114.08
 dmp_top_lp,cell_area_um2,5964.58
 dmp_top_lp,core_area_um2,133502
