@@ -1278,7 +1278,7 @@ table, beside those of releases 1.0 and 1.1 (RL1, flat timing of the
 patched top from E1) from sections 2 to 11.
 
 =================================  ==================  ==================
-Figure                             Block 1.0, 1.1      Block 1.5 (RL9)
+Figure                             Block 1.0, 1.1      Block 1.5 (RL11)
 =================================  ==================  ==================
 Setup, sign-off, partition / top   +4.6 / +32.0 ps     +5.9 / +34.4 ps
 Hold, sign-off, partition / top    +5.0 / +3.5 ps      +2.7 / +2.9 ps
@@ -1287,13 +1287,14 @@ Flat timing shift, hold            --                  +2.6 ps
 Static IR drop, partition          0.32% / 0.24%       0.29% / 0.28%
 Hold-fix share, partition / top    3.00% / 4.83%       2.63% / 4.44%
 SLVT share, top                    11.6%               10.8%
-Power, workload, partition         8.26 mW             8.235 mW
+Power, workload, partition         8.26 mW             8.228 mW
 Latency, worst / typical           33 / 29 cycles      33 / 29 cycles
 Static IR drop, top VDD / VSS      1.14% / 1.17%       1.14% / 1.17%
-Power, workload, top               109.27 mW           109.24 mW
+Power, workload, top               109.27 mW           109.21 mW
 =================================  ==================  ==================
 
 The views of release 1.5 read within 3.0 ps of flat timing in every class
-(RL9), so a chip that times the block on its views keeps 3.0 ps, as before.
+(RL11), so a chip that times the block on its views keeps 3.0 ps, as before.
 The revision's partition is the block's, and its top's workload power is
-63.21 mW (record of RL10) against the goal of 75.0 mW.
+63.18 mW (RL12) against the goal of 75.0 mW. Both are signed off (RL11,
+RL12).

@@ -582,7 +582,10 @@ and by eight words a group, so in the first pass after the rx reset entry 13
 can hold it only in symbol 4 or 12. The workload run's full-FIFO events
 (section 9.2) include that state in symbol 4. On the sign-off command's mutated netlist the run fails with mutant
 96, at beat 603 of the first packet of symbol 4, and passes without it. The
-other six survivors pass it.
+other six survivors pass it. The partition's control draw then caught 14 of
+20, exactly the bar, in the release runs of the block and the revision
+(RL11, RL12), so one more unreachable mutant in a later draw misses it
+again.
 
 9.4 Mutants of the derivative that no run kills
 -----------------------------------------------
@@ -1177,7 +1180,7 @@ input hold is met as in the block.
 The revision keeps every target of section 10 and adds the power goals of
 its limits: at most 8.26 mW for the partition and 75.0 mW for the top,
 partitions and macros included, on the workload at TT. The partition of
-release 1.5, with its 48-entry FIFO in three banks, draws 8.235 mW (RL10). The idle power of the
+release 1.5, with its 48-entry FIFO in three banks, draws 8.228 mW (RL12). The idle power of the
 top (clocks running, resets released, registers written, no samples or
 descriptors) is measured for the block and the revision by the project's
 own idle bench, since the sign-off command reports only the workload.

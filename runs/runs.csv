@@ -61,3 +61,5 @@ FX1,all four designs,release 1.5 repairs: every level to GDS in the project's bu
 RV1,dmp_top and dmp_top_c60 RTL,review probe of the ingress FIFO depth on be39ebd (testbench copy with a fill probe),not applicable,not applicable,not applicable,not applicable,not run,not applicable,runs/RV1.rst
 RL9,both,release 1.5 block (clean clone of 0563172 forward to 7ed6b08; partition FAIL on control mutants 13 of 20; top FAIL on levels and on the recorded power),+5.9 / +34.4 (sign-off),0,+2.7 / +2.9 (sign-off),0,DRC pass (both levels),5448 / 5937,runs/RL9.rst
 RL10,both lp,release 1.5 low-power revision (clean clone of 0563172 forward to dcdc27c; partition FAIL on control mutants 13 of 20; top FAIL on levels alone; power goals met),+5.9 / +34.2 (sign-off),0,+2.7 / +3.4 (sign-off),0,DRC pass (both levels),5448 / 5965,runs/RL10.rst
+RL11,both,release 1.5 block signed off (RL9's layouts; clone forward to e280ad7; partition and top PASS; control mutants 14 of 20 with the workload run's full-FIFO case),+5.9 / +34.4 (sign-off),0,+2.7 / +2.9 (sign-off),0,DRC pass (both levels),5448 / 5937,runs/RL11.rst
+RL12,both lp,release 1.5 low-power revision signed off (RL10's layouts; clone forward to e280ad7; partition and top PASS; power goals met; own checks views and drop-in passed but utilization),+5.9 / +34.2 (sign-off),0,+2.7 / +3.4 (sign-off),0,DRC pass (both levels),5448 / 5965,runs/RL12.rst
