@@ -92,7 +92,7 @@ dmp_top_c60,exceptions,19
 dmp_top_c60,hold_slack_ns,0.002244
 dmp_top_c60,max_delays_ns,5.889
 dmp_top_c60,period_ns,0.889
-dmp_top_c60,power_mw,74.7681
+dmp_top_c60,power_mw,97.742
 dmp_top_c60,setup_slack_ns,0.029171
 dmp_top_c60,synth_cells,29399
 dmp_top_c60,timed_endpoints,35752
