@@ -590,15 +590,28 @@ again.
 9.4 Mutants of the derivative that no run kills
 -----------------------------------------------
 
-The derivative of release 1.5 had no sign-off run, so its draw on the 1.5
-RTL is not known. The derivative's partition draw of run DS1
-(``signoff/dmp_part_c60.toml``, the derivative's RTL under DMP_C60) caught 13 of its 20 control mutants,
-below the bar of 14, and 28 of its 30 others. Run HM1 repeated the draw on
-the same tests with the same counts and survivors. Each mutant was built
-from DS1's mutated RTL and its top outputs were compared, cycle by cycle,
-with the unmutated design in all twelve derivative runs. Seven left every
-output unchanged in every cycle, and one moved the outputs by one cycle.
-The survivors, the draw that each belongs to and the reasons that no run of
+The derivative's partition draw of release 1.5 (RL14,
+``signoff/dmp_part_c60.toml``, the derivative's RTL under DMP_C60) caught
+14 of its 20 control mutants, exactly the bar, and 28 of its 30 others.
+Its mutant 95 is the block's 96 (FIFO entry 13 loaded whenever the write
+pointer is there), which the workload run's full-FIFO events catch at the
+derivative's pacing too. Its survivors are 3 and 7 of the all draw and 91,
+96, 98, 101, 104 and 109 of the control draw. By their descriptions in the
+mutants report they are the kinds of change of the following table, which
+was drawn on the release 1.3 RTL, under new numbers: 3 the read pending
+flag, 7 the FIFO's busy flag, 91 the start flag, 96 ring byte 5, 98 the
+direct feed's window_opening held at its reset value (the table's one-lane
+feed at the opening of its window), 101 the discard-to-header taken as a
+group, 104 the LOSS_COUNT stop and 109 loss_q. RL14's survivors were not
+compared with the unmutated design cycle by cycle again.
+
+The table's own draw, that of run DS1 on the release 1.3 RTL, caught 13 of
+its 20 control mutants, below the bar of 14, and 28 of its 30 others. Run
+HM1 repeated the draw on the same tests with the same counts and
+survivors. Each mutant was built from DS1's mutated RTL and its top outputs
+were compared, cycle by cycle, with the unmutated design in all twelve
+derivative runs. Seven left every output unchanged in every cycle, and one
+moved the outputs by one cycle. The survivors, the draw that each belongs to and the reasons that no run of
 this testbench sees them are given in the following table.
 
 =======================  =======  ===========================  =================================================
@@ -677,9 +690,9 @@ fixes at any legal input. Ten further seeds (21 to 30) of seven runs
 (reset_rx, reset_sweep, drop, skew48, reset_fh_ring, stall and mixed) were
 run against partitions 91, 95, 97, 99, 106 and 109, and all 420 runs passed.
 After these three attempts, the read-meets-write case, the queue behind an
-egress hold and the seed search, the control count stays at 13 of 20, and
-the partition's mutant check stays open in the sign-off pending list with
-its figure.
+egress hold and the seed search, the control count stayed at 13 of 20 in
+release 1.3. Release 1.5's draw reaches 14 with the full-FIFO case of the
+workload run (RL14).
 
 10 Targets
 ==========
