@@ -82,7 +82,7 @@ dmp_top_1250,power_mw,116.613
 dmp_top_1250,setup_slack_ns,0.031457
 dmp_top_1250,synth_cells,28647
 dmp_top_1250,timed_endpoints,35752
-dmp_top_1250,wire_length_um,408530
+dmp_top_1250,wire_length_um,422328
 dmp_top_c60,bench_mre_per_s,57.03
 dmp_top_c60,cell_area_um2,6037.99
 dmp_top_c60,core_area_um2,115098
