@@ -752,8 +752,13 @@ block's 1.125 GHz. Its levels are ``dmp_part_c60`` and ``dmp_top_c60``, built
 by ``make DERIVATIVE=c60`` into folders of their own. The clocks, modes,
 ports, pin edges, instance names and the 15 SRAMs are the block's, and so is
 every target but the throughput floor (block specification, section 13).
-The derivative is released in 1.3 (run RL7) but not signed off, since its
-partition catches 13 of 20 control mutants against 14.
+The derivative was released in 1.3 (run RL7) but not signed off, since its
+partition caught 13 of 20 control mutants against 14. Release 1.5 is
+signed off at both levels (RL14), with 14 of 20. The project's own flat
+timing of both levels misses setup by 35.0 ps at SS on one reset path, from
+core_rst_n to partition 3's rx reset synchronizer against the top's reset
+bound of one core period, which the sign-off command's view-based timing
+passes; the miss stays open.
 
 The sign-off figures come from DS2, the derivative's second whole sign-off
 run (``runs/DS2.rst``), and RL7 gave the same figures on the same layouts.

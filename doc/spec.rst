@@ -1009,9 +1009,9 @@ Scan-swapped cell area     3,776.7 um2 (3,324.1 of     \-
                            growth)
 Core                       102.168 x 63.72 um,         \-
                            6,510.1 um2 (236 rows x
-                           1,892 sites), 58.0%; 65.7%
+                           1,892 sites), 58.0%; 65.9%
                            with the 48-entry FIFO of
-                           release 1.5
+                           release 1.5 (RL14)
 Die                        104.328 x 65.88 um,         483.30 x 241.38 um,
                            6,873.1 um2                 116,659.0 um2
 Plan                       about 106 x 66 um of core   about 497 x 249 um
