@@ -64,3 +64,4 @@ RL10,both lp,release 1.5 low-power revision (clean clone of 0563172 forward to d
 RL11,both,release 1.5 block signed off (RL9's layouts; clone forward to e280ad7; partition and top PASS; control mutants 14 of 20 with the workload run's full-FIFO case),+5.9 / +34.4 (sign-off),0,+2.7 / +2.9 (sign-off),0,DRC pass (both levels),5448 / 5937,runs/RL11.rst
 RL12,both lp,release 1.5 low-power revision signed off (RL10's layouts; clone forward to e280ad7; partition and top PASS; power goals met; own checks views and drop-in passed but utilization),+5.9 / +34.2 (sign-off),0,+2.7 / +3.4 (sign-off),0,DRC pass (both levels),5448 / 5965,runs/RL12.rst
 RL14,both c60,release 1.5 derivative (FX1 layouts; clone forward to 79abbb4 for the partition and a3596f0 for the top after the top's power was recorded with partitions; partition and top PASS; own flat func timing -35.0 ps on a reset bound),+5.9 / +29.2 (sign-off),0,+0.4 / +2.2 (sign-off),0,DRC pass (both levels),4740 / 6038,runs/RL14.rst
+RL13,both 1250,release 1.5 grade (FX1 layouts; clone forward to 79abbb4 then afb096a during the run for the top's recorded wire length; partition PASS; top FAIL on record alone: excepted endpoints 456 against the 1.2 row of 440),+20.0 / +23.9 (sign-off),0,+3.8 / +3.7 (sign-off),0,DRC pass (both levels),5480 / 5969,runs/RL13.rst
