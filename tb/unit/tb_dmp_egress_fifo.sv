@@ -259,7 +259,13 @@ always @(posedge fh_clk) begin
             fail("fh_tvalid still high after an fh reset edge");
         end
 
-        if (prev_valid && !prev_ready && !fh_reset_edge) begin
+        // fh_tvalid falls as fh_rst_n asserts, so no beat moves at an edge
+        // inside the reset, and a held beat may fall untaken only then
+        if (!fh_rst_n_raw && fh_tvalid) begin
+            fail("fh_tvalid high at an fh_clk edge while fh_rst_n is low");
+        end
+
+        if (prev_valid && !prev_ready && !fh_reset_edge && fh_rst_n_raw) begin
             if (!fh_tvalid) begin
                 fail("fh_tvalid fell before the transfer");
             end else if ({fh_tuser, fh_tlast, fh_tkeep, fh_tdata} !== prev_beat) begin
