@@ -64,6 +64,12 @@ foreach pin $env(SYNTH_CLOCK_STOPS) {
     set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins $pin]
 }
 
+# Enables of register groups become clock gates. Their test enable is tied
+# low here and joins scan_en when the flip-flops are swapped for scan.
+if {$env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+}
+
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------

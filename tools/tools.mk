@@ -14,12 +14,19 @@ PLACE_ROUTE_VERSION := laypnr -version
 SYN_EFFORT   ?= medium
 SYN_DONT_USE ?= DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
+# The partitions hold their outline only with the library's small drives
+# (xp and x1p cells, the weakest xp33 aside) and with clock gates on the
+# enables of register groups. The delay cells stay barred.
+PART_SYN_EFFORT     ?= high
+PART_SYN_DONT_USE   ?= DFFHQx4* DFFLQx4* SDF* HB*_ASAP7* *xp33_ASAP7*
+PART_SYN_CLOCK_GATE ?= ICGx2_ASAP7_75t_R
+
 define run_synthesis
 	SYNTH_TOP='$(SYN_TOP)' SYNTH_OUT='$(SYN_OUT)' SYNTH_RTL='$(SYN_RTL)' \
 	SYNTH_PARAMETERS='$(SYN_PARAMETERS)' SYNTH_DEFINES='$(SYN_DEFINES)' SYNTH_BLACKBOXES='$(SYN_BLACKBOXES)' \
 	SYNTH_SDC='$(SYN_SDC)' SYNTH_LIBERTY='$(SYN_LIBERTY)' SYNTH_LEF='' SYNTH_KEEP='' \
 	SYNTH_DONT_USE='$(SYN_DONT_USE)' SYNTH_EFFORT='$(SYN_EFFORT)' \
-	SYNTH_CLOCK_STOPS='$(SYN_CLOCK_STOPS)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_CLOCK_STOPS='$(SYN_CLOCK_STOPS)' SYNTH_CLOCK_GATE='$(SYN_CLOCK_GATE)' SYNTH_THREADS='$(THREADS)' \
 	gatesyn tools/synth.tcl > $(SYN_OUT)/synth.log 2>&1 || { tail -20 $(SYN_OUT)/synth.log; exit 1; }
 endef
 
