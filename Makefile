@@ -113,7 +113,7 @@ LOAD     := flow/load.tcl flow/settings.tcl
 ifdef DERIVATIVE
 # The derivative's parameters come from its design define alone, as the
 # partition stands in the top with no override.
-$(PART)/synth.stamp: private STAMP_SETTINGS = DEFINES=$(DERIVATIVE_DEFINES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(PART)/synth.stamp: private STAMP_SETTINGS = DEFINES=$(DERIVATIVE_DEFINES) VTS=$(PART_SYN_VTS) $(PART_SYN_EFFORT) $(PART_SYN_DONT_USE) $(PART_SYN_CLOCK_GATE)
 $(PART)/synth.stamp: $(RTL) $(PART_FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
@@ -124,6 +124,9 @@ $(PART)/synth.v: SYN_DEFINES = $(DERIVATIVE_DEFINES)
 $(PART)/synth.v: SYN_SDC = $(PART_FUNC_SDC)
 $(PART)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
 $(PART)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
+$(PART)/synth.v: SYN_EFFORT = $(PART_SYN_EFFORT)
+$(PART)/synth.v: SYN_DONT_USE = $(PART_SYN_DONT_USE)
+$(PART)/synth.v: SYN_CLOCK_GATE = $(PART_SYN_CLOCK_GATE)
 $(PART)/synth.v: $(PART)/synth.stamp
 	$(run_synthesis)
 
@@ -135,7 +138,7 @@ part-synth: $(PART)/synth.v
 	@grep -E '^(cells|registers|area|worst)' $(PART)/synth_results.rpt
 	@$(SYN_LANES) $(PART)/synth_registers.txt || { echo "part-synth: $(DERIVATIVE_LANES) lane expected"; exit 1; }
 else ifeq ($(GRADE)$(REVISION),)
-$(BLOCK_PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_SYN_VTS) $(SYN_EFFORT) $(SYN_DONT_USE)
+$(BLOCK_PART)/synth.stamp: private STAMP_SETTINGS = MF_LANES=$(MF_LANES) VTS=$(PART_SYN_VTS) $(PART_SYN_EFFORT) $(PART_SYN_DONT_USE) $(PART_SYN_CLOCK_GATE)
 $(BLOCK_PART)/synth.stamp: $(RTL) constraints/dmp_part.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
@@ -146,6 +149,9 @@ $(BLOCK_PART)/synth.v: SYN_PARAMETERS = MF_LANES=$(MF_LANES)
 $(BLOCK_PART)/synth.v: SYN_SDC = constraints/dmp_part.func.sdc
 $(BLOCK_PART)/synth.v: SYN_LIBERTY = $(call corner_liberty,SS,$(PART_SYN_VTS))
 $(BLOCK_PART)/synth.v: SYN_CLOCK_STOPS = *u_mux/Y
+$(BLOCK_PART)/synth.v: SYN_EFFORT = $(PART_SYN_EFFORT)
+$(BLOCK_PART)/synth.v: SYN_DONT_USE = $(PART_SYN_DONT_USE)
+$(BLOCK_PART)/synth.v: SYN_CLOCK_GATE = $(PART_SYN_CLOCK_GATE)
 $(BLOCK_PART)/synth.v: $(BLOCK_PART)/synth.stamp
 	$(run_synthesis)
 

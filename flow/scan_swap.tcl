@@ -49,6 +49,50 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flip-flops swapped"
 
+# ----------------------------------------------------------------------------
+# Clock gates of synthesis
+# ----------------------------------------------------------------------------
+# Gates that synthesis put on register enables come with their test enable
+# on a tie cell. It joins scan_en, so that shift clocks every register, and
+# the tie cells left without a load go.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL" || $net eq $scan_enable} {
+        continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {!$tied} {
+        error "scan_swap: clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm L] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "scan_swap: $joined clock gates joined to scan_en, $removed tie cells removed"
+
 global_connect
 
 write_db $build/scan_swap.odb
