@@ -547,8 +547,8 @@ early: $(PART)/placed.odb $(TOP)/placed.odb part-views
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # CHECK_FLOORPLAN_ITEMS keeps only the items that it names, and
-# CHECK_FLOORPLAN_SKIP leaves out those that it names, so that CI can hold
-# a listed miss apart from the other items.
+# CHECK_FLOORPLAN_SKIP leaves out those that it names, so that one item can
+# be judged apart, as for a derivative whose outline misses its target.
 FLOORPLAN_SELECT = $(if $(CHECK_FLOORPLAN_ITEMS),FLOW_CHECK_ITEMS='$(CHECK_FLOORPLAN_ITEMS)') \
                    $(if $(CHECK_FLOORPLAN_SKIP),FLOW_CHECK_SKIP='$(CHECK_FLOORPLAN_SKIP)')
 

@@ -92,8 +92,7 @@ lane_layout() {
     # Partition through global placement, its checks and the equivalence
     # proof, then early sign-off of every level
     step flow            make THREADS="$THREADS" ci-flow
-    step floorplan       make THREADS="$THREADS" check-floorplan CHECK_FLOORPLAN_SKIP=utilization
-    step floorplan_utilization make THREADS="$THREADS" check-floorplan CHECK_FLOORPLAN_ITEMS=utilization
+    step floorplan       make THREADS="$THREADS" check-floorplan
     step floorplan_demo  make THREADS="$THREADS" check-floorplan-demo
     step early           make THREADS="$THREADS" early
     # The revision's top synthesized on its placed partition's views and
@@ -103,7 +102,7 @@ lane_layout() {
 
 STEPS="lock model cases unit_egress unit_ring unit_mf unit_part unit_part_c60 unit_top_math unit_top_ctrl unit_vectors"
 STEPS="$STEPS signoff_part signoff_top signoff_part_c60 signoff_top_c60 signoff_part_lp signoff_top_lp"
-STEPS="$STEPS flow floorplan floorplan_utilization floorplan_demo early top_proof_lp"
+STEPS="$STEPS flow floorplan floorplan_demo early top_proof_lp"
 
 echo "four lanes: layout at $THREADS threads, each sign-off lane at $LANE_CORES cores, the derivative's and revision's at $C60_CORES"
 lane_signoff_part &
