@@ -180,6 +180,12 @@ ifdef DERIVATIVE
 # and a die of 104.33 x 65.88 um. Each figure sits just below its whole row
 # or site, which the floorplan rounds up.
 PART_CORE ?= 102.16 63.71
+
+# The derivative's partition met setup at SS by 0.8 ps in the flow's own
+# report and missed it by 4.1 ps at sign-off on the est_rdata port paths,
+# behind their hold buffers, so its routed database is repaired on extracted
+# wires with this margin in ps (flow/detail_route.tcl).
+PART_ROUTED_SETUP_MARGIN ?= 10
 else
 # Frozen partition core, width and height in um (58% of the scan netlist's
 # cell area at the freeze)
@@ -248,10 +254,12 @@ $(PART)/global_route.stamp: $(PART)/clock_tree.odb flow/global_route.tcl flow/po
 $(PART)/global_route.odb: $(PART)/global_route.stamp
 	$(PART_ENV) $(call run_stage,flow/global_route.tcl,$(PART)/global_route.log)
 
-$(PART)/final.stamp: $(PART)/global_route.odb flow/detail_route.tcl $(LOAD) FORCE
+$(PART)/final.stamp: private STAMP_SETTINGS = $(PART_ROUTED_SETUP_MARGIN)
+$(PART)/final.stamp: $(PART)/global_route.odb flow/detail_route.tcl $(PART_SCENES) $(LOAD) FORCE
 	$(stamp)
 $(PART)/final.odb $(PART)/final.def $(PART)/final.v &: $(PART)/final.stamp
-	$(PART_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(call run_stage,flow/detail_route.tcl,$(PART)/detail_route.log)
+	$(PART_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(if $(PART_ROUTED_SETUP_MARGIN),FLOW_ROUTED_SETUP_MARGIN=$(PART_ROUTED_SETUP_MARGIN)) \
+		$(call run_stage,flow/detail_route.tcl,$(PART)/detail_route.log)
 
 $(PART)/final.gds: $(PART)/final.def flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_in=$(PART)/final.def -rd gds_out=$@ -rd top=dmp_part \
