@@ -409,11 +409,12 @@ run.
      - The 48-entry FIFO brings the partition's scan netlist to 64.5% of its
        frozen core (derivative 65.7%), against 58%.
      - moderate
-     - None within the outline, which is fixed at RTL freeze; at most 34
-       entries keep the band, and a 16-word lag then has no margin. The
-       miss stands in the pending list (utilization).
-     - ``make check-cells`` and ``make check-floorplan``, both failing on
-       this item alone
+     - The partitions are synthesized with the library's small drives and
+       with clock gates on register enables (specification 11.2): the
+       block's partition fills 58.7% before placement and 61.8% after it.
+       The derivative's reaches 60.1% and 63.6% and stays in the pending
+       list (utilization).
+     - ``make check-cells`` and ``make check-floorplan``; run UT1
    * - M4
      - Interface specification sections 2 and 4.2 still said that fh_tvalid
        never falls before a transfer and that handshakes clear

@@ -1273,8 +1273,8 @@ outlines, the top's pins and their order (placed from the record of the
 block's first release, ``flow/dmp_top_pins.tcl``), the macro places, the
 grid and the bump sites are those of the earlier releases, so the block and
 the low-power revision drop into the same place. The partition's scan
-netlist now fills 64.5% of its frozen core against the plan's 58%, which
-stands as an open item; the layout routes with no violation. No spare cell
+netlist fills 58.7% of its frozen core, with the synthesis settings of
+block specification 11.2, and the layout routes with no violation. No spare cell
 is used. The ECO of release 1.1 and its base in ``rtl/base`` stay in the
 tree outside the build and run at commit 6d59adf.
 

@@ -235,8 +235,8 @@ derate and every figure that rests on them is an estimate.
 
 The partition is a rectangle sized at the RTL freeze for 58% utilization,
 counted as the scan netlist's cell area over the core, and routes signals on
-M1 to M6. The core keeps that size, and the 48-entry ingress FIFO brings the
-scan netlist to 64.5% of it (section 11.2). Its grid has M1 and M2 rails
+M1 to M6. The core keeps that size, which the partition's scan netlist of
+release 1.5 fills to 58.7% (section 11.2). Its grid has M1 and M2 rails
 and M5 and M6 straps, and its supply pins are on M6. The ingress FIFO lies
 along the north edge under the sample pins, the estimator and the matched-filter lanes in the middle, and the port
 registers along the south edge under their pins. The ring pins are on the west
@@ -337,8 +337,8 @@ if a later stage has lost or changed one, or if a level has none. Spares
 count neither as hold-fix cells nor in the standard-cell area that the
 hold-fix share and SLVT share are taken of, and the synthesized size is
 taken before they exist. They do fill sites, so the partition reaches
-60.6% after placement and 64.2% after routing, while its outline is judged
-at 58% before them.
+61.8% after placement and 66.5% after routing (RL15), while its outline is
+judged at 58% before them.
 
 An ECO reaches a spare on the routed database without moving a cell. It
 lifts dont_touch from the chosen cells and their tie net, disconnects their
@@ -724,8 +724,9 @@ Throughput               92 M RE/s                              114 on the workl
 The partition's cell count at synthesis is given for each lane count in the
 following table (run P1, on the RTL of that run). Two lanes come nearest the
 planned 24,000 cells, so MF_LANES is 2. On the RTL of run P3 the partition
-had 23,902 cells and 7,001 registers, and with the 48-entry ingress FIFO of
-release 1.5 it has 25,574 cells and 8,052 registers.
+had 23,902 cells and 7,001 registers. With the 48-entry ingress FIFO of
+release 1.5 and its synthesis settings (section 11.2) it has 25,047 cells
+and 8,052 registers.
 
 ==========  ======
 MF_LANES    Cells
@@ -753,17 +754,25 @@ and is fixed in the Makefile (PART_CORE), so a later netlist keeps the
 outline. The top is derived from the partition's outline, the macros and
 the channels, as section 7.2 gives. Taps and timing repair brought the
 partition to 59.9% after placement, and the clock trees and hold cells to
-63.4% after routing. The 48-entry ingress FIFO of release 1.5 adds 428.6
-um2 of cells, which the same core takes at 64.5% before placement, 67.3%
-after it and 71.1% after routing, against the 58% of the plan (a miss,
-listed as pending).
+63.4% after routing.
+
+The 48-entry ingress FIFO of release 1.5 adds 428.6 um2 of cells, which
+brought the scan netlist to 64.5% of the same core. The partitions are
+therefore synthesized with the library's small drives (the xp and x1p
+cells, which the stock platform bars, except the weakest xp33 cells and
+the delay cells) and with clock gates on the enables of register groups,
+which replace 1,114 enable multiplexers with 86 gates. Each gate's test
+enable joins scan_en at the scan swap. The scan netlist then fills 58.7% of
+the core, 61.8% after placement and 66.5% after routing (RL15). Run UT1
+gives the attempts and their figures. The top keeps the stock cells and no
+inferred gates.
 
 The outlines are given in the following table.
 
 ==========  ==================  ================  ===========  ================
 Level       Core (um)           Die (um)          Die (um2)    Utilization
 ==========  ==================  ================  ===========  ================
-dmp_part    111.456 x 69.12     113.616 x 71.28   8,098.5      58.0% (R5), 64.5%
+dmp_part    111.456 x 69.12     113.616 x 71.28   8,098.5      58.0% (R5), 58.7%
                                                                in release 1.5
 dmp_top     518.2 x 257.6       520.45 x 259.74   135,182      not applicable
 ==========  ==================  ================  ===========  ================
@@ -1009,9 +1018,9 @@ Scan-swapped cell area     3,776.7 um2 (3,324.1 of     \-
                            growth)
 Core                       102.168 x 63.72 um,         \-
                            6,510.1 um2 (236 rows x
-                           1,892 sites), 58.0%; 65.9%
-                           with the 48-entry FIFO of
-                           release 1.5 (RL14)
+                           1,892 sites), 58.0%; 60.1%
+                           in release 1.5 (RL16),
+                           a miss
 Die                        104.328 x 65.88 um,         483.30 x 241.38 um,
                            6,873.1 um2                 116,659.0 um2
 Plan                       about 106 x 66 um of core   about 497 x 249 um
@@ -1024,6 +1033,12 @@ top's die follows from the partition's: four partitions, three 10 um
 channels and two 18 um edge strips give 483.30 um, and the height is half
 of that. The planned sizes in the limits (42,000 and 36,000 cells) stay,
 since both levels lie well below them.
+
+The FIFO of release 1.5 grows the partition by as much as the block's, and
+with one lane the partition has less logic for the synthesis settings of
+section 11.2 to shrink. Its scan netlist fills 60.1% of the frozen core and
+63.6% after placement (RL16), which misses 58% within 1 and 5 points. Run
+UT1 gives the attempts, and the item is listed as pending.
 
 13.6 Targets
 ------------
