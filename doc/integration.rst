@@ -754,11 +754,9 @@ ports, pin edges, instance names and the 15 SRAMs are the block's, and so is
 every target but the throughput floor (block specification, section 13).
 The derivative was released in 1.3 (run RL7) but not signed off, since its
 partition caught 13 of 20 control mutants against 14. Release 1.5 is
-signed off at both levels (RL14), with 14 of 20. The project's own flat
-timing of both levels misses setup by 35.0 ps at SS on one reset path, from
-core_rst_n to partition 3's rx reset synchronizer against the top's reset
-bound of one core period, which the sign-off command's view-based timing
-passes; the miss stays open.
+not signed off: its partition passes the sign-off command with 14 of 20
+(RL16), but fills 60.1% of its frozen core against 58% within 1 point. Its
+flat timing passes on the layouts of release 1.5 (+12.0 ps setup at SS).
 
 The sign-off figures come from DS2, the derivative's second whole sign-off
 run (``runs/DS2.rst``), and RL7 gave the same figures on the same layouts.
@@ -1283,23 +1281,24 @@ table, beside those of releases 1.0 and 1.1 (RL1, flat timing of the
 patched top from E1) from sections 2 to 11.
 
 =================================  ==================  ==================
-Figure                             Block 1.0, 1.1      Block 1.5 (RL11)
+Figure                             Block 1.0, 1.1      Block 1.5 (RL15)
 =================================  ==================  ==================
-Setup, sign-off, partition / top   +4.6 / +32.0 ps     +5.9 / +34.4 ps
-Hold, sign-off, partition / top    +5.0 / +3.5 ps      +2.7 / +2.9 ps
-Flat timing func, setup / hold     +22.5 / +3.4 ps     +23.4 / +2.6 ps
-Flat timing shift, hold            --                  +2.6 ps
-Static IR drop, partition          0.32% / 0.24%       0.29% / 0.28%
-Hold-fix share, partition / top    3.00% / 4.83%       2.63% / 4.44%
-SLVT share, top                    11.6%               10.8%
-Power, workload, partition         8.26 mW             8.228 mW
+Setup, sign-off, partition / top   +4.6 / +32.0 ps     +4.4 / +29.9 ps
+Hold, sign-off, partition / top    +5.0 / +3.5 ps      +3.7 / +1.9 ps
+Flat timing func, setup / hold     +22.5 / +3.4 ps     +16.4 / +3.0 ps
+Flat timing shift, hold            --                  +3.0 ps
+Static IR drop, partition          0.32% / 0.24%       0.26% / 0.26%
+Hold-fix share, partition / top    3.00% / 4.83%       3.49% / 4.60%
+SLVT share, top                    11.6%               9.4%
+Power, workload, partition         8.26 mW             6.009 mW
 Latency, worst / typical           33 / 29 cycles      33 / 29 cycles
-Static IR drop, top VDD / VSS      1.14% / 1.17%       1.14% / 1.17%
-Power, workload, top               109.27 mW           109.21 mW
+Static IR drop, top VDD / VSS      1.14% / 1.17%       0.97% / 1.01%
+Power, workload, top               109.27 mW           100.0 mW
 =================================  ==================  ==================
 
-The views of release 1.5 read within 3.0 ps of flat timing in every class
-(RL11), so a chip that times the block on its views keeps 3.0 ps, as before.
-The revision's partition is the block's, and its top's workload power is
-63.18 mW (RL12) against the goal of 75.0 mW. Both are signed off (RL11,
-RL12).
+The views of release 1.5 read within 2.0 ps of flat timing for hold and
+1.5 ps for func setup (RL15), so a chip that times the block on its views
+keeps 3.0 ps there, as before. For shift-mode setup it keeps 37.0 ps,
+because a scan path reads that much better through the views. The revision's partition is the block's, and its top's
+workload power is 54.32 mW (RL17) against the goal of 75.0 mW. Both are
+signed off (RL15, RL17).
