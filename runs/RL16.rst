@@ -39,7 +39,10 @@ c378ee5 (section 2), after which the clone ran, at c378ee5:
 The top's record run was ended at 19:31 UTC, 29 minutes in, to keep
 memory for the block's and the revision's top release runs after the
 out-of-memory killer had ended a routing tile of both their record runs
-(RL15, RL17). The top's release run was not started.
+(RL15, RL17). It was started again at 21:18, with the top's release run
+beside it at 21:20, and both were ended at 21:50, unfinished, so that the
+grade's top release run had the machine (RL18). The derivative's top has no
+sign-off run on the new layout, and its record rows are still RL14's.
 
 2 Partition: setup at sign-off
 ==============================
