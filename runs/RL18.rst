@@ -68,8 +68,9 @@ both stages of both levels.
 The top's record run gave setup +22.2 ps at SS, hold +3.2 ps at FF and a
 workload power of 107.93 mW with the partitions.
 
-The third release run had passed 14 checks by 22:10 UTC (lock, size,
+The third release run had passed 21 checks by 22:32 UTC (lock, size,
 structure, design, equiv, bench, coverage, rtl, lvs, gatesim, grid,
-placement, crossings and power), with the routing check on its first tile
-of the rule deck, and had not ended when this record was written, so the
-grade is not signed off. Its result is not known.
+placement, crossings, power, electrical, parasitics, slack, corners, drc,
+mutants and ir), with the routing check on the rule deck's first tile, and
+had not ended when this record was written, so the grade is not signed
+off. Its result is not known.
