@@ -83,20 +83,20 @@ dmp_top_1250,setup_slack_ns,0.022177
 dmp_top_1250,synth_cells,29350
 dmp_top_1250,timed_endpoints,35752
 dmp_top_1250,wire_length_um,433227
-dmp_top_c60,bench_mre_per_s,57.03
-dmp_top_c60,cell_area_um2,6037.99
+dmp_top_c60,bench_mre_per_s,56.96
+dmp_top_c60,cell_area_um2,6035.04
 dmp_top_c60,core_area_um2,115098
 dmp_top_c60,die_area_um2,116659
 dmp_top_c60,excepted_endpoints,444
 dmp_top_c60,exceptions,19
-dmp_top_c60,hold_slack_ns,0.002244
+dmp_top_c60,hold_slack_ns,0.001396
 dmp_top_c60,max_delays_ns,5.889
 dmp_top_c60,period_ns,0.889
-dmp_top_c60,power_mw,97.742
-dmp_top_c60,setup_slack_ns,0.029171
-dmp_top_c60,synth_cells,29399
+dmp_top_c60,power_mw,90.7281
+dmp_top_c60,setup_slack_ns,0.040843
+dmp_top_c60,synth_cells,29320
 dmp_top_c60,timed_endpoints,35752
-dmp_top_c60,wire_length_um,400690
+dmp_top_c60,wire_length_um,406168
 dmp_top_lp,bench_mre_per_s,113.9
 dmp_top_lp,cell_area_um2,5942.92
 dmp_top_lp,core_area_um2,133502
