@@ -68,9 +68,43 @@ both stages of both levels.
 The top's record run gave setup +22.2 ps at SS, hold +3.2 ps at FF and a
 workload power of 107.93 mW with the partitions.
 
-The third release run had passed 21 checks by 22:32 UTC (lock, size,
-structure, design, equiv, bench, coverage, rtl, lvs, gatesim, grid,
-placement, crossings, power, electrical, parasitics, slack, corners, drc,
-mutants and ir), with the routing check on the rule deck's first tile, and
-had not ended when this record was written, so the grade is not signed
-off. Its result is not known.
+The first three release runs did not finish. The first two were ended by
+the out-of-memory killer, and the third had passed 21 checks and was in
+the routing check at 22:32 UTC on 2026-12-26, when every run on the machine
+was stopped. The fourth ran beside the derivative's top record and release
+runs only, at 6 threads each, in a clone of
+a8c47a7 whose build folder held the layouts and the partition's release
+report of a9c017f (a8c47a7 changes no input of the grade's layout stages),
+from 23:30 to 01:34 UTC:
+
+::
+
+    make GRADE=1250 THREADS=6 ROUTE_THREADS=6 PART_RUN=RL18 TOP_RUN=RL18 SIGNOFF_FLAGS=--release signoff-top
+
+    PASS  mutants      2 of 2 items passed, 4188 s
+    PASS  slack        45 of 45 items passed, 4706 s
+    PASS  ir           2 of 2 items passed, 7186 s
+    PASS  routing      5 of 5 items passed, 7420 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dmp_top_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================  ==============  ==============
+Figure                         RL13            RL18
+=============================  ==============  ==============
+Setup, worst (func SS)         +23.9 ps        +22.2 ps
+Hold, worst (func FF)          +3.7 ps         +3.2 ps
+Workload power                 115.59 mW       107.93 mW
+IR drop, VDD / VSS             1.21% (worst)   1.07% / 1.05%
+Coverage, lines / branches     not recorded    99.8% / 99.4%
+Mutants, all / control         not recorded    28 / 16 of
+                                               30 / 20
+Testbench time, twelve runs    not recorded    194 s
+=============================  ==============  ==============
+
+5 Result
+========
+
+The 1.25 GHz grade of release 1.5 is signed off: both levels pass the
+sign-off command with the release bars, and every own check, the views'
+comparison with flat timing and the drop-in comparison with the block
+pass. The testbench's 194 s against 40 s stays listed (``bench_time``).

@@ -69,4 +69,4 @@ UT1,dmp_part and dmp_part_c60,synthesis attempts at the outline (area goal; smal
 RL15,both,release 1.5 block on its second layout (a9c017f; partition and top PASS; own checks all pass; utilization 58.7% / 61.8% placed),+4.4 / +29.9 (sign-off),0,+3.7 / +1.9 (sign-off),0,DRC pass (both levels),5096 / 5984,runs/RL15.rst
 RL16,both c60,release 1.5 derivative on its second layout (a9c017f then c378ee5 for the partition's routed setup repair; partition PASS; utilization 60.1% / 63.6% missed; flat timing passes; top without a release run),+0.4 / +32.2 (partition sign-off / top flow),0,+2.4 / +6.3 (partition sign-off / top flow),0,DRC pass (partition),4463 / 6035,runs/RL16.rst
 RL17,both lp,release 1.5 low-power revision on its second layout (a9c017f; partition and top PASS; own checks views and drop-in pass),+4.4 / +29.4 (sign-off),0,+3.7 / +1.8 (sign-off),0,DRC pass (both levels),5096 / 5943,runs/RL17.rst
-RL18,both 1250,release 1.5 grade on its second layout (a9c017f; partition PASS; own checks views and drop-in pass; top record run passed; top release run ended twice by the out-of-memory killer and not completed at the record),+18.1 / +22.2 (partition sign-off / top record),0,+3.3 / +3.2 (partition sign-off / top record),0,DRC pass (partition),5154 / 6201,runs/RL18.rst
+RL18,both 1250,release 1.5 grade on its second layout (a9c017f; partition PASS; own checks views and drop-in pass; top record run passed; top release runs 1 to 3 ended by the out-of-memory killer or the machine stop; run 4 PASS),+18.1 / +22.2 (sign-off),0,+3.3 / +3.2 (sign-off),0,DRC pass (both levels),5154 / 6201,runs/RL18.rst
