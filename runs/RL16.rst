@@ -41,8 +41,19 @@ memory for the block's and the revision's top release runs after the
 out-of-memory killer had ended a routing tile of both their record runs
 (RL15, RL17). It was started again at 21:18, with the top's release run
 beside it at 21:20, and both were ended at 21:50, unfinished, so that the
-grade's top release run had the machine (RL18). The derivative's top has no
-sign-off run on the new layout, and its record rows are still RL14's.
+grade's top release run had the machine (RL18).
+
+Both top runs were made in a clone of a8c47a7 whose build folder held the
+RL16 layouts (a8c47a7 changes no input of the derivative's layout stages),
+beside the grade's top release run, at 6 threads each: the record run from
+23:30 to 00:37 UTC on 2026-12-27, whose rows 850b6a7 commits unchanged, and
+the release run from 00:37 to 02:29:
+
+::
+
+    signoff run signoff/dmp_top_c60.toml -D design=designs/dmp_top_c60.json -j 6 --record \
+        --only size,placement,routing,power,constrained,exceptions,slack,sdc,bench --out build/signoff/rec_dmp_top_c60
+    make DERIVATIVE=c60 THREADS=6 ROUTE_THREADS=6 PART_RUN=RL16 TOP_RUN=RL16 SIGNOFF_FLAGS=--release signoff-top
 
 2 Partition: setup at sign-off
 ==============================
@@ -123,9 +134,39 @@ now meets the top's bound in flat timing, which the flow's top closes with
 manifest, and they read within 3.0 ps of flat timing in every class, with
 no boundary row of negative flat slack.
 
-5 Result
+5 Top
+=====
+
+The top's release run passed every check of the sign-off command:
+
+::
+
+    PASS  slack        45 of 45 items passed, 3832 s
+    PASS  mutants      2 of 2 items passed, 3997 s
+    PASS  ir           2 of 2 items passed, 6053 s
+    PASS  routing      5 of 5 items passed, 6670 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dmp_top_c60: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================  ==============  ==============
+Figure                         RL14            RL16
+=============================  ==============  ==============
+Cells at synthesis             29,399          29,320
+Setup, worst (func SS)         +29.2 ps        +40.8 ps
+Hold, worst (FF)               +2.2 ps         +1.4 ps
+Workload power, partitions in  97.74 mW        90.73 mW
+IR drop, VDD / VSS             1.07% / 1.08%   1.16% / 1.05%
+Coverage, lines / branches     99.5% / 99.0%   99.5% / 99.0%
+Mutants, all / control         27 / 16 of      27 / 16 of
+                               30 / 20         30 / 20
+Testbench time, twelve runs    not recorded    167 s
+=============================  ==============  ==============
+
+6 Result
 ========
 
-The derivative is not signed off. Its partition misses the outline target
-after the three attempts of UT1 (listed as ``utilization``), and its top
-has no release run on the new layout.
+Both levels of the derivative pass the sign-off command with the release
+bars on the second layout, and every own check but the partition's
+utilization passes. The derivative is not signed off: its partition misses
+the outline target after the three attempts of UT1 (listed as
+``utilization``).

@@ -101,6 +101,10 @@ Mutants, all / control         not recorded    28 / 16 of
 Testbench time, twelve runs    not recorded    194 s
 =============================  ==============  ==============
 
+CI ran ``.ci/run`` in a clean clone of 8374081 with an empty HOME (CI15):
+22 steps passed, none listed, none failed, in 1,598 s beside the
+derivative's top release run.
+
 5 Result
 ========
 

@@ -67,6 +67,6 @@ RL14,both c60,release 1.5 derivative (FX1 layouts; clone forward to 79abbb4 for 
 RL13,both 1250,release 1.5 grade (FX1 layouts; clone forward to 79abbb4 then afb096a during the run for the top's recorded wire length; partition PASS; top FAIL on record alone: excepted endpoints 456 against the 1.2 row of 440),+20.0 / +23.9 (sign-off),0,+3.8 / +3.7 (sign-off),0,DRC pass (both levels),5480 / 5969,runs/RL13.rst
 UT1,dmp_part and dmp_part_c60,synthesis attempts at the outline (area goal; small drives; clock gates): block 64.5% to 58.7% of core; derivative 65.7% to 60.1%,-196.1 (estimate),not recorded,not recorded,not routed,not routed,4525 / 3916 (scan netlist),runs/UT1.rst
 RL15,both,release 1.5 block on its second layout (a9c017f; partition and top PASS; own checks all pass; utilization 58.7% / 61.8% placed),+4.4 / +29.9 (sign-off),0,+3.7 / +1.9 (sign-off),0,DRC pass (both levels),5096 / 5984,runs/RL15.rst
-RL16,both c60,release 1.5 derivative on its second layout (a9c017f then c378ee5 for the partition's routed setup repair; partition PASS; utilization 60.1% / 63.6% missed; flat timing passes; top without a release run),+0.4 / +32.2 (partition sign-off / top flow),0,+2.4 / +6.3 (partition sign-off / top flow),0,DRC pass (partition),4463 / 6035,runs/RL16.rst
+RL16,both c60,release 1.5 derivative on its second layout (a9c017f then c378ee5 for the partition's routed setup repair; partition and top PASS; utilization 60.1% / 63.6% missed; flat timing passes),+0.4 / +40.8 (sign-off),0,+2.4 / +1.4 (sign-off),0,DRC pass (both levels),4463 / 6035,runs/RL16.rst
 RL17,both lp,release 1.5 low-power revision on its second layout (a9c017f; partition and top PASS; own checks views and drop-in pass),+4.4 / +29.4 (sign-off),0,+3.7 / +1.8 (sign-off),0,DRC pass (both levels),5096 / 5943,runs/RL17.rst
 RL18,both 1250,release 1.5 grade on its second layout (a9c017f; partition PASS; own checks views and drop-in pass; top record run passed; top release runs 1 to 3 ended by the out-of-memory killer or the machine stop; run 4 PASS),+18.1 / +22.2 (sign-off),0,+3.3 / +3.2 (sign-off),0,DRC pass (both levels),5154 / 6201,runs/RL18.rst
