@@ -1302,3 +1302,24 @@ keeps 3.0 ps there, as before. For shift-mode setup it keeps 37.0 ps,
 because a scan path reads that much better through the views. The revision's partition is the block's, and its top's
 workload power is 54.32 mW (RL17) against the goal of 75.0 mW. Both are
 signed off (RL15, RL17).
+
+The 1.25 GHz grade and the 60 MHz-carrier derivative were laid out anew in
+the same way. Their figures of release 1.5 are given in the following
+table.
+
+=================================  ==================  ==================
+Figure                             Grade (RL18)        Derivative (RL16)
+=================================  ==================  ==================
+Setup, sign-off, partition / top   +18.1 / +22.2 ps    +0.4 / +40.8 ps
+Hold, sign-off, partition / top    +3.3 / +3.2 ps      +2.4 / +1.4 ps
+Flat timing func, setup / hold     +14.2 / +3.7 ps     +12.0 / +4.1 ps
+Hold-fix share, partition / top    2.17% / 5.46%       4.01% / 5.25%
+SLVT share, top                    22.3%               12.9%
+Power, workload, partition / top   6.421 / 107.93 mW   3.865 / 90.73 mW
+Static IR drop, top VDD / VSS      1.07% / 1.05%       1.16% / 1.05%
+Partition scan netlist, of core    58.7%               60.1%
+=================================  ==================  ==================
+
+The grade is signed off (RL18). Both levels of the derivative pass the
+sign-off command, but its partition fills 60.1% of its frozen core against
+58% within 1 point, so the derivative is not signed off (RL16).

@@ -1208,7 +1208,7 @@ input hold is met as in the block.
 The revision keeps every target of section 10 and adds the power goals of
 its limits: at most 8.26 mW for the partition and 75.0 mW for the top,
 partitions and macros included, on the workload at TT. The partition of
-release 1.5, with its 48-entry FIFO in three banks, draws 8.228 mW (RL12). The idle power of the
+release 1.5 draws 6.009 mW and the top 54.32 mW (RL17). The idle power of the
 top (clocks running, resets released, registers written, no samples or
 descriptors) is measured for the block and the revision by the project's
 own idle bench, since the sign-off command reports only the workload.
