@@ -1301,7 +1301,9 @@ The views of release 1.5 read within 2.0 ps of flat timing for hold and
 keeps 3.0 ps there, as before. For shift-mode setup it keeps 37.0 ps,
 because a scan path reads that much better through the views. The revision's partition is the block's, and its top's
 workload power is 54.32 mW (RL17) against the goal of 75.0 mW. Both are
-signed off (RL15, RL17).
+signed off (RL15, RL17). With the clocks running and no samples or
+descriptors, the block's top draws 79.15 mW and the revision's 32.34 mW,
+partitions included (IP1).
 
 The 1.25 GHz grade and the 60 MHz-carrier derivative were laid out anew in
 the same way. Their figures of release 1.5 are given in the following

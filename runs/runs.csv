@@ -70,3 +70,4 @@ RL15,both,release 1.5 block on its second layout (a9c017f; partition and top PAS
 RL16,both c60,release 1.5 derivative on its second layout (a9c017f then c378ee5 for the partition's routed setup repair; partition and top PASS; utilization 60.1% / 63.6% missed; flat timing passes),+0.4 / +40.8 (sign-off),0,+2.4 / +1.4 (sign-off),0,DRC pass (both levels),4463 / 6035,runs/RL16.rst
 RL17,both lp,release 1.5 low-power revision on its second layout (a9c017f; partition and top PASS; own checks views and drop-in pass),+4.4 / +29.4 (sign-off),0,+3.7 / +1.8 (sign-off),0,DRC pass (both levels),5096 / 5943,runs/RL17.rst
 RL18,both 1250,release 1.5 grade on its second layout (a9c017f; partition PASS; own checks views and drop-in pass; top record run passed; top release runs 1 to 3 ended by the out-of-memory killer or the machine stop; run 4 PASS),+18.1 / +22.2 (sign-off),0,+3.3 / +3.2 (sign-off),0,DRC pass (both levels),5154 / 6201,runs/RL18.rst
+IP1,dmp_top and dmp_top_lp,idle power of release 1.5 (--only power on RL15's and RL17's layouts; idle run of the project's own): 79.15 and 32.34 mW,not run,not run,not run,not run,not run,5984 / 5943,runs/IP1.rst
